@@ -15,7 +15,9 @@ The block is one flat level, ``samoa_rce``, on ASAP7 at 850 MHz
 ``fakeram_256x128`` macros: four distance banks and eight voxel banks.
 Port timing, formats and the register map are given in the interface
 document. This document describes how the block works and fixes every
-rule that the reference model and the testbench rely on.
+rule that the reference model and the testbench rely on. Its later sections
+derive the floorplan, the power grid, the clock tree and the timing budgets,
+and say how the block is verified.
 
 Units
 -----
@@ -77,6 +79,43 @@ exactly ``entry + n * step``, because every move adds ``k * step`` and adds
 ``k`` to ``n``. A lane leaves when, after a move, its position is outside
 [0, 127) on any axis, or ``n >= step_limit``, or when the compositor has
 marked it done. A packet with no active lane exits.
+
+Step limit and largest step index
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane samples only while ``n < step_limit``. The largest step index at a
+sample is therefore ``step_limit - 1``, and ``smp_step`` holds it in 12 bits.
+A move adds up to 60 to ``n`` (a jump of ``4 * 15`` steps), so the exit test
+must compare the 13-bit sum ``n + k`` with the limit. A 12-bit sum would wrap
+for any limit of 4037 or more and keep a lane that has to leave. Because a lane
+that reaches the limit leaves, the stored ``n`` of an active lane never needs
+more than 12 bits.
+
+The same jump moves a position by at most 60 voxels on each axis. A position
+lies in [0, 127) before a move, so after it the position lies in [-60, 187),
+well inside the range of the 24-bit position, and a jump never wraps back into
+the volume.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - largest step index at a sample, with the largest limit
+     - 4094
+   * - largest step index plus jump at the exit test
+     - 4094 + 60 = 4154, 13 bits
+   * - largest position after a move, any axis
+     - below 127 + 60 = 187 voxels
+   * - smallest position after a move, any axis
+     - -60 voxels
+   * - longest ray inside the volume
+     - 127 x sqrt(3) = 220 voxels
+
+With steps of one voxel a ray leaves the volume after about 220 steps. The
+limit therefore binds only for steps shorter than about 0.054 voxel or for a
+limit set below the ray's length. The pass count has no limit, because passes
+depend on traffic.
 
 The step loop
 -------------
@@ -183,6 +222,85 @@ words of one bank, the lane with the lowest step index wins, and among equal
 step indices the lowest lane. The others hold. Serving the lowest step index
 first keeps the lanes of a packet together, so they do not drift into
 different bricks of one slot and evict each other.
+
+Near-tissue rate
+~~~~~~~~~~~~~~~~
+
+Near tissue every pass is a fine pass. With six or more packets in the loop,
+one pass leaves L5 in every cycle, so the rate in samples per cycle equals the
+number of lanes that sample in a pass. The figures below assume that every
+brick is resident and that no fill write takes the voxel banks.
+
+A lane needs one word in each of the eight voxel banks, at address
+``{slot, z[2:1]}`` of the voxel that it reads there. Lanes whose voxels in one
+bank lie in the same brick and the same z-plane read one word and share it.
+Two lanes conflict on a bank only when they need different bricks or different
+z-planes there.
+
+A view along z puts all lanes of a packet on one z-plane, and they step
+together. In every bank all lanes read the same z-plane, so a packet that lies
+in one brick across x and y has no conflict, and all four lanes sample in every
+pass at either pitch.
+
+A view along x puts lanes 0 and 1 at one z and lanes 2 and 3 at ``z + pitch``
+(a view along y behaves the same way). At a pitch of 1 voxel the upper row
+reads the planes ``z0`` and ``z0 + 1`` and the lower row ``z0 + 1`` and
+``z0 + 2``. In the four banks of the parity of ``z0 + 1`` both rows read plane
+``z0 + 1`` and share the word. In the other four banks the upper row needs
+plane ``z0`` and the lower row plane ``z0 + 2``, which are different words. The
+row with the lower step index wins all four banks, and with equal indices the
+row of lane 0 wins. One row samples and moves. In the next pass the other row
+has the lower index and wins. The rows take turns, stay within one step of each
+other, and give 2 samples per cycle. At a pitch of 0.5 voxel both rows read the
+same two planes when the fraction of ``z`` is below 0.5, which gives 4 samples
+per cycle, and they conflict as above otherwise. Over all fractions that is 8
+samples in 3 passes, or 2.67 samples per cycle.
+
+A packet whose lanes need different bricks along an image axis adds a conflict
+of the same kind between the lanes on either side of the brick edge, which then
+take turns too. Along z in a view along x or y this adds nothing, because the
+two rows either read the same planes or take turns already. The lanes need
+different bricks along one image axis with a probability of 1/8 at a pitch of
+0.5 and 2/8 at a pitch of 1. The last column of the table averages over packet
+positions, with every lane taking the same number of steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - pitch (voxel)
+     - bank conflicts in a pass, clear of brick edges
+     - samples per cycle, clear of brick edges
+     - samples per cycle, averaged over positions
+   * - along z
+     - 0.5
+     - none
+     - 4
+     - 3.16
+   * - along z
+     - 1
+     - none
+     - 4
+     - 2.56
+   * - along x or y
+     - 0.5
+     - 4 banks, when the fraction of ``z`` is 0.5 or more
+     - 4 or 2, 2.67 on average
+     - 2.37
+   * - along x or y
+     - 1
+     - 4 banks
+     - 2
+     - 1.60
+
+With ``LANES`` below 4 each figure is divided by ``ceil(4/LANES)``, which is 2
+for ``LANES`` of 2 and of 3.
+
+The sustained workload views along z at a pitch of 1 with packets clear of
+brick edges, so it measures the full rate of 4 samples per cycle. The view
+along x runs through more than 32 voxels of tissue, which shows that the rows
+of a packet stay together, and its rate of 2 samples per cycle is recorded
+only.
 
 Residency, parking and replay
 -----------------------------
@@ -349,6 +467,97 @@ rarely loaded wide registers behind gates with their load enables, the rest
 behind always-enabled gates, one for each unit. The macros' clock pins take
 ``clk`` ahead of the gates.
 
+Reset lengths
+~~~~~~~~~~~~~
+
+A core reset must last until the ring has seen the core's side of both
+crossings go idle and its answer has come back through the core's
+synchronizers. Otherwise a sender that starts at release can take a stale
+acknowledge for a new one. A ring reset must do the same in the other
+direction. Each step below is counted at its worst case, in which an
+asynchronous change just misses the first synchronizer edge.
+
+.. list-table:: Core reset
+   :header-rows: 1
+
+   * - step
+     - worst case
+   * - ``rst_n`` through the reset synchronizer, core handshake registers cleared
+     - 3 ``clk`` cycles
+   * - the ring catches the change, synchronizes it and registers its answer
+     - 4 ``ring_clk`` cycles, 40 ns
+   * - the answer crosses back through the core's synchronizer
+     - 3 ``clk`` cycles
+   * - the idle sender sees a low acknowledge
+     - 1 ``clk`` cycle
+   * - total
+     - 7 x 1.176 + 40 = 48.2 ns
+
+The minimum of 64 ``clk`` cycles is 75.3 ns. It leaves 27 ns of margin and
+still covers a ring clock as slow as 16.8 ns.
+
+.. list-table:: Ring reset
+   :header-rows: 1
+
+   * - step
+     - worst case
+   * - ``ring_rst_n`` through the reset synchronizer, ring handshake registers cleared
+     - 3 ``ring_clk`` cycles
+   * - the core catches the change, synchronizes it and registers its answer (4 ``clk`` cycles, 4.7 ns)
+     - 1 ``ring_clk`` cycle
+   * - the answer crosses back through the ring's synchronizer
+     - 3 ``ring_clk`` cycles
+   * - the idle sender sees a low acknowledge
+     - 1 ``ring_clk`` cycle
+   * - total
+     - 8 ``ring_clk`` cycles, 80 ns
+
+Every other register of either domain takes its reset value in one edge once
+its synchronizer has passed the reset on, and the macros are not reset, so no
+pipeline needs a longer reset. Both clocks must run during either reset. A
+reset shorter than its minimum has no defined outcome.
+
+Crossings during a reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The data of a crossing must stay unchanged from the rise of its request until
+the acknowledge is seen, even when the sending domain is reset meanwhile. For
+the configuration this holds by timing. The core copies the data within 4
+``clk`` cycles (4.7 ns) of the request's rise, and a ring reset cannot change
+the data earlier than the next ``ring_clk`` edge, 10 ns after the rise. The core
+takes either the whole new configuration or none of it. For the status the ring
+copies the snapshot up to 4 ``ring_clk`` cycles after the request rises, which
+is longer than a core reset needs to act. The core's snapshot register therefore
+has no reset and loads only when the core starts a transfer, so a capture
+returns either the last snapshot or the new one, never a mix.
+
+Scan chains
+~~~~~~~~~~~
+
+Every flip-flop is an ``SDFH`` scan cell, whose only output is ``QN``, so a
+chain inverts at every flop and a flush pattern must allow for the parity of
+each chain. Chains are stitched by location after placement. No chain ends on
+the first stage of a synchronizer. The clock gates take ``scan_en`` as their
+test enable, so in ``shift`` every gated register is clocked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - scan ports
+     - flops a chain
+   * - 16
+     - ``clk``
+     - ``scan_in[15:0]`` to ``scan_out[15:0]``
+     - under 1,100, about 875 for 14,000 flops
+   * - 1
+     - ``ring_clk``
+     - ``scan_in[16]`` to ``scan_out[16]``
+     - under 1,100, about 400
+
+Loading the longest chain takes 1,100 cycles of 10 ns, or 11 us.
+
 Unit interfaces
 ---------------
 
@@ -426,3 +635,497 @@ From the ring to the core: ``cfg_ramp_low[7:0]``, ``cfg_ramp_gain[7:0]``,
 ``cfg_step_limit[11:0]`` (active configuration). Events to the ring's status
 counters: ``ev_samples[2:0]``, ``ev_pass``, ``ev_packet``, ``ev_miss``,
 ``ev_unexpected``, ``ev_occ_drop``.
+
+Floorplan
+---------
+
+The block is one rectangle, 3:2 and long east to west. The twelve macros stand
+in one row along the north edge, and the logic fills a band below them. The
+outline is fixed at RTL freeze from the cell area of the scan netlist, so that
+the first placement is at 52% utilization.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - one ``fakeram_256x128``
+     - 16.72 x 84.00 um, 1,404.5 um2
+   * - twelve macros
+     - 16,854 um2
+   * - cells with scan, planning estimate
+     - 8,700 um2
+   * - core at 52%
+     - (16,854 + 8,700) / 0.52 = 49,140 um2
+   * - core outline at 3:2
+     - 271.5 x 181.0 um
+   * - logic band below the row
+     - 97 um high
+   * - row of six pairs
+     - 6 x (2 x 16.72 + 9) + 5 x 1 = 259.6 um
+
+At RTL freeze you compute the outline in the same way from the measured cell
+area. The core area ``A`` is the macro area plus the cell area, divided by
+0.52. The width is ``sqrt(1.5 A)`` and the height two thirds of the width. The
+row needs 259.6 um with channels of 9 um, so the smallest outline that keeps
+4 um at both ends of the row is 268 x 179 um (48,000 um2, which holds 8,100 um2
+of cells at 52%). With channels of 8 um and no room at the ends the row fits a
+width of 254 um, which holds 5,400 um2 of cells. Below that the distance pairs
+move to the south edge east of the middle, and the change goes through review.
+
+Macro row
+~~~~~~~~~
+
+The row is flush with the north core edge and centred east to west, which
+leaves 5.9 um at each end at the estimated outline. Each pair is mirrored, the
+west macro in ``MY`` and the east macro in ``R0``, so that the pin edges of both
+face the 9 um channel between them. Pairs stand back to back 1 um apart. A pair
+is 42.44 um wide and starts 43.44 um after the previous one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair
+     - west macro (``MY``)
+     - east macro (``R0``)
+     - west edge from the row's west end (um)
+   * - 0
+     - distance bank 0
+     - distance bank 1
+     - 0
+   * - 1
+     - distance bank 2
+     - distance bank 3
+     - 43.44
+   * - 2
+     - voxel bank 0
+     - voxel bank 4
+     - 86.88
+   * - 3
+     - voxel bank 2
+     - voxel bank 6
+     - 130.32
+   * - 4
+     - voxel bank 1
+     - voxel bank 5
+     - 173.76
+   * - 5
+     - voxel bank 3
+     - voxel bank 7
+     - 217.20
+
+Voxel bank ``b`` is ``{x[0], y[0], z[0]}``. Each voxel pair holds the two x
+parities of one (y, z) parity, so the x lerps sit below their own channel. The
+two pairs of one z parity stand side by side, so the y lerps sit between them,
+and the z lerp sits in the middle of the voxel row, between pairs 3 and 4. A
+fill write, which takes the four banks of one z parity, goes to pairs 2 and 3
+or to pairs 4 and 5.
+
+The macro pins lie on one long edge, ``rd_out`` in the lower 36.6 um, ``wd_in``
+from 39.2 to 75.8 um, and the address, enables and clock from 78.4 to 83.6 um.
+Read data is registered in the lower 37 um of each channel, next to
+``rd_out``. The upper part of each channel is a soft placement blockage, so it
+holds only the buffers of the wires that run up it. The 1 um gaps between
+pairs and the strips at the ends of the row are hard blockages. The macros
+block M1 to M4 only, so the fill bus, the address and write data and the
+power grid cross them on M5 and above.
+
+Logic band
+~~~~~~~~~~
+
+From west to east the band holds the ray input and the step loop under the
+distance pairs, the distance builder next to them, residency and parking in the
+middle, the fill receiver and its staging with the samplers under the voxel
+pairs, and the compositor and pixel output at the east edge. The ring sits at
+the southwest corner beside its pins.
+
+Pins
+~~~~
+
+Signals use M1 to M7. M8 and M9 carry only power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - count
+     - edge
+     - layers
+   * - ``ray_valid``, ``ray_data``, ``ray_ready``
+     - 450
+     - west, below the macro row
+     - M4, M6
+   * - ``fill_tvalid``, ``fill_tdata``, ``fill_tuser``, ``fill_tlast``, ``fill_tready``
+     - 144
+     - north, over the voxel pairs
+     - M5
+   * - ``req_valid``, ``req_data``, ``req_ready``
+     - 18
+     - north, over the middle of the row
+     - M5
+   * - ``pix_valid``, ``pix_data``, ``pix_ready``
+     - 130
+     - east, below the macro row
+     - M4, M6
+   * - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_ctl``, ``ring_in``, ``ring_out``
+     - 22
+     - southwest corner
+     - M4, M5
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 35
+     - south, west half
+     - M5
+
+Power grid
+----------
+
+The grid carries both rails from the bumps down to the cells and macros. The
+wide straps on M8 and M9 are the block's supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - shape
+     - pitch for each rail
+     - role
+   * - M1, M2
+     - horizontal
+     - rails along every row
+     - 0.54 um
+     - cell supply
+   * - M5
+     - vertical
+     - 0.12 um straps
+     - 5.4 um
+     - cells, and the macros' M4 supply pins
+   * - M6
+     - horizontal
+     - 0.288 um straps
+     - 5.4 um
+     - cells
+   * - M7
+     - vertical
+     - 0.544 um straps
+     - 10.8 um
+     - spreads the current from M8
+   * - M8
+     - horizontal
+     - 1.6 um straps
+     - 20 um
+     - supply pins
+   * - M9
+     - vertical
+     - 1.6 um straps, one under every bump column of its rail
+     - 40 um
+     - supply pins, bump landing
+
+Vias between M6 and M7 use a cut pitch of 0.078 um, because the default via
+arrays break the V6 spacing rule. Vias between M8 and M9 use a cut pitch of
+0.114 um.
+
+Feed model
+~~~~~~~~~~
+
+The chip feeds each rail through bumps on its own 40 um grid, and the VSS grid
+is offset 20 um east of the VDD grid, so the M9 straps of the two rails
+alternate every 20 um. The block is fed from the bumps directly, with no grid
+of another level in between, so the whole drop limit of 3% belongs to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - VDD bumps
+     - columns and rows 40 um apart
+   * - VSS bumps
+     - the same grid, 20 um further east
+   * - columns
+     - 14, alternating VDD and VSS, centred east to west, the first a VDD column 5.75 um from the west core edge at the estimated outline
+   * - rows
+     - 5, centred north to south, the first 10.5 um from the south core edge
+   * - pad
+     - 16 um square
+   * - sign-off sources
+     - the pad's footprint on the M9 strap below it, as points every 2 um along 16 um of the strap, 9 a bump
+   * - drop limit
+     - 3% of the supply on each rail
+   * - macro power
+     - 3 mW each, 36 mW for the twelve
+
+Static drop and power budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate below models the M7, M8 and M9 straps of one rail as a resistor
+mesh at 0.4 ohm a square, fed at the pad footprints. The cell current is spread
+evenly over the core and the macro current over the macro row, at 0.7 V, the
+typical corner at which sign-off analyses power. The layers below M7 carry the
+current over 5.4 um or less, and they are allowed another 0.3%. The table gives
+the worse of the two rails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - power, macros included
+     - drop on M7 to M9
+     - drop in total, estimate
+   * - 100 mW
+     - 1.6%
+     - 1.9%
+   * - 130 mW
+     - 2.0%
+     - 2.3%
+   * - 160 mW
+     - 2.3%
+     - 2.6%
+
+With M8 straps 40 um apart for each rail the mesh alone reaches 3.0% at 130 mW,
+which is why M8 has a pitch of 20 um. The estimate reaches 3% near 195 mW. The
+power budget is 130 mW on the workload at the typical corner. At that power the
+estimate keeps a quarter of the limit for what it leaves out: the via arrays,
+the uneven density of the sampler band and the macros' own grid. Above about
+130 mW the drop is no longer sure to fit, so the power of the first synthesized
+netlist on the workload is taken early, and a higher figure sends the grid back
+to review. The macro power is a fixed figure for a typical-only model, so every
+figure in this section is an estimate.
+
+Clock tree
+----------
+
+``clk`` enters at the southwest corner, far from the macros and from most
+flip-flops. A hand-placed trunk of strong buffers on M6 and M7, at double width
+and double spacing, carries it to two taps. Tap A lies in the logic band under
+the distance pairs (about 49 um from the west edge), and tap B under the middle
+of the voxel row (about 179 um from the west edge), both about halfway up the
+band. The trunk to tap B is about 225 um long. The branch to tap A is delayed
+to match, so both taps see the clock at the same time.
+
+Below the taps the tool builds the tree, estimated with the resistance of
+M5. Every leaf path holds exactly one clock-gate level, and free branches go
+through always-enabled gates, so gated and free registers are balanced. Clock
+buffers are SLVT cells chosen by name. LVT is the first flavour, so the
+flip-flops are LVT, and the SLVT share stays with the clock buffers and the
+repair cells that need it. Registers on port paths are fed from the same tree
+level as the core, so that they lie within the kit's port-skew window of the
+mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - delay at SS
+   * - trunk, pin to taps
+     - 110 ps
+   * - clock gate
+     - 40 ps
+   * - tree below the taps
+     - 180 ps
+   * - insertion delay to the flip-flops
+     - 330 ps, against the cap of 350 ps
+   * - skew over all flip-flops
+     - at most 80 ps at every corner
+   * - insertion delay to the macro clock pins
+     - 265 ps
+
+Macro clock offset
+~~~~~~~~~~~~~~~~~~
+
+The macros' inputs need 50 ps of hold at every corner. The macro clock pins
+are therefore taken from the tree ahead of the leaves of the registers that
+drive them. They skip the gate level and one buffer level, which makes them
+65 ps early at SS. This meets hold on all 1,656 macro inputs (128 data bits,
+8 address bits and 2 enables on each of twelve macros) without hold buffers.
+Hold binds at the fast corner, where the register's own clock-to-output is
+shortest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - value
+   * - macro input hold, the same at every corner
+     - 50 ps
+   * - hold uncertainty
+     - 8 ps
+   * - ``SDFHx1`` clock to ``QN`` at FF, shortest (20 ps clock slew, 1.4 fF), less 5%
+     - 31 ps
+   * - lead that the clock must give at FF, derates included
+     - 50 + 8 - 31 = 27 ps
+   * - 5% derates on the unshared clock paths at FF (about 220 ps together)
+     - 11 ps
+   * - nominal lead at FF
+     - 38 ps
+   * - nominal lead at SS, with clock buffers 1.7 times slower than at FF
+     - 65 ps
+   * - lead at SS with the 5% setup derates on the unshared paths (about 380 ps together)
+     - 84 ps
+
+The clock scripts hold each macro to this offset against the registers that
+drive its inputs. With derates, the lead must be at least 27 ps at FF and at
+most 84 ps at SS. The macro's read data reaches its read registers at least 196
+ps after the macro clock (218 ps less 10%), so the lead costs no hold buffer on
+the read side. Skew is measured over the flip-flops only, and the macro clock
+pins are held to their offset instead. The 50 ps hold rests on the typical-only
+view of the macro, so the offset is an estimate.
+
+Timing at the slow corner
+-------------------------
+
+Register to register
+~~~~~~~~~~~~~~~~~~~~
+
+A stage starts and ends at scan flip-flops. Its logic and wire get what the
+period leaves after the uncertainty, the skew, the flop's own delays and the
+5% late derate on the data path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - SS
+   * - period
+     - 1,176 ps
+   * - setup uncertainty
+     - 35 ps
+   * - skew
+     - 80 ps
+   * - ``SDFHx1`` clock to ``QN`` (40 ps clock slew, 5.8 fF)
+     - 94 ps
+   * - ``SDFHx1`` setup (40 ps slews)
+     - 25 ps
+   * - 5% derate on clock to output, logic and wire
+     - 49 ps
+   * - logic and wire of a stage
+     - 893 ps, about 900 ps
+
+L0 into the macros
+~~~~~~~~~~~~~~~~~~
+
+L0 ends at the distance macros' address pins, and V0 at the voxel macros'.
+These paths lose the macro's setup and the early macro clock, and they drive
+their address up the channel, about 80 um from the logic band to the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - SS
+   * - period
+     - 1,176 ps
+   * - setup uncertainty
+     - 35 ps
+   * - lead of the macro clock with derates, in place of the skew
+     - 84 ps
+   * - macro setup, typical-only view
+     - 50 ps
+   * - ``SDFHx1`` clock to ``QN`` and 5% derate on the path
+     - 94 ps and 48 ps
+   * - registers to macro pins
+     - 865 ps, about 870 ps
+   * - drive up the 80 um channel (a buffer and about 20 ps of wire)
+     - about 45 ps
+   * - logic of L0
+     - about 820 ps
+
+Macro read
+~~~~~~~~~~
+
+Both reads take one cycle, with the data registered at once in the channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - SS
+   * - macro clock to ``rd_out``
+     - 218 ps
+   * - 10% derate on a typical-only view
+     - 22 ps
+   * - wire to the read register in the channel
+     - 16 ps
+   * - ``SDFHx1`` setup
+     - 25 ps
+   * - setup uncertainty
+     - 35 ps
+   * - spread of the read registers' clock
+     - 10 ps
+   * - read path
+     - 326 ps, about 330 ps
+
+The read path leaves most of its cycle unused. The early macro clock adds
+another 65 ps that is not counted. The loop's L0 (packet select, cell index,
+bank arbitration, address up the channel) and L5 (eight tag compares a lane,
+park and issue decisions) are the longest stages, and they must meet at
+placement with scan, gating, derates and uncertainty included, before routing
+starts. The figures that use the macro's view (macro setup, clock to output and
+hold) rest on a typical-only model and are estimates.
+
+Verification and sign-off
+-------------------------
+
+The specification and the reference model come before the RTL. The reference
+model, ``model/samoa_model.py``, computes the radius table, renders every case
+by plain stepping and by the skipping loop, and checks the radius rule against
+exact distances on random volumes (``make model-check``).
+``model/make_cases.py`` writes the inputs and the expected pixels and figures
+of every bench run into ``tests/cases/`` (``make cases``).
+
+The residency protocol is model-checked in Murphi with two models at the
+smallest size at which requests collide, one of the requests and fills and one
+of the loop, parking and slot table cycle by cycle. ``make model`` runs them
+outside CI. What they check, what they leave out and their counterexamples are
+described in :doc:`protocol_models`.
+
+The self-checking testbench, ``tb/samoa_rce_tb.sv``, is written from this
+specification and the interface document. Each run builds a volume first,
+compares every pixel with the model, and reads the status counters through the
+ring. Together the runs stay under 40 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+   * - ``+test=workload``
+     - Five packets offered alone give the loop latency, then 48 packets of 32 fine passes along z through a tissue-filled cube of 64 resident bricks give the near-tissue rate. Prints ``FIGURE loop_cycles`` (at most 6) and ``FIGURE samples_per_kcycle`` (at least 3,960), and gives the activity for power.
+   * - ``+test=xview``
+     - Packets view 64 voxels of tissue along x at a pitch of 1. Prints its rate for the record.
+   * - ``+test=misses``
+     - Eight pairs of bricks that share a slot, slow and jittered fills and a full park buffer.
+   * - ``+test=contend``
+     - Two packets that each need slots 0 and 1 for different bricks.
+   * - ``+test=slotshare``
+     - Two packets that need bricks 0x100 and 0x104, which share slot 16.
+   * - ``+test=faces``
+     - Rays through every face of the volume, entries at 126.99 on the far faces, and jumps far beyond a face.
+   * - ``+test=volumes``
+     - Two volumes, with a configuration update while the first renders and the second occupancy offered while packets are still in flight.
+   * - ``+test=errors``
+     - Unexpected brick fills, stray occupancy beats and a core reset inside an occupancy.
+   * - ``+test=backpressure``
+     - Gaps and stalls on every port.
+   * - ``+test=resets``
+     - Each reset alone, both together, in mid-traffic, at the minimum length and in every cycle of a configuration crossing, with an access in the first cycle after each reset.
+   * - ``+test=random``
+     - A random volume, random directions, steps and pitches, and random gaps and stalls on the ports.
+
+A run of its own builds the block with ``LANES = 2`` and runs the bench
+against it. There is one sign-off level, ``samoa_rce``. Its limits are locked in
+``signoff/samoa_rce.limits.toml``, and ``signoff/samoa_rce.toml`` includes them
+with the modes ``func`` and ``shift``. ``signoff`` checks the bench on RTL and
+netlists, coverage and mutants, equivalence, crossings, timing in both modes at
+the slow and fast corners, the layout, the power grid and the static drop. The
+project's own scripts measure insertion delay and skew, the macro clock offset,
+the SLVT share and utilization, flush every scan chain, run the four-state reset
+check in Icarus, and hold the placed design to the floorplan (outline,
+keep-outs, pin sides, macro orientation, chains and routing layers).
+
+CI runs ``signoff run --only lock,design,bench`` and the flow through global
+placement, with ``signoff run --early`` and the floorplan check on the placed
+design. ``make signoff`` rebuilds the block from a clean checkout to GDS and
+runs every check. The runs and their results are recorded in ``runs/``.

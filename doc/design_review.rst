@@ -1,0 +1,109 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it, and only faults that could be shown with a failing case were
+kept. A second review of the plan found four more.
+Every finding has been fixed in the plan and the specification. The table gives
+each failing case, its severity, the fix and the test or run that covers it.
+A run marked planned does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Bricks 0x100 and 0x104 share slot 16. One packet requests 0x100, the other finds the slot pending and parks without a request. After the fill both wake, the second misses on a valid slot that still has waiters and parks again, and 0x104 is never requested. Its pixel never leaves, and the next volume is never accepted.
+     - serious
+     - Park entries keep the slot and the brick. A packet's own wake does not count as a waiter at its lookup. When a slot's waiter count returns to zero, every packet parked on it for another brick wakes.
+     - Murphi message model with two bricks on one slot, ``+test=slotshare``
+   * - R2
+     - A ray at z = 127.496 needs voxel 128 in brick 16, which wraps to brick 0. It samples a wrong voxel on a hit and requests the opposite face on a miss. Rays that enter through a far face meet this on their first sample.
+     - serious
+     - The sampled volume is [0, 127) on each axis. Entries are clipped to it and a lane leaves when it leaves it. Positions carry sign and carry bits, so a 60-step jump cannot wrap back inside.
+     - ``+test=faces``, reference model check
+   * - R3
+     - A view along z through a tissue slab gives 44 fine and 5 skip passes, 3.6 samples a cycle, and its fine band needs more bricks than a slot column holds. The planned workload cannot show 4 samples a cycle.
+     - serious
+     - The workload's rays start inside a tissue-filled 32-voxel cube with its 64 bricks resident, clear of brick edges and below the termination threshold, and end by the step limit. Lanes reading one distance word share it.
+     - ``+test=workload``, ``FIGURE samples_per_kcycle``
+   * - R4
+     - A pass limit counts holds and trips round a full park buffer. Behind 40 queued bricks a ray spends about 213 passes waiting and is cut short, so the image depends on fabric latency.
+     - moderate
+     - Each lane keeps its step index, and the limit applies to it. Passes are only a status counter.
+     - ``+test=misses`` with slow fills, pixels against the model
+   * - R5
+     - With the distance bank ``{cy[0], cx[0]}``, a view along x puts lanes at ``cz`` and ``cz + 1`` in one bank for a quarter of the packets, in every pass, so they never skip. Voxel words of one z-plane halve the rate of such views.
+     - moderate
+     - Distance bank ``{cx[0]^cz[0], cy[0]^cz[0]}``, which separates any 2x2 block of cells in any axis plane. The specification states the near-tissue rate for each view axis and pitch.
+     - ``+test=xview``, rate recorded
+   * - R6
+     - The next occupancy starts on the shared stream while a request is pending. The fill waits behind the occupancy, which waits for the fill, and rays of the new volume meanwhile trace the old one.
+     - serious
+     - An interface rule lets an occupancy start only after every request has had its fill and the last pixel has left. ``ray_ready`` is low while an occupancy beat is offered.
+     - ``+test=volumes``, occupancy offered with packets in flight
+   * - R7
+     - With ``LANES = 2`` the second half of a fine pass composites a cycle after the exit delay forms the pixel, and reads after a fill write announced for the next cycle has taken its bank.
+     - serious for ``LANES`` below 4
+     - The exit delay and the fill-write announcement grow by ``ceil(4/LANES) - 1`` cycles.
+     - bench run at ``LANES = 2``, planned
+   * - R8
+     - A core reset after 100 occupancy beats, and beats 100 to 255 are taken as a new occupancy. The field shifts by 12.5 cell planes, so rays skip through tissue.
+     - serious
+     - Occupancy beats carry their number. An occupancy is taken only from beat 0 with ``fill_tlast`` on beat 255, and any other beat is dropped and counted.
+     - ``+test=errors``, core reset inside an occupancy
+   * - R9
+     - A 32-cycle core reset (37.6 ns) ends before the ring's acknowledge falls through the synchronizer (48.2 ns). A sender starting at release takes the stale acknowledge for a new one.
+     - moderate
+     - Core reset of at least 64 cycles. An idle sender waits for a low acknowledge before it raises a request.
+     - ``+test=resets``, minimum lengths in every cycle of a crossing
+   * - R10
+     - At 100 to 200 mW on 0.048 mm2, one source point a bump on a grid shared by both rails gives 4.5 to 9% of static drop against 3%.
+     - serious
+     - Each rail on its own 40 um bump grid, offset 20 um. The sources are the pads' footprints on wide M8 and M9 straps. Power is taken at the first synthesis, and above about 130 mW the grid returns to review.
+     - early power and drop run on the first netlist, planned, then ``signoff`` ir
+   * - R11
+     - Clock gates take 29 to 101 ps at SS, which does not fit the 20 ps left under the 350 ps cap, and an unbalanced gated tree measured 84 ps of skew. A single trunk tap was as far from the west flops as the clock pin.
+     - serious
+     - Two trunk taps, under the distance pairs and under the voxel row. One gate level in every leaf path, with free branches through always-enabled gates. Budget 110 + 40 + 180 ps, the tree estimated at the resistance of M5.
+     - insertion and skew script at the tree and after routing, planned
+   * - R12
+     - Naming SLVT first puts every flip-flop, about 14,000 of 52,000 instances, in SLVT, which is 27% against 25%.
+     - moderate
+     - LVT is named first. SLVT clock buffers are chosen by name and counted.
+     - SLVT share script at every stage, planned
+   * - R13
+     - With 80 ps of skew, scan flops, uncertainty and derate, a stage has about 900 ps of logic and L0 into the macros about 870 ps, not 1,000.
+     - moderate
+     - Stages are budgeted at 900 ps and L0 at 870 ps, derived in the specification.
+     - placed timing at SS of the trial netlist with scan, planned
+   * - R14
+     - Twelve runs that each build a volume at one cell a cycle spend 840,000 cycles before any traffic, repeated on two netlists from four starts and by every mutant.
+     - moderate
+     - The sweeps handle a 32-cell row in a cycle or two, about 5,000 cycles a build.
+     - bench run time in CI, under 40 s for all runs
+   * - R15
+     - Two packets each need the same two slots for different bricks. Each one's miss evicts the brick that the other has just received, and they evict each other forever.
+     - serious
+     - The oldest packet in flight pins the slots of its lowest active lane, so its bricks stay until that lane samples.
+     - Murphi loop model, ``+test=contend``
+   * - R16
+     - The first packet of a new volume enters before its occupancy, is traced through the old volume, and its miss sends a request whose fill waits behind the occupancy, which waits for the packet. The block hangs.
+     - serious
+     - An interface rule offers no packet of a new volume before that volume's occupancy beat 255 is accepted.
+     - ``+test=volumes``
+   * - R17
+     - In a view along x, serving voxel banks lowest lane first lets lanes 0 and 1 run ahead of lanes 2 and 3. After 32 voxels they need bricks on the same slots as the lanes left behind, and the lanes of one packet evict each other's bricks.
+     - serious
+     - When lanes need different words of a bank, the lowest step index wins, and among equal indices the lowest lane. The rows take turns and stay within one step.
+     - ``+test=xview`` through more than 32 voxels of tissue
+   * - R18
+     - A configuration update takes effect in the middle of a volume, so one image mixes two opacity ramps and its later requests carry another volume index.
+     - moderate
+     - The core holds an update as pending and makes it active when occupancy beat 0 is accepted.
+     - ``+test=volumes``, update while the first volume renders
