@@ -1,0 +1,128 @@
+# Protocol models
+
+MODEL_DIR := model/murphi
+MODEL_BUILD := build/murphi
+MODEL_THREADS := 4
+MODEL_TIMEOUT := 300
+MODEL_CC := cc
+
+# Variants: model, edits to its constants, expected outcome
+MODEL_THREE_PACKETS := s/PACKETS : 2;/PACKETS : 3;/; s/PATH_CHOICES : 25/PATH_CHOICES : 125/; s/TAG_CHOICES : 4/TAG_CHOICES : 16/
+MODEL_THREE := $(MODEL_THREE_PACKETS); /^liveness/,$$d
+MODEL_REVIEW := s/FIRST_PATHS : 0/FIRST_PATHS : 6/; s/LAST_PATHS : PATH_CHOICES-1/LAST_PATHS : 6/; s/FIRST_TAGS : 0/FIRST_TAGS : 3/; s/LAST_TAGS : TAG_CHOICES-1/LAST_TAGS : 3/
+MODEL_SAME_BRICK := s/LAST_PATHS : PATH_CHOICES-1/LAST_PATHS : 0/; s/FIRST_TAGS : 0/FIRST_TAGS : 2/; s/LAST_TAGS : TAG_CHOICES-1/LAST_TAGS : 2/
+MODEL_HAND_ON := s/LAST_PATHS : PATH_CHOICES-1/LAST_PATHS : 0/; s/FIRST_TAGS : 0/FIRST_TAGS : 5/; s/LAST_TAGS : TAG_CHOICES-1/LAST_TAGS : 5/
+MODEL_TWO_ENTRIES := s/PARK_ENTRIES : 1/PARK_ENTRIES : 2/
+
+messages_model := residency_messages
+messages_edits :=
+messages_expect := pass
+
+messages_two_entries_model := residency_messages
+messages_two_entries_edits := $(MODEL_TWO_ENTRIES)
+messages_two_entries_expect := pass
+
+messages_unordered_model := residency_messages
+messages_unordered_edits := s/IN_ORDER : true/IN_ORDER : false/
+messages_unordered_expect := pass
+
+messages_three_packets_model := residency_messages
+messages_three_packets_edits := $(MODEL_THREE)
+messages_three_packets_expect := pass
+
+messages_draft_record_model := residency_messages
+messages_draft_record_edits := s/PARK_ON_IDLE_PIN : false/PARK_ON_IDLE_PIN : true/
+messages_draft_record_expect := deadlock
+
+loop_model := residency_loop
+loop_edits :=
+loop_expect := pass
+
+loop_two_entries_model := residency_loop
+loop_two_entries_edits := $(MODEL_TWO_ENTRIES)
+loop_two_entries_expect := pass
+
+loop_three_packets_model := residency_loop
+loop_three_packets_edits := $(MODEL_THREE)
+loop_three_packets_expect := pass
+
+loop_three_packets_two_entries_model := residency_loop
+loop_three_packets_two_entries_edits := $(MODEL_THREE); $(MODEL_TWO_ENTRIES)
+loop_three_packets_two_entries_expect := pass
+
+loop_review_pinned_model := residency_loop
+loop_review_pinned_edits := $(MODEL_REVIEW); s/REQUEST_LIMIT : 0/REQUEST_LIMIT : 4/
+loop_review_pinned_expect := pass
+
+loop_review_pinned_two_entries_model := residency_loop
+loop_review_pinned_two_entries_edits := $(MODEL_REVIEW); $(MODEL_TWO_ENTRIES); s/REQUEST_LIMIT : 0/REQUEST_LIMIT : 4/
+loop_review_pinned_two_entries_expect := pass
+
+loop_wake_case_model := residency_loop
+loop_wake_case_edits := $(MODEL_SAME_BRICK); $(MODEL_TWO_ENTRIES); s/REQUEST_LIMIT : 0/REQUEST_LIMIT : 1/
+loop_wake_case_expect := pass
+
+loop_drain_case_model := residency_loop
+loop_drain_case_edits := $(MODEL_THREE_PACKETS); $(MODEL_HAND_ON); $(MODEL_TWO_ENTRIES); s/REQUEST_LIMIT : 0/REQUEST_LIMIT : 2/
+loop_drain_case_expect := pass
+
+loop_review_unpinned_model := residency_loop
+loop_review_unpinned_edits := $(MODEL_REVIEW); s/PINNING : true/PINNING : false/
+loop_review_unpinned_expect := invariant "fills between samples stay bounded" failed
+
+loop_draft_record_model := residency_loop
+loop_draft_record_edits := s/PARK_ON_IDLE_PIN : false/PARK_ON_IDLE_PIN : true/
+loop_draft_record_expect := deadlock
+
+loop_draft_wake_model := residency_loop
+loop_draft_wake_edits := $(MODEL_TWO_ENTRIES); s/WAKE_ON_PARK : true/WAKE_ON_PARK : false/
+loop_draft_wake_expect := invariant "no parked packet waits for a resident brick" failed
+
+loop_draft_drain_model := residency_loop
+loop_draft_drain_edits := $(MODEL_THREE); s/DRAIN_ON_REPLACE : false/DRAIN_ON_REPLACE : true/
+loop_draft_drain_expect := invariant "a pending slot has no waiters" failed
+
+MODEL_RUNS := messages messages_two_entries messages_unordered \
+  messages_three_packets messages_draft_record \
+  loop loop_two_entries loop_three_packets loop_three_packets_two_entries \
+  loop_review_pinned loop_review_pinned_two_entries loop_wake_case loop_drain_case \
+  loop_review_unpinned \
+  loop_draft_record loop_draft_wake loop_draft_drain
+
+# Check one variant; a run that was meant to fail must fail with its own error
+define model_run
+	@echo "model: $(1): generating from $($(1)_model).m"
+	@sed -e '$($(1)_edits)' $(MODEL_DIR)/$($(1)_model).m > $(MODEL_BUILD)/$(1).m
+	@rumur --quiet --threads $(MODEL_THREADS) --output $(MODEL_BUILD)/$(1).c $(MODEL_BUILD)/$(1).m
+	@$(MODEL_CC) -O2 -mcx16 -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c -lpthread
+	@echo 'model: $(1): checking, expecting $(if $(filter pass,$($(1)_expect)),no error,$($(1)_expect))'
+	@start=$$(date +%s); \
+	timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1; \
+	status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	states=$$(grep -o '[0-9]* states, [0-9]* rules fired' $(MODEL_BUILD)/$(1).log | tail -1); \
+	if [ $$status -eq 124 ]; then \
+	  echo "model: $(1): FAIL, timed out after $(MODEL_TIMEOUT) s"; exit 1; \
+	fi; \
+	if [ '$($(1)_expect)' = pass ]; then \
+	  if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_BUILD)/$(1).log; then \
+	    grep -A3 'error trace for\|violated' $(MODEL_BUILD)/$(1).log; \
+	    echo "model: $(1): FAIL, see $(MODEL_BUILD)/$(1).log"; exit 1; \
+	  fi; \
+	  echo "model: $(1): pass, $$states in $$seconds s"; \
+	else \
+	  if [ $$status -eq 0 ] || ! grep -qF '$($(1)_expect)' $(MODEL_BUILD)/$(1).log; then \
+	    grep -A3 'error trace for\|violated' $(MODEL_BUILD)/$(1).log; \
+	    echo "model: $(1): FAIL, the expected counterexample was not found"; exit 1; \
+	  fi; \
+	  echo "model: $(1): counterexample found as expected, $$states in $$seconds s"; \
+	fi
+
+endef
+
+.PHONY: model
+model:
+	@command -v rumur > /dev/null || { echo "model: rumur is not installed (Debian package rumur)"; exit 1; }
+	@mkdir -p $(MODEL_BUILD)
+	$(foreach run,$(MODEL_RUNS),$(call model_run,$(run)))
+	@echo "model: all $(words $(MODEL_RUNS)) runs as expected"

@@ -1,0 +1,549 @@
+-- Residency messages
+
+const
+  -- Set PINNING to false, or PARK_ON_IDLE_PIN or DRAIN_ON_REPLACE to true,
+  -- to reproduce the counterexamples of the draft rules. IN_ORDER false lets
+  -- the fabric return bricks in any order.
+  PINNING : true;
+  PARK_ON_IDLE_PIN : false;
+  DRAIN_ON_REPLACE : false;
+  IN_ORDER : true;
+
+  PACKETS : 2;
+  SLOTS : 2;
+  TAGS : 2;
+  POINTS : 2;
+  PATHS : 5;
+  PARK_ENTRIES : 1;
+
+  -- Scenarios: PATH_CHOICES is PATHS^PACKETS, TAG_CHOICES is
+  -- TAGS^(SLOTS*(PACKETS-1)). Paths 6 with tags 3 is the case of bricks
+  -- bx 0 and 1 against bx 4 and 5.
+  PATH_CHOICES : 25;
+  TAG_CHOICES : 4;
+  FIRST_PATHS : 0;
+  LAST_PATHS : PATH_CHOICES-1;
+  FIRST_TAGS : 0;
+  LAST_TAGS : TAG_CHOICES-1;
+
+type
+  PacketId : 0..PACKETS-1;
+  PacketCount : 0..PACKETS;
+  SlotId : 0..SLOTS-1;
+  SlotCount : 0..SLOTS;
+  Tag : 0..TAGS-1;
+  PointId : 0..POINTS-1;
+  PathId : 0..PATHS-1;
+
+  SlotState : enum { Invalid, Pending, Valid };
+
+  Slot : record
+    state : SlotState;
+    tag : Tag;
+    waiters : PacketCount;
+    pinned : boolean;
+    flag : boolean;
+  end;
+
+  -- Ghost contents of the slot's voxel words
+  Data : record
+    owner : Tag;
+    complete : boolean;
+  end;
+
+  Place : enum { Queued, Looping, Parked, Done };
+
+  Packet : record
+    path : PathId;
+    want : array [SlotId] of Tag;
+    place : Place;
+    point : PointId;
+    age : PacketId;
+    woken : boolean;
+    wakeSlot : SlotId;
+    parkSlot : SlotId;
+    parkTag : Tag;
+  end;
+
+  Request : record
+    slot : SlotId;
+    tag : Tag;
+  end;
+
+var
+  slot : array [SlotId] of Slot;
+  data : array [SlotId] of Data;
+  packet : array [PacketId] of Packet;
+  entered : PacketCount;
+  fabric : array [SlotId] of Request;
+  fabricLength : SlotCount;
+  filling : boolean;
+  serving : SlotId;
+
+-- Sample points of each path
+
+function Needs(path : PathId; point : PointId; s : SlotId) : boolean;
+begin
+  switch path
+  case 0: return s = 0 & point = 0;
+  case 1: return point = 0;
+  case 2: return point = 0 & s = 0 | point = 1;
+  case 3: return point = 0 | point = 1 & s = 1;
+  else return s = 1 & point = 0;
+  end;
+end;
+
+function LastPoint(path : PathId) : PointId;
+begin
+  if path = 2 | path = 3 then
+    return 1;
+  end;
+  return 0;
+end;
+
+function InFlight(p : PacketId) : boolean;
+begin
+  return packet[p].place = Looping | packet[p].place = Parked;
+end;
+
+function Oldest(p : PacketId) : boolean;
+begin
+  return InFlight(p) & forall q : PacketId do
+    q = p | !InFlight(q) | packet[q].age > packet[p].age
+  end;
+end;
+
+function ParkedCount() : PacketCount;
+var
+  count : PacketCount;
+begin
+  count := 0;
+  for q : PacketId do
+    if packet[q].place = Parked then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function WokenOn(s : SlotId) : PacketCount;
+var
+  count : PacketCount;
+begin
+  count := 0;
+  for q : PacketId do
+    if !isundefined(packet[q].wakeSlot) then
+      if packet[q].wakeSlot = s then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
+function RequestsFor(s : SlotId) : SlotCount;
+var
+  count : SlotCount;
+begin
+  count := 0;
+  if slot[s].flag then
+    count := count + 1;
+  end;
+  for i : SlotId do
+    if i < fabricLength then
+      if fabric[i].slot = s then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
+function Hits(p : PacketId; s : SlotId) : boolean;
+begin
+  return slot[s].state = Valid & slot[s].tag = packet[p].want[s];
+end;
+
+-- Wake the packets parked on a slot
+
+procedure Wake(s : SlotId);
+begin
+  for q : PacketId do
+    if packet[q].place = Parked & !packet[q].woken & packet[q].parkSlot = s then
+      assert isundefined(packet[q].wakeSlot) "wake of a packet that holds a count";
+      packet[q].woken := true;
+      packet[q].wakeSlot := s;
+      slot[s].waiters := slot[s].waiters + 1;
+    end;
+  end;
+end;
+
+procedure ReleasePins();
+begin
+  for s : SlotId do
+    slot[s].pinned := false;
+  end;
+end;
+
+-- Pass one packet through L5
+
+procedure Pass(p : PacketId);
+var
+  before : array [SlotId] of Slot;
+  drained : array [PacketId] of boolean;
+  hit : boolean;
+  oldest : boolean;
+  onlyPinned : boolean;
+  recorded : boolean;
+  recordSlot : SlotId;
+  path : PathId;
+  point : PointId;
+  woken : boolean;
+  wakeSlot : SlotId;
+begin
+  before := slot;
+  path := packet[p].path;
+  point := packet[p].point;
+  oldest := Oldest(p);
+
+  -- Note the waiters of the slot that woke this packet
+  woken := !isundefined(packet[p].wakeSlot);
+  for q : PacketId do
+    drained[q] := false;
+  end;
+  if woken then
+    wakeSlot := packet[p].wakeSlot;
+    assert slot[wakeSlot].state = Valid "woken on a slot that is not valid";
+    for q : PacketId do
+      if packet[q].place = Parked & !packet[q].woken & packet[q].parkSlot = wakeSlot then
+        drained[q] := packet[q].parkTag != slot[wakeSlot].tag;
+      end;
+    end;
+  end;
+
+  -- Look up the neighbourhood
+  hit := true;
+  for s : SlotId do
+    if Needs(path, point, s) & !Hits(p, s) then
+      hit := false;
+    end;
+  end;
+
+  -- Pin the oldest packet's resident bricks
+  if PINNING & oldest then
+    for s : SlotId do
+      if Needs(path, point, s) & Hits(p, s) then
+        slot[s].pinned := true;
+      end;
+    end;
+  end;
+
+  -- Take back the packet's own wake
+  if woken then
+    slot[wakeSlot].waiters := slot[wakeSlot].waiters - 1;
+    undefine packet[p].wakeSlot;
+  end;
+
+  if hit then
+
+    -- Sample and move on
+    for s : SlotId do
+      if Needs(path, point, s) then
+        assert data[s].owner = packet[p].want[s] & data[s].complete "stale data sampled";
+      end;
+    end;
+    if oldest then
+      ReleasePins();
+    end;
+    if point = LastPoint(path) then
+      packet[p].place := Done;
+    else
+      packet[p].point := point + 1;
+    end;
+
+  else
+
+    -- Request or wait for each missed brick
+    onlyPinned := true;
+    for s : SlotId do
+      if Needs(path, point, s) & !Hits(p, s) then
+        if !slot[s].pinned then
+          onlyPinned := false;
+        end;
+        if slot[s].state = Invalid
+           | slot[s].state = Valid & !slot[s].pinned & slot[s].waiters = 0 then
+          slot[s].state := Pending;
+          slot[s].tag := packet[p].want[s];
+          slot[s].flag := true;
+        end;
+      end;
+    end;
+
+    -- Record a pending slot first
+    recorded := false;
+    for s : SlotId do
+      if !recorded & Needs(path, point, s) & !Hits(p, s) & slot[s].state = Pending then
+        recorded := true;
+        recordSlot := s;
+      end;
+    end;
+
+    -- Else the first missed brick, or the first that has woken waiters
+    for s : SlotId do
+      if !recorded & Needs(path, point, s) & !Hits(p, s) then
+        if PARK_ON_IDLE_PIN & !onlyPinned | !PARK_ON_IDLE_PIN & slot[s].waiters > 0 then
+          recorded := true;
+          recordSlot := s;
+        end;
+      end;
+    end;
+
+    -- Park, swap or go round again
+    if recorded then
+      if ParkedCount() < PARK_ENTRIES then
+        packet[p].place := Parked;
+        packet[p].parkSlot := recordSlot;
+        packet[p].parkTag := packet[p].want[recordSlot];
+      else
+        for q : PacketId do
+          if packet[p].place = Looping & packet[q].place = Parked & packet[q].woken then
+            packet[q].place := Looping;
+            packet[q].woken := false;
+            undefine packet[q].parkSlot;
+            undefine packet[q].parkTag;
+            packet[p].place := Parked;
+            packet[p].parkSlot := recordSlot;
+            packet[p].parkTag := packet[p].want[recordSlot];
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  -- Wake the other-brick waiters of a drained slot that stays valid. A slot
+  -- replaced in this pass wakes its waiters with its fill.
+  if woken then
+    if slot[wakeSlot].waiters = 0
+         & (DRAIN_ON_REPLACE | slot[wakeSlot].state = Valid) then
+      for q : PacketId do
+        if drained[q] then
+          packet[q].woken := true;
+          packet[q].wakeSlot := wakeSlot;
+          slot[wakeSlot].waiters := slot[wakeSlot].waiters + 1;
+        end;
+      end;
+    end;
+  end;
+
+  -- Drop the pins of a packet that leaves
+  if packet[p].place = Done & oldest then
+    ReleasePins();
+  end;
+end;
+
+-- Scenario. Packet p takes path (paths / PATHS^p) % PATHS. Packet 0 wants
+-- tag 0 on every slot, and the others take their tags from tags.
+
+ruleset paths : FIRST_PATHS..LAST_PATHS; tags : FIRST_TAGS..LAST_TAGS do
+  startstate "paths"
+  var
+    pathChoice : 0..PATH_CHOICES-1;
+    tagChoice : 0..TAG_CHOICES-1;
+  begin
+    for s : SlotId do
+      slot[s].state := Invalid;
+      undefine slot[s].tag;
+      slot[s].waiters := 0;
+      slot[s].pinned := false;
+      slot[s].flag := false;
+      undefine data[s];
+      undefine fabric[s];
+    end;
+    for p : PacketId do
+      packet[p].place := Queued;
+      packet[p].point := 0;
+      undefine packet[p].age;
+      packet[p].woken := false;
+      undefine packet[p].wakeSlot;
+      undefine packet[p].parkSlot;
+      undefine packet[p].parkTag;
+    end;
+    pathChoice := paths;
+    tagChoice := tags;
+    for p : PacketId do
+      packet[p].path := pathChoice % PATHS;
+      pathChoice := pathChoice / PATHS;
+      for s : SlotId do
+        if p = 0 then
+          packet[p].want[s] := 0;
+        else
+          packet[p].want[s] := tagChoice % TAGS;
+          tagChoice := tagChoice / TAGS;
+        end;
+      end;
+    end;
+    entered := 0;
+    fabricLength := 0;
+    filling := false;
+    undefine serving;
+  end;
+end;
+
+-- Packets
+
+ruleset p : PacketId do
+
+  rule "enter"
+    packet[p].place = Queued
+  ==>
+  begin
+    packet[p].place := Looping;
+    packet[p].age := entered;
+    entered := entered + 1;
+  end;
+
+  rule "pass L5"
+    packet[p].place = Looping
+  ==>
+  begin
+    Pass(p);
+  end;
+
+  rule "leave park buffer"
+    packet[p].place = Parked & packet[p].woken
+  ==>
+  begin
+    packet[p].place := Looping;
+    packet[p].woken := false;
+    undefine packet[p].parkSlot;
+    undefine packet[p].parkTag;
+  end;
+
+end;
+
+-- Requests
+
+rule "send request"
+  exists s : SlotId do slot[s].flag end
+==>
+var
+  chosen : boolean;
+begin
+  chosen := false;
+  for s : SlotId do
+    if !chosen & slot[s].flag then
+      chosen := true;
+      assert slot[s].state = Pending "request from a slot that is not pending";
+      for i : SlotId do
+        if i < fabricLength then
+          assert fabric[i].slot != s "second request for a slot";
+        end;
+      end;
+      slot[s].flag := false;
+      fabric[fabricLength].slot := s;
+      fabric[fabricLength].tag := slot[s].tag;
+      fabricLength := fabricLength + 1;
+    end;
+  end;
+end;
+
+-- Fills
+
+ruleset i : SlotId do
+  rule "fill first write"
+    i < fabricLength & !filling & (IN_ORDER -> i = 0)
+  ==>
+  var
+    s : SlotId;
+  begin
+    s := fabric[i].slot;
+    if !(slot[s].state = Pending & slot[s].tag = fabric[i].tag) then
+      error "fill for a slot that does not expect it";
+    end;
+    data[s].owner := fabric[i].tag;
+    data[s].complete := false;
+    filling := true;
+    serving := i;
+  end;
+end;
+
+rule "fill last write"
+  filling
+==>
+var
+  s : SlotId;
+begin
+  s := fabric[serving].slot;
+  if !(slot[s].state = Pending & slot[s].tag = fabric[serving].tag) then
+    error "fill done for a slot that does not expect it";
+  end;
+  data[s].complete := true;
+  slot[s].state := Valid;
+  Wake(s);
+  for i : SlotId do
+    if i >= serving & i + 1 < fabricLength then
+      fabric[i] := fabric[i + 1];
+    end;
+  end;
+  fabricLength := fabricLength - 1;
+  undefine fabric[fabricLength];
+  filling := false;
+  undefine serving;
+end;
+
+-- Start a new volume once the loop is idle
+
+rule "new volume"
+  entered = PACKETS
+  & (forall p : PacketId do packet[p].place = Done end)
+  & (forall s : SlotId do slot[s].state != Pending end)
+==>
+begin
+  for s : SlotId do
+    assert slot[s].waiters = 0 & !slot[s].pinned "counts or pins left at idle";
+    slot[s].state := Invalid;
+    undefine slot[s].tag;
+    undefine data[s];
+  end;
+  for p : PacketId do
+    packet[p].place := Queued;
+    packet[p].point := 0;
+    undefine packet[p].age;
+  end;
+  entered := 0;
+end;
+
+-- Properties
+
+invariant "a valid slot holds its own brick"
+  forall s : SlotId do
+    slot[s].state = Valid -> data[s].owner = slot[s].tag & data[s].complete
+  end;
+
+invariant "a pending slot has exactly one request, other slots none"
+  forall s : SlotId do
+    RequestsFor(s) = (slot[s].state = Pending ? 1 : 0)
+  end;
+
+invariant "a pending slot has no waiters"
+  forall s : SlotId do
+    slot[s].state = Pending -> slot[s].waiters = 0
+  end;
+
+invariant "waiter count matches the woken packets"
+  forall s : SlotId do
+    slot[s].waiters = WokenOn(s)
+  end;
+
+invariant "park buffer within its size"
+  ParkedCount() <= PARK_ENTRIES;
+
+invariant "no parked packet waits for a resident brick"
+  forall p : PacketId do
+    packet[p].place = Parked & !packet[p].woken ->
+      !(slot[packet[p].parkSlot].state = Valid
+        & slot[packet[p].parkSlot].tag = packet[p].parkTag)
+  end;
+
+liveness "every packet samples"
+  forall p : PacketId do packet[p].place = Done end;
