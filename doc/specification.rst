@@ -330,27 +330,34 @@ requested.
 
 Parking. A packet whose every active lane missed parks, when a park entry is
 free, and records the slot and the brick it waits for: the first missed brick
-of its lowest missing lane that is on a pending slot, else the first missed
-brick. When the buffer is full and a woken packet waits, the two swap: the
-parking packet takes the woken packet's entry and the woken packet enters L0
-in the next cycle. Otherwise the packet goes round again. A packet that
-missed only on pinned slots never parks: it goes round again.
+on a pending slot, else the first missed brick on a slot with woken waiters
+other than this packet. A packet with neither goes round again, because
+nothing would ever wake it. When the buffer is full and a woken packet waits,
+the two swap: the parking packet takes the woken packet's entry and the woken
+packet enters L0 in the next cycle. Otherwise the packet goes round again. A
+packet that parks on a slot in the cycle in which that slot's fill completes
+is parked as woken and counted as a woken waiter, so the wake is not lost.
+L5 and the wakes act on the slot table and the park entries as they stood at
+the start of the cycle.
 
 Wake-up. The last write of a fill makes its slot valid with the fill's tag and
 wakes every packet parked on that slot. Each woken packet adds one to the
 slot's woken-waiter count and takes one away at its next pass through L5,
-whatever the outcome. When the count of a slot returns to zero, every packet
-still parked on that slot (for another brick) is woken too, so that its next
-miss sends its request. A packet's own wake does not count against it at its
-own lookup.
+whatever the outcome. When the count of a slot returns to zero and the slot
+is still valid, every packet still parked on that slot (for another brick) is
+woken too, so that its next miss sends its request. A slot that is replaced
+(made pending) has a count of zero, and the packets parked on it wait for its
+fill. A packet's own wake does not count against it at its own lookup.
 
 Pinning. The oldest packet in flight (by entry order) pins the slots of its
 lowest active lane's neighbourhood whenever it passes L5: each of those slots
 that is valid with the needed tag is pinned. A pinned slot is never replaced.
 The pins are released when that lane samples, when it ends, or when another
 packet becomes the oldest. Pinning guarantees progress: the oldest packet's
-lowest lane always gets every brick that it needs, because once filled for it
-none of them can be replaced. Without it two packets that each need the same
+lowest lane always gets every brick that it needs. A brick is protected once
+the oldest packet has seen it valid at L5, or while that packet is its woken
+waiter, and a packet reaches L5 within seven cycles of a fill, which is before
+the next fill of the in-order stream can complete. Without it two packets that each need the same
 two slots for different bricks can evict each other forever.
 
 Fills. A brick fill is taken when its slot is pending with the brick's tag.
@@ -412,13 +419,17 @@ ignored. Otherwise, in sample order:
 * ``T = T - w``
 * ``L = L + ((w * d) >> 8)``
 * if ``hit`` is 0 and ``alpha`` is not 0: ``hit = 1``, ``depth = min(n, 255)``
-* ``done = 1`` when ``min(1023, (4096 - T) >> 2) >= threshold``
+* ``done = 1`` when ``min(1023, (4096 - T) >> 2) >= max(threshold, 1)``
+
+A threshold of 0 acts as 1, so that a lane can end only on a sample with
+nonzero opacity, which is never a skipped one.
 
 The lane's pixel field is ``{depth[7:0], opacity[9:0], luminance[9:0]}`` with
 ``opacity = min(1023, (4096 - T) >> 2)`` and ``luminance = L >> 2``.
 
-The loop reads a lane's done bit at L0, so it sees a termination one pass
-late, and the compositor ignores the samples that follow. A packet that exits
+The compositor sets a done bit in V7, eight cycles after L5, and the loop
+reads it at L0, so a lane still makes the two passes that follow its last
+sample, and the compositor ignores their samples. A packet that exits
 at L5 reaches pixel formation through a delay equal to the sampler path, so
 its last sample is in before its pixel is formed. Output space is reserved by
 credit at L5: a packet that would exit without a credit goes round again.
