@@ -268,8 +268,11 @@ volume's occupancy beat 255 has been accepted.
 Occupancy in detail
 ~~~~~~~~~~~~~~~~~~~
 
-Beat 0 (without ``fill_tlast``) starts an occupancy. It is accepted only when
-no packet is in flight and no slot is pending. Its acceptance starts a new
+Beat 0 (without ``fill_tlast``) starts an occupancy. The fill port has a
+two-beat input buffer, because ``fill_tready`` comes from a register, so up to
+two beats can be taken at the port before the block looks at them. Beat 0 is
+then held in that buffer, with ``fill_tready`` low, until no packet is in
+flight and no slot is pending. Its acceptance into the builder starts a new
 volume: every slot becomes invalid, the volume is no longer built, and a
 pending configuration becomes active. Beats 1 to 255 must follow in order, and
 ``fill_tlast`` must be high on beat 255 and on no other beat. The forward sweep
@@ -493,7 +496,7 @@ Where requests meet
    * - A packet that would exit without a pixel credit
      - It goes round again.
    * - An occupancy against outstanding fills or packets in flight
-     - ``ray_ready`` falls, and the occupancy beat waits at the port with ``fill_tready`` low until no packet is in flight and no slot is pending. A fill that a packet in flight needs meanwhile cannot pass the waiting beat, and the block hangs. This is why the surroundings must keep rule 1 below.
+     - ``ray_ready`` falls. Beat 0, and possibly beat 1, are taken into the port's input buffer, and then ``fill_tready`` stays low until no packet is in flight and no slot is pending, when the new volume starts. A fill that a packet in flight needs meanwhile cannot pass the waiting beat, and the block hangs. This is why the surroundings must keep rule 1 below.
    * - A configuration update during rendering
      - It stays pending until the next occupancy beat 0 is accepted. Until then the volume index and every parameter of the old configuration apply.
    * - An update during a core reset

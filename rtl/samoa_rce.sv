@@ -89,7 +89,6 @@ module samoa_rce #(
   logic [5:0]   lk_wait_slot;
   logic [3:0]   lk_hit;
   logic         lk_can_wait;
-  logic [3:0]   lk_sampled;
 
   // Requests
   logic         rq_valid;
@@ -252,7 +251,6 @@ module samoa_rce #(
     .lk_wait_slot    (lk_wait_slot),
     .lk_hit          (lk_hit),
     .lk_can_wait     (lk_can_wait),
-    .lk_sampled      (lk_sampled),
     .smp_valid       (smp_valid),
     .smp_id          (smp_id),
     .smp_lanes       (smp_lanes),
@@ -284,7 +282,6 @@ module samoa_rce #(
     .lk_wait_slot    (lk_wait_slot),
     .lk_hit          (lk_hit),
     .lk_can_wait     (lk_can_wait),
-    .lk_sampled      (lk_sampled),
     .pk_write        (pk_write),
     .rec_slot        (rec_slot),
     .rec_woken       (rec_woken),

@@ -1,0 +1,1686 @@
+// Samoa-RCE top-level testbench
+
+`timescale 1ns/1ps
+
+module samoa_rce_tb;
+
+  // Case table sizes
+  localparam int MAX_PACKETS = 4096;
+  localparam int MAX_BRICKS = 4096;
+  localparam int BRICK_LINES = 33;
+  localparam int META_WORDS = 64;
+
+  // Minimum reset lengths
+  localparam int CORE_RESET_CYCLES = 64;
+  localparam int RING_RESET_CYCLES = 8;
+
+  // Registers take their reset values at the third low edge and leave reset at the third high edge
+  localparam int RESET_EDGE = 3;
+  localparam int CLEAR_EDGE = 4;
+
+  // Ring cycles within which an update reaches the core and a capture is fresh
+  localparam int CROSSING_RING_CYCLES = 12;
+
+  // No packet is accepted from the third edge after an occupancy beat is offered
+  localparam int OCCUPANCY_GRACE = 2;
+
+  // Stages of the step loop and packet IDs
+  localparam int LOOP_STAGES = 6;
+  localparam int PACKET_IDS = 16;
+
+  // Configuration fields at reset, bytes 8 down to 0
+  localparam logic [71:0] RING_SHADOW_RESET = {16'h0fff, 8'h00, 16'h03f0, 16'h03ff, 8'h40, 8'h20};
+
+  // Bits of bytes 8 down to 0 that hold configuration fields
+  localparam logic [71:0] RING_SHADOW_MASK = 72'h0f_ff_0f_03_ff_03_ff_ff_ff;
+
+  localparam int ERROR_LIMIT = 8;
+  localparam int QUIET_LIMIT = 60000;
+
+  // Fill beat kinds
+  localparam logic [1:0] OCC_BEAT = 2'd0;
+  localparam logic [1:0] OCC_STRAY = 2'd1;
+  localparam logic [1:0] BRICK_FILL = 2'd2;
+  localparam logic [1:0] BRICK_STRAY = 2'd3;
+
+  typedef struct packed {
+    logic [127:0] data;
+    logic [12:0]  user;
+    logic         last;
+    logic [1:0]   kind;
+    logic         volume;
+  } beat_t;
+
+  typedef struct {
+    int     volume;
+    int     index;
+  } ray_ref_t;
+
+  typedef struct {
+    int     volume;
+    int     index;
+    longint accepted;
+  } flight_t;
+
+  typedef struct {
+    logic [11:0] brick;
+    int          group;
+    int          volume;
+    longint      due;
+    bit          stale;
+  } request_t;
+
+  // Clocks
+  real period_ns = 1.176;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  longint cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+    end
+  end
+
+  // Start the ring clock at a phase that never meets a core edge
+  initial begin
+    #3.217;
+    forever begin
+      #5.0 ring_clk = ~ring_clk;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Design ports
+  logic         rst_n = 1'b0;
+  logic         ray_valid = 1'b0;
+  logic [447:0] ray_data = '0;
+  wire          ray_ready;
+  logic         fill_tvalid = 1'b0;
+  logic [127:0] fill_tdata = '0;
+  logic [12:0]  fill_tuser = '0;
+  logic         fill_tlast = 1'b0;
+  wire          fill_tready;
+  wire          req_valid;
+  wire  [15:0]  req_data;
+  logic         req_ready = 1'b0;
+  wire          pix_valid;
+  wire  [127:0] pix_data;
+  logic         pix_ready = 1'b0;
+  logic         ring_rst_n = 1'b0;
+  logic [1:0]   ring_ctl = 2'd0;
+  logic [7:0]   ring_in = 8'd0;
+  wire  [7:0]   ring_out;
+  logic         scan_en = 1'b0;
+  logic [16:0]  scan_in = '0;
+  wire  [16:0]  scan_out;
+
+  samoa_rce dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .ray_valid   (ray_valid),
+    .ray_data    (ray_data),
+    .ray_ready   (ray_ready),
+    .fill_tvalid (fill_tvalid),
+    .fill_tdata  (fill_tdata),
+    .fill_tuser  (fill_tuser),
+    .fill_tlast  (fill_tlast),
+    .fill_tready (fill_tready),
+    .req_valid   (req_valid),
+    .req_data    (req_data),
+    .req_ready   (req_ready),
+    .pix_valid   (pix_valid),
+    .pix_data    (pix_data),
+    .pix_ready   (pix_ready),
+    .ring_clk    (ring_clk),
+    .ring_rst_n  (ring_rst_n),
+    .ring_ctl    (ring_ctl),
+    .ring_in     (ring_in),
+    .ring_out    (ring_out),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // Case tables, one set for each volume of a case
+  string        case_root = "tests/cases";
+  string        case_name [2];
+  logic [191:0] case_config [2];
+  logic [127:0] occ_a [0:255];
+  logic [127:0] occ_b [0:255];
+  logic [127:0] bricks_a [0:MAX_BRICKS*BRICK_LINES-1];
+  logic [127:0] bricks_b [0:MAX_BRICKS*BRICK_LINES-1];
+  logic [447:0] rays_a [0:MAX_PACKETS-1];
+  logic [447:0] rays_b [0:MAX_PACKETS-1];
+  logic [127:0] pixels_a [0:MAX_PACKETS-1];
+  logic [127:0] pixels_b [0:MAX_PACKETS-1];
+  logic [31:0]  figures_a [0:MAX_PACKETS-1];
+  logic [31:0]  figures_b [0:MAX_PACKETS-1];
+  logic [31:0]  meta [0:META_WORDS-1];
+  logic [7:0]   config_file [0:23];
+  logic [31:0]  figures_file [0:2*MAX_PACKETS-1];
+  int           packet_count [2];
+  int           brick_count [2];
+  int           measured_first [2];
+  int           measured_count [2];
+  longint       resident_samples [2];
+  longint       resident_passes [2];
+  bit           lanes_terminate [2];
+  int           brick_group [2][4096];
+
+  // Run settings
+  string test_name = "workload";
+  int    seed = 1;
+  int    lanes = 4;
+  int    ray_gap = 0;
+  int    fill_gap = 0;
+  int    fill_spacing = 0;
+  int    fill_latency = 4;
+  int    fill_jitter = 0;
+  int    req_stall = 0;
+  int    pix_stall = 0;
+  int    pix_burst = 0;
+
+  // Agent state
+  ray_ref_t ray_queue [$];
+  flight_t  in_flight [$];
+  beat_t    fill_queue [$];
+  request_t fabric_queue [$];
+  beat_t    fill_beat = '0;
+  bit       ray_fire = 1'b0;
+  bit       fill_fire = 1'b0;
+  bit       req_fire = 1'b0;
+  bit       pix_fire = 1'b0;
+  ray_ref_t ray_offered;
+  int       fill_idle = 0;
+  int       pix_hold = 0;
+  int       ready_force = 0;
+  bit       req_seen_valid = 1'b0;
+  logic [15:0] req_seen_data = '0;
+  bit       pix_seen_valid = 1'b0;
+  logic [127:0] pix_seen_data = '0;
+  int       occupancy_wait = 0;
+  int       reset_low_edges = 0;
+  int       reset_high_edges = 0;
+  bit       reset_done = 1'b0;
+  int       quiet_cycles = 0;
+  realtime  ring_edge_time = -1.0;
+  event     agents_done;
+
+  // Expected state of the design
+  int          active_volume = 0;
+  logic [3:0]  pending_volume_index = 4'd0;
+  logic [3:0]  active_volume_index = 4'd0;
+  bit          config_pending = 1'b0;
+  bit          rays_allowed = 1'b0;
+  bit          occupancy_open = 1'b0;
+  int          occupancies_done = 0;
+  int          requests_seen = 0;
+  int          fills_done = 0;
+  int          packets_accepted = 0;
+  int          stray_fills = 0;
+  int          stray_beats = 0;
+  int          slot_brick [64];
+  int          pixels_received = 0;
+  longint      last_pixel_cycle = 0;
+  longint      last_latency = 0;
+  longint      beat0_cycle = 0;
+  longint      beat255_cycle = 0;
+  longint      first_ray_cycle = 0;
+  bit          first_ray_pending = 1'b0;
+  logic [71:0] ring_shadow = '0;
+  int          access_ray = -1;
+  logic [11:0] access_brick = 12'hfff;
+
+  // Measured wave
+  bit     wave_open = 1'b0;
+  longint wave_first_accept = -1;
+  longint wave_cycle [$];
+  int     wave_samples [$];
+
+  // Last status read
+  logic [31:0] status_samples = '0;
+  logic [31:0] status_passes = '0;
+
+  // Results
+  int    errors = 0;
+  bit    finished = 1'b0;
+  string phase = "start";
+
+  // Report helpers
+  function automatic void note(string text);
+    $display("[%0d] %s: %s", cycle, phase, text);
+  endfunction
+
+  // Report once, since the time step runs on after $finish
+  function automatic void finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    $display("[%0d] %s: %0d errors", cycle, test_name, errors);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%s: %0d errors, the first is the first ERROR line above", test_name, errors);
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(string text);
+    if (finished) begin
+      return;
+    end
+    errors++;
+    $display("[%0d] %s: ERROR %s", cycle, phase, text);
+    if (errors >= ERROR_LIMIT) begin
+      $display("[%0d] %s: stopping after %0d errors", cycle, phase, errors);
+      finish_run();
+    end
+  endfunction
+
+  // Show what the environment still waits for
+  function automatic void report_state();
+    note($sformatf("%0d packets queued, %0d in flight, %0d requests at the fabric, %0d fill beats queued",
+                   ray_queue.size(), in_flight.size(), fabric_queue.size(), fill_queue.size()));
+    note($sformatf("ray_valid %b ray_ready %b fill_tvalid %b fill_tready %b req_valid %b pix_valid %b",
+                   ray_valid, ray_ready, fill_tvalid, fill_tready, req_valid, pix_valid));
+    foreach (slot_brick[slot]) begin
+      if (slot_brick[slot] >= 0) begin
+        note($sformatf("slot %0d waits for brick %03h", slot, slot_brick[slot]));
+      end
+    end
+  endfunction
+
+  // Case access
+  function automatic logic [447:0] ray_packet(int volume, int index);
+    return volume == 0 ? rays_a[index] : rays_b[index];
+  endfunction
+
+  function automatic logic [127:0] expected_pixel(int volume, int index);
+    return volume == 0 ? pixels_a[index] : pixels_b[index];
+  endfunction
+
+  function automatic logic [31:0] packet_figures(int volume, int index);
+    return volume == 0 ? figures_a[index] : figures_b[index];
+  endfunction
+
+  function automatic logic [127:0] brick_line(int volume, int line);
+    return volume == 0 ? bricks_a[line] : bricks_b[line];
+  endfunction
+
+  function automatic logic [127:0] occupancy_beat(int volume, int beat);
+    return volume == 0 ? occ_a[beat] : occ_b[beat];
+  endfunction
+
+  function automatic logic [15:0] pixel_address(int volume, int index);
+    logic [447:0] packet = ray_packet(volume, index);
+    return packet[447:432];
+  endfunction
+
+  function automatic int brick_slot(logic [11:0] brick);
+    return {brick[9:8], brick[5:4], brick[1:0]};
+  endfunction
+
+  function automatic bit file_exists(string path);
+    int handle = $fopen(path, "r");
+    if (handle == 0) begin
+      return 1'b0;
+    end
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  function automatic string case_file(string name, string stem, string suffix);
+    return {case_root, "/", name, "/", stem, suffix, ".hex"};
+  endfunction
+
+  // Tell whether any lane of an expected pixel reached the termination threshold
+  function automatic bit any_lane_done(logic [127:0] pixel, logic [191:0] config_bytes);
+    logic [9:0] threshold = {config_bytes[41:40], config_bytes[39:32]};
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [27:0] field = pixel[28*lane +: 28];
+      if (field[19:10] >= threshold) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Load one volume of a case
+  task automatic load_case(string name, int volume, string suffix);
+    int second;
+
+    foreach (config_file[i]) begin
+      config_file[i] = 8'd0;
+    end
+    foreach (meta[i]) begin
+      meta[i] = 32'd0;
+    end
+    for (int stem = 0; stem < 6; stem++) begin
+      string path = case_file(name, stem == 0 ? "config" : stem == 1 ? "occ" : stem == 2 ? "bricks" :
+                              stem == 3 ? "rays" : stem == 4 ? "pixels" : "meta", stem == 5 ? "" : suffix);
+      if (!file_exists(path)) begin
+        fail($sformatf("case file %s is missing", path));
+        finish_run();
+      end
+    end
+    case_name[volume] = suffix == "" ? name : {name, " volume 2"};
+    $readmemh(case_file(name, "config", suffix), config_file);
+    $readmemh(case_file(name, "meta", ""), meta);
+    for (int i = 0; i < 24; i++) begin
+      case_config[volume][8*i +: 8] = config_file[i];
+    end
+    second = suffix == "" ? 0 : 1;
+    packet_count[volume] = meta[3 * second];
+    brick_count[volume] = meta[3 * second + 1];
+    measured_first[volume] = second == 0 ? meta[6] : 0;
+    measured_count[volume] = second == 0 ? meta[7] : 0;
+    resident_samples[volume] = meta[9 + second];
+    resident_passes[volume] = meta[11 + second];
+    if (packet_count[volume] > MAX_PACKETS || brick_count[volume] > MAX_BRICKS) begin
+      fail($sformatf("case %s is larger than the bench tables", case_name[volume]));
+      finish_run();
+    end
+
+    if (volume == 0) begin
+      $readmemh(case_file(name, "occ", suffix), occ_a);
+      if (brick_count[volume] > 0) begin
+        $readmemh(case_file(name, "bricks", suffix), bricks_a);
+      end
+      $readmemh(case_file(name, "rays", suffix), rays_a);
+      $readmemh(case_file(name, "pixels", suffix), pixels_a);
+    end else begin
+      $readmemh(case_file(name, "occ", suffix), occ_b);
+      if (brick_count[volume] > 0) begin
+        $readmemh(case_file(name, "bricks", suffix), bricks_b);
+      end
+      $readmemh(case_file(name, "rays", suffix), rays_b);
+      $readmemh(case_file(name, "pixels", suffix), pixels_b);
+    end
+
+    // Take this volume's pass and sample figures, which follow the first volume's
+    load_figures(name, volume, second == 0 ? 0 : meta[0]);
+
+    // Index the served bricks
+    for (int brick = 0; brick < 4096; brick++) begin
+      brick_group[volume][brick] = -1;
+    end
+    for (int group = 0; group < brick_count[volume]; group++) begin
+      logic [127:0] head = brick_line(volume, BRICK_LINES * group);
+      if (brick_group[volume][head[11:0]] >= 0) begin
+        fail($sformatf("case %s serves brick %03h twice", case_name[volume], head[11:0]));
+      end
+      brick_group[volume][head[11:0]] = group;
+    end
+
+    // Check that each expected pixel carries its packet's address
+    lanes_terminate[volume] = 1'b0;
+    for (int index = 0; index < packet_count[volume]; index++) begin
+      logic [127:0] pixel = expected_pixel(volume, index);
+      if (pixel[127:112] != pixel_address(volume, index)) begin
+        fail($sformatf("case %s packet %0d: pixel address %04h, ray address %04h", case_name[volume], index,
+                       pixel[127:112], pixel_address(volume, index)));
+      end
+      lanes_terminate[volume] |= any_lane_done(pixel, case_config[volume]);
+    end
+    note($sformatf("case %s: %0d packets, %0d bricks, volume index %0d", case_name[volume], packet_count[volume],
+                   brick_count[volume], case_config[volume][51:48]));
+  endtask
+
+  task automatic load_figures(string name, int volume, int first);
+    foreach (figures_file[i]) begin
+      figures_file[i] = 32'd0;
+    end
+    if (file_exists(case_file(name, "packets", ""))) begin
+      $readmemh(case_file(name, "packets", ""), figures_file);
+    end
+    for (int index = 0; index < MAX_PACKETS; index++) begin
+      if (volume == 0) begin
+        figures_a[index] = figures_file[first + index];
+      end else begin
+        figures_b[index] = figures_file[first + index];
+      end
+    end
+  endtask
+
+  // Transfers seen at the ports
+  task automatic ray_accepted();
+    flight_t entry;
+    entry.volume = ray_offered.volume;
+    entry.index = ray_offered.index;
+    entry.accepted = cycle;
+    in_flight.push_back(entry);
+    if (rst_n) begin
+      packets_accepted++;
+    end
+    if (in_flight.size() > PACKET_IDS) begin
+      fail($sformatf("ray packet %0d accepted with all %0d packet IDs in use", entry.index, PACKET_IDS));
+    end
+    if (!rays_allowed) begin
+      fail($sformatf("ray packet %0d accepted before its volume's occupancy was complete", entry.index));
+    end
+    if (first_ray_pending) begin
+      first_ray_pending = 1'b0;
+      first_ray_cycle = cycle;
+    end
+    if (wave_open && wave_first_accept < 0) begin
+      wave_first_accept = cycle;
+    end
+  endtask
+
+  task automatic fill_accepted();
+    logic [11:0] brick = fill_beat.user[11:0];
+    case (fill_beat.kind)
+      OCC_BEAT: begin
+        if (fill_beat.user[7:0] == 8'd0) begin
+          if (in_flight.size() != 0) begin
+            fail($sformatf("occupancy beat 0 accepted with %0d packets in flight", in_flight.size()));
+          end
+          if (requests_seen != fills_done) begin
+            fail($sformatf("occupancy beat 0 accepted with %0d requests unfilled", requests_seen - fills_done));
+          end
+          rays_allowed = 1'b0;
+          occupancy_open = 1'b1;
+          active_volume = fill_beat.volume;
+          active_volume_index = pending_volume_index;
+          config_pending = 1'b0;
+          beat0_cycle = cycle;
+        end
+        if (fill_beat.last) begin
+          rays_allowed = 1'b1;
+          occupancy_open = 1'b0;
+          occupancies_done++;
+          beat255_cycle = cycle;
+          first_ray_pending = 1'b1;
+        end
+      end
+      OCC_STRAY: begin
+        occupancy_open = 1'b0;
+        if (rst_n) begin
+          stray_beats++;
+        end
+      end
+      BRICK_FILL: begin
+        if (fill_beat.last) begin
+          fills_done++;
+          slot_brick[brick_slot(brick)] = -1;
+        end
+      end
+      default: begin
+        if (fill_beat.last && rst_n) begin
+          stray_fills++;
+        end
+      end
+    endcase
+  endtask
+
+  task automatic request_accepted();
+    request_t request;
+    int slot;
+    request.brick = req_seen_data[11:0];
+    request.volume = active_volume;
+    request.group = brick_group[active_volume][request.brick];
+    request.due = cycle + fill_latency + (fill_jitter > 0 ? $urandom_range(fill_jitter, 0) : 0);
+    request.stale = 1'b0;
+    slot = brick_slot(request.brick);
+    if (rst_n) begin
+      requests_seen++;
+    end
+    if (req_seen_data[15:12] != active_volume_index) begin
+      fail($sformatf("request %04h carries volume %0d, the configuration says %0d", req_seen_data,
+                     req_seen_data[15:12], active_volume_index));
+    end
+    if (request.group < 0) begin
+      fail($sformatf("request for brick %03h, which case %s does not serve", request.brick,
+                     case_name[active_volume]));
+      return;
+    end
+    if (slot_brick[slot] >= 0) begin
+      fail($sformatf("request for brick %03h on slot %0d, where brick %03h is still pending", request.brick, slot,
+                     slot_brick[slot]));
+    end
+    if (occupancy_open || (fill_queue.size() > 0 && fill_queue[$].kind == OCC_BEAT)) begin
+      fail($sformatf("request for brick %03h while an occupancy waits on the fill stream", request.brick));
+    end
+    slot_brick[slot] = request.brick;
+    fabric_queue.push_back(request);
+  endtask
+
+  task automatic pixel_accepted();
+    logic [15:0] address = pix_seen_data[127:112];
+    int match = -1;
+    int same = -1;
+    flight_t entry;
+    logic [127:0] expected;
+    logic [31:0] figures;
+
+    for (int i = 0; i < in_flight.size(); i++) begin
+      if (pixel_address(in_flight[i].volume, in_flight[i].index) == address) begin
+        if (same < 0) begin
+          same = i;
+        end
+        if (expected_pixel(in_flight[i].volume, in_flight[i].index) == pix_seen_data) begin
+          match = i;
+          break;
+        end
+      end
+    end
+    if (same < 0) begin
+      fail($sformatf("pixel %032h for address %04h, which no packet in flight has", pix_seen_data, address));
+      return;
+    end
+    if (match < 0) begin
+      match = same;
+      expected = expected_pixel(in_flight[same].volume, in_flight[same].index);
+      fail($sformatf("pixel mismatch for packet %0d of %s at address %04h", in_flight[same].index,
+                     case_name[in_flight[same].volume], address));
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [27:0] got = pix_seen_data[28*lane +: 28];
+        logic [27:0] want = expected[28*lane +: 28];
+        $display("    lane %0d: depth %0d opacity %0d luminance %0d, expected depth %0d opacity %0d luminance %0d",
+                 lane, got[27:20], got[19:10], got[9:0], want[27:20], want[19:10], want[9:0]);
+      end
+    end
+    entry = in_flight[match];
+    in_flight.delete(match);
+    figures = packet_figures(entry.volume, entry.index);
+    pixels_received++;
+    last_pixel_cycle = cycle;
+    last_latency = cycle - entry.accepted;
+    if (wave_open) begin
+      wave_cycle.push_back(cycle);
+      wave_samples.push_back(figures[15:0]);
+    end
+  endtask
+
+  // Check the port rules at each edge
+  task automatic check_ports();
+    bit in_reset = reset_low_edges >= RESET_EDGE || (reset_done && reset_high_edges > 0 &&
+                                                    reset_high_edges < RESET_EDGE);
+    bit settled = reset_done && reset_high_edges > 0;
+
+    if (reset_done && $isunknown({ray_ready, fill_tready, req_valid, pix_valid})) begin
+      fail("a ready or valid output is unknown after reset");
+    end
+    if (in_reset && (ray_ready || fill_tready || req_valid || pix_valid)) begin
+      fail($sformatf("port open while the core is in reset: ray_ready %b fill_tready %b req_valid %b pix_valid %b",
+                     ray_ready, fill_tready, req_valid, pix_valid));
+    end
+
+    // Hold valid and data until accepted
+    if (settled && req_seen_valid && !req_fire && (!req_valid || req_data != req_seen_data)) begin
+      fail($sformatf("request %04h withdrawn or changed to %b/%04h before it was accepted", req_seen_data,
+                     req_valid, req_data));
+    end
+    if (settled && pix_seen_valid && !pix_fire && (!pix_valid || pix_data != pix_seen_data)) begin
+      fail($sformatf("pixel %032h withdrawn or changed before it was accepted", pix_seen_data));
+    end
+
+    // Keep rays out while an occupancy beat waits
+    if (fill_tvalid && fill_beat.user[12] && !fill_fire) begin
+      occupancy_wait++;
+    end else begin
+      occupancy_wait = 0;
+    end
+    if (occupancy_wait >= OCCUPANCY_GRACE && ray_ready) begin
+      fail($sformatf("ray_ready is high while an occupancy beat has waited %0d cycles", occupancy_wait));
+    end
+  endtask
+
+  // Offer the next ray packet
+  task automatic drive_ray();
+    if (ray_fire) begin
+      ray_valid = 1'b0;
+    end
+    if (!ray_valid && ray_queue.size() > 0 && ($urandom_range(99, 0) >= ray_gap)) begin
+      ray_offered = ray_queue.pop_front();
+      ray_valid = 1'b1;
+      ray_data = ray_packet(ray_offered.volume, ray_offered.index);
+    end
+    if (!ray_valid) begin
+      for (int word = 0; word < 14; word++) begin
+        ray_data[32*word +: 32] = $urandom();
+      end
+    end
+  endtask
+
+  // Offer the next fill beat
+  task automatic drive_fill();
+    if (fill_fire) begin
+      fill_tvalid = 1'b0;
+      fill_idle = 0;
+    end
+    if (!fill_tvalid) begin
+      fill_idle++;
+    end
+
+    // Answer requests in order once their latency has passed
+    if (fabric_queue.size() > 0 && fabric_queue[0].due <= cycle) begin
+      request_t request = fabric_queue.pop_front();
+      for (int beat = 0; beat < 32; beat++) begin
+        beat_t entry;
+        entry.data = brick_line(request.volume, BRICK_LINES * request.group + 1 + beat);
+        entry.user = {1'b0, request.brick};
+        entry.last = beat == 31;
+        entry.kind = request.stale ? BRICK_STRAY : BRICK_FILL;
+        entry.volume = request.volume[0];
+        fill_queue.push_back(entry);
+      end
+    end
+
+    if (!fill_tvalid && fill_queue.size() > 0 && fill_idle > fill_spacing && ($urandom_range(99, 0) >= fill_gap)) begin
+      fill_beat = fill_queue.pop_front();
+      fill_tvalid = 1'b1;
+      fill_tdata = fill_beat.data;
+      fill_tuser = fill_beat.user;
+      fill_tlast = fill_beat.last;
+    end
+    if (!fill_tvalid) begin
+      fill_tdata = {$urandom(), $urandom(), $urandom(), $urandom()};
+      fill_tuser = 13'($urandom());
+      fill_tlast = 1'($urandom());
+    end
+  endtask
+
+  // Drive the two ready inputs
+  task automatic drive_readies();
+    if (ready_force > 0) begin
+      ready_force--;
+      req_ready = 1'b1;
+      pix_ready = 1'b1;
+      return;
+    end
+    req_ready = $urandom_range(99, 0) >= req_stall;
+    if (pix_hold > 0) begin
+      pix_hold--;
+      pix_ready = 1'b0;
+    end else begin
+      pix_ready = $urandom_range(99, 0) >= pix_stall;
+      if (pix_burst > 0 && $urandom_range(999, 0) == 0) begin
+        pix_hold = pix_burst;
+      end
+    end
+  endtask
+
+  // Port agents, between the rising edges
+  always @(negedge clk) begin
+    if (rst_n) begin
+      reset_high_edges++;
+      reset_low_edges = 0;
+    end else begin
+      reset_low_edges++;
+      reset_high_edges = 0;
+    end
+
+    // Account the transfers of the edge just passed, once reset has acted
+    if (!reset_done) begin
+      ray_fire = 1'b0;
+      fill_fire = 1'b0;
+      req_fire = 1'b0;
+      pix_fire = 1'b0;
+    end
+    if (reset_low_edges >= CLEAR_EDGE) begin
+      reset_done = 1'b1;
+    end
+    if (pix_fire) begin
+      pixel_accepted();
+    end
+    if (ray_fire) begin
+      ray_accepted();
+    end
+    if (fill_fire) begin
+      fill_accepted();
+    end
+    if (req_fire) begin
+      request_accepted();
+    end
+    check_ports();
+
+    if (ray_fire || fill_fire || req_fire || pix_fire) begin
+      quiet_cycles = 0;
+    end else begin
+      quiet_cycles++;
+    end
+    if (quiet_cycles > QUIET_LIMIT) begin
+      fail($sformatf("watchdog: no transfer on any port for %0d cycles", QUIET_LIMIT));
+      report_state();
+      finish_run();
+    end
+
+    // Drive the next cycle
+    drive_ray();
+    drive_fill();
+    drive_readies();
+
+    // Decide the transfers of the next edge
+    ray_fire = ray_valid && ray_ready;
+    fill_fire = fill_tvalid && fill_tready;
+    req_fire = req_valid && req_ready;
+    pix_fire = pix_valid && pix_ready;
+    req_seen_valid = req_valid;
+    req_seen_data = req_data;
+    pix_seen_valid = pix_valid;
+    pix_seen_data = pix_data;
+    -> agents_done;
+  end
+
+  // Sequence steps
+  task automatic tick(int count = 1);
+    repeat (count) begin
+      @(agents_done);
+    end
+  endtask
+
+  task automatic ring_tick(int count = 1);
+    repeat (count) begin
+      @(negedge ring_clk);
+    end
+    ring_edge_time = $realtime;
+    quiet_cycles = 0;
+  endtask
+
+  // Move to a falling ring edge unless already there
+  task automatic ring_align();
+    if ($realtime != ring_edge_time) begin
+      ring_tick();
+    end
+  endtask
+
+  task automatic start_phase(string name);
+    phase = name;
+    note("start");
+  endtask
+
+  // Shift a whole segment in, first byte to offset 23
+  task automatic ring_shift(logic [191:0] segment);
+    ring_align();
+    for (int offset = 23; offset >= 0; offset--) begin
+      ring_ctl = 2'd1;
+      ring_in = segment[8*offset +: 8];
+      ring_tick();
+    end
+    ring_ctl = 2'd0;
+  endtask
+
+  task automatic ring_update();
+    ring_align();
+    ring_ctl = 2'd3;
+    ring_tick();
+    ring_ctl = 2'd0;
+  endtask
+
+  // Capture status and shift all 24 bytes out
+  task automatic ring_capture(output logic [191:0] segment);
+    ring_align();
+    ring_ctl = 2'd2;
+    ring_tick();
+    ring_ctl = 2'd1;
+    ring_in = 8'($urandom());
+    segment[191:184] = ring_out;
+    for (int offset = 22; offset >= 0; offset--) begin
+      ring_tick();
+      ring_in = 8'($urandom());
+      segment[8*offset +: 8] = ring_out;
+      if (offset == 0) begin
+        ring_ctl = 2'd0;
+      end
+    end
+  endtask
+
+  // Update a shifted-in configuration and let it cross to the core
+  task automatic update_config(logic [191:0] segment, string label);
+    ring_update();
+    ring_tick(CROSSING_RING_CYCLES);
+    pending_volume_index = segment[51:48];
+    config_pending = 1'b1;
+    ring_shadow = segment[71:0] & RING_SHADOW_MASK;
+    note($sformatf("configuration %s updated (volume index %0d, step limit %0d)", label, segment[51:48],
+                   segment[67:56]));
+  endtask
+
+  // Program a configuration through the ring
+  task automatic program_config(logic [191:0] segment, string label);
+    ring_shift(segment);
+    update_config(segment, label);
+  endtask
+
+  // Read status and compare it with what the ports have seen
+  task automatic check_status(string label, bit built = 1'b1);
+    logic [191:0] status;
+    logic [15:0]  packets;
+    logic [15:0]  misses;
+    logic [7:0]   unexpected;
+    logic [7:0]   dropped;
+    logic [7:0]   flags;
+
+    ring_tick(CROSSING_RING_CYCLES);
+    ring_capture(status);
+    status_samples = status[103:72];
+    status_passes = status[135:104];
+    packets = status[151:136];
+    misses = status[167:152];
+    unexpected = status[175:168];
+    dropped = status[183:176];
+    flags = status[191:184];
+    note($sformatf("status %s: samples %0d passes %0d packets %0d misses %0d unexpected %0d dropped %0d flags %08b",
+                   label, status_samples, status_passes, packets, misses, unexpected, dropped, flags));
+    if (packets != 16'(packets_accepted)) begin
+      fail($sformatf("status packets %0d, the ray port accepted %0d", packets, packets_accepted));
+    end
+    if (misses != 16'(requests_seen)) begin
+      fail($sformatf("status misses %0d, the request port sent %0d", misses, requests_seen));
+    end
+    if (unexpected != 8'(stray_fills)) begin
+      fail($sformatf("status unexpected %0d, %0d bricks that no request asked for were sent", unexpected,
+                     stray_fills));
+    end
+    if (dropped != 8'(stray_beats)) begin
+      fail($sformatf("status occ_dropped %0d, %0d stray occupancy beats were sent", dropped, stray_beats));
+    end
+    if (flags != {5'd0, config_pending, 1'b0, built}) begin
+      fail($sformatf("status flags %03b, expected configuration pending %b, packets in flight 0, volume built %b",
+                     flags, config_pending, built));
+    end
+    if (status[71:0] != ring_shadow) begin
+      fail($sformatf("status bytes 8 to 0 read %018h, the ring's configuration shadow should be %018h",
+                     status[71:0], ring_shadow));
+    end
+  endtask
+
+  // Compare the growth of the sample and pass counters with the model
+  task automatic check_counter_growth(string label, logic [31:0] samples_before, logic [31:0] passes_before,
+                                      longint samples, longint passes, bit exact_passes);
+    logic [31:0] issued = status_samples - samples_before;
+    logic [31:0] passed = status_passes - passes_before;
+    note($sformatf("%s: the design issued %0d samples in %0d passes, the model %0d in %0d", label, issued, passed,
+                   samples, passes));
+    if (issued != 32'(samples)) begin
+      fail($sformatf("%s: %0d samples issued, the model issues %0d", label, issued, samples));
+    end
+
+    // A packet without a pixel credit goes round again, so only packets alone pass exactly as often as the model
+    if (exact_passes ? passed != 32'(passes) : passed < 32'(passes)) begin
+      fail($sformatf("%s: %0d passes, the model has %0d", label, passed, passes));
+    end
+  endtask
+
+  // Wait until the fabric has sent every fill it owes
+  task automatic wait_fills();
+    while (fabric_queue.size() > 0 || fill_queue.size() > 0 || fill_tvalid) begin
+      tick();
+    end
+  endtask
+
+  // Send a full occupancy, optionally with a brick inside it, and wait for its last beat
+  task automatic send_occupancy(int volume, int brick_after = -1);
+    int done = occupancies_done;
+    longint start;
+    wait_fills();
+    start = cycle;
+    for (int beat = 0; beat < 256; beat++) begin
+      beat_t entry;
+      entry.data = occupancy_beat(volume, beat);
+      entry.user = {1'b1, 4'd0, 8'(beat)};
+      entry.last = beat == 255;
+      entry.kind = OCC_BEAT;
+      entry.volume = volume[0];
+      fill_queue.push_back(entry);
+      if (beat == brick_after) begin
+        queue_stray_brick(access_brick);
+      end
+    end
+    while (occupancies_done == done) begin
+      tick();
+      if (cycle - start > 200000) begin
+        fail($sformatf("occupancy of %s not accepted after 200000 cycles", case_name[volume]));
+        finish_run();
+      end
+    end
+    note($sformatf("occupancy of %s accepted, beat 0 waited %0d cycles", case_name[volume], beat0_cycle - start));
+  endtask
+
+  // Queue ray packets
+  task automatic queue_rays(int volume, int first, int count, int skip = -1);
+    for (int index = first; index < first + count; index++) begin
+      ray_ref_t entry;
+      entry.volume = volume;
+      entry.index = index;
+      if (index != skip) begin
+        ray_queue.push_back(entry);
+      end
+    end
+  endtask
+
+  // Wait until every packet is out and every request is filled
+  task automatic wait_idle(string what, longint limit = 400000);
+    longint start = cycle;
+    while (ray_queue.size() > 0 || ray_valid || in_flight.size() > 0 || fabric_queue.size() > 0 ||
+           fill_queue.size() > 0 || fill_tvalid || requests_seen != fills_done) begin
+      tick();
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: not done after %0d cycles, %0d packets queued, %0d in flight, %0d requests unfilled",
+                       what, limit, ray_queue.size(), in_flight.size(), requests_seen - fills_done));
+        report_state();
+        finish_run();
+      end
+    end
+  endtask
+
+  // Render packets of a volume and check their pixels
+  task automatic render(int volume, string label, int first = 0, int count = -1);
+    longint start = cycle;
+    int pixels_before = pixels_received;
+    int requests = requests_seen;
+    queue_rays(volume, first, count < 0 ? packet_count[volume] : count);
+    wait_idle(label);
+    note($sformatf("%s: %0d pixels in %0d cycles, %0d requests", label, pixels_received - pixels_before, cycle - start,
+                   requests_seen - requests));
+  endtask
+
+  // Offer a brick that no request asked for
+  task automatic queue_stray_brick(logic [11:0] brick);
+    for (int beat = 0; beat < 32; beat++) begin
+      beat_t entry;
+      entry.data = {$urandom(), $urandom(), $urandom(), $urandom()};
+      entry.user = {1'b0, brick};
+      entry.last = beat == 31;
+      entry.kind = BRICK_STRAY;
+      entry.volume = 1'b0;
+      fill_queue.push_back(entry);
+    end
+  endtask
+
+  // Offer one occupancy beat that must be dropped, or that starts a volume
+  task automatic queue_occupancy_beat(int volume, int beat, logic last, logic [1:0] kind);
+    beat_t entry;
+    entry.data = occupancy_beat(volume, beat);
+    entry.user = {1'b1, 4'd0, 8'(beat)};
+    entry.last = last;
+    entry.kind = kind;
+    entry.volume = volume[0];
+    fill_queue.push_back(entry);
+  endtask
+
+  // Pick a brick that the case never serves, other than skip
+  function automatic logic [11:0] unserved_brick(int volume, int skip = -1);
+    for (int brick = 4095; brick >= 0; brick--) begin
+      if (brick_group[volume][brick] < 0 && brick != skip) begin
+        return 12'(brick);
+      end
+    end
+    return 12'hfff;
+  endfunction
+
+  // Forget what a core reset removes, while the fabric still answers every request it took
+  task automatic clear_core_state(bit access);
+    in_flight.delete();
+    ray_queue.delete();
+    foreach (fabric_queue[i]) begin
+      fabric_queue[i].stale = 1'b1;
+    end
+    foreach (fill_queue[i]) begin
+      if (fill_queue[i].kind == OCC_BEAT) begin
+        fill_queue[i].kind = OCC_STRAY;
+      end
+      if (fill_queue[i].kind == BRICK_FILL) begin
+        fill_queue[i].kind = BRICK_STRAY;
+      end
+    end
+    if (fill_beat.kind == OCC_BEAT) begin
+      fill_beat.kind = OCC_STRAY;
+    end
+    if (fill_beat.kind == BRICK_FILL) begin
+      fill_beat.kind = BRICK_STRAY;
+    end
+    foreach (slot_brick[i]) begin
+      slot_brick[i] = -1;
+    end
+    rays_allowed = 1'b0;
+    occupancy_open = 1'b0;
+    pending_volume_index = 4'd0;
+    active_volume_index = 4'd0;
+    config_pending = 1'b0;
+    requests_seen = 0;
+    fills_done = 0;
+    packets_accepted = 0;
+    stray_fills = 0;
+    stray_beats = 0;
+
+    // Keep an offered packet at the port, or offer the first one, as the access after the reset
+    access_ray = -1;
+    if (ray_valid) begin
+      access_ray = ray_offered.index;
+    end else if (access) begin
+      queue_rays(0, 0, 1);
+      access_ray = 0;
+    end
+    if (access) begin
+      queue_stray_brick(access_brick);
+    end
+  endtask
+
+  // Hold the core in reset for its minimum length
+  task automatic core_reset(bit access = 1'b1);
+    rst_n = 1'b0;
+    tick(CLEAR_EDGE);
+    clear_core_state(access);
+    tick(CORE_RESET_CYCLES - CLEAR_EDGE - 1);
+    ready_force = 4;
+    tick();
+    rst_n = 1'b1;
+  endtask
+
+  // Hold the ring in reset for its minimum length, with random control once it is in reset
+  task automatic ring_reset();
+    ring_align();
+    ring_rst_n = 1'b0;
+    ring_ctl = 2'd0;
+    for (int edge_count = 1; edge_count <= RING_RESET_CYCLES; edge_count++) begin
+      ring_tick();
+      if (edge_count >= RESET_EDGE && ring_out != 8'd0) begin
+        fail($sformatf("ring_out is %02h after edge %0d of a ring reset", ring_out, edge_count));
+      end
+      if (edge_count >= RESET_EDGE && edge_count < RING_RESET_CYCLES) begin
+        ring_ctl = 2'($urandom());
+        ring_in = 8'($urandom());
+      end else begin
+        ring_ctl = 2'd0;
+      end
+    end
+    ring_rst_n = 1'b1;
+    ring_shadow = RING_SHADOW_RESET;
+  endtask
+
+  // Shift from the first ring edge after a reset and read the segment back
+  task automatic ring_shift_after_reset();
+    logic [7:0] pattern [24];
+    logic [7:0] readback [24];
+    int lost = 0;
+    for (int i = 0; i < 24; i++) begin
+      pattern[i] = 8'($urandom()) | 8'h80;
+    end
+    for (int i = 0; i < 24; i++) begin
+      ring_ctl = 2'd1;
+      ring_in = pattern[i];
+      ring_tick();
+    end
+    for (int i = 0; i < 24; i++) begin
+      readback[i] = ring_out;
+      ring_in = 8'd0;
+      ring_tick();
+    end
+    ring_ctl = 2'd0;
+
+    // Bytes shifted while the ring is still in reset are lost, and reset zeros stand in their place
+    while (lost < 24 && readback[lost] == 8'd0) begin
+      lost++;
+    end
+    note($sformatf("the ring ignored the first %0d edges after the reset", lost));
+    if (lost < RESET_EDGE - 1 || lost > RESET_EDGE) begin
+      fail($sformatf("the ring took shifts from edge %0d after a reset, expected edge 3 or 4", lost + 1));
+    end
+    for (int i = lost; i < 24; i++) begin
+      if (readback[i] != pattern[i]) begin
+        fail($sformatf("ring byte %0d read back %02h after a reset, %02h was shifted in", 23 - i, readback[i],
+                       pattern[i]));
+        break;
+      end
+    end
+  endtask
+
+  // Start both resets from a random state with random inputs
+  task automatic power_up();
+    start_phase("power-up");
+    for (int count = 0; count < 4; count++) begin
+      ray_valid = 1'($urandom());
+      fill_tvalid = 1'($urandom());
+      fill_tuser = 13'($urandom());
+      ring_ctl = 2'($urandom());
+      ring_in = 8'($urandom());
+      @(negedge clk);
+    end
+    ray_valid = 1'b0;
+    fill_tvalid = 1'b0;
+    fork
+      begin
+        tick(CORE_RESET_CYCLES);
+      end
+      begin
+        ring_tick(RING_RESET_CYCLES);
+        ring_ctl = 2'd0;
+      end
+    join
+    clear_core_state(1'b0);
+    ring_shadow = RING_SHADOW_RESET;
+    ring_tick();
+    ring_rst_n = 1'b1;
+    tick();
+    rst_n = 1'b1;
+    tick(8);
+    note("both resets released");
+  endtask
+
+  // Configure and build a volume
+  task automatic build_volume(int volume);
+    program_config(case_config[volume], case_name[volume]);
+    send_occupancy(volume);
+  endtask
+
+  task automatic report_build();
+    if (first_ray_cycle > beat255_cycle) begin
+      note($sformatf("volume built %0d cycles after occupancy beat 255", first_ray_cycle - beat255_cycle));
+    end
+  endtask
+
+  // Measure the samples a kilocycle of the measured wave
+  function automatic int wave_rate(string label);
+    int count = wave_cycle.size();
+    int first;
+    int last;
+    longint samples = 0;
+    longint cycles;
+
+    // Take whole rounds of the loop between two pixels, or else the first round from the first acceptance
+    if (count >= 2 * LOOP_STAGES) begin
+      first = LOOP_STAGES - 1;
+      last = first + LOOP_STAGES * ((count - 1 - first) / LOOP_STAGES);
+      for (int k = first + 1; k <= last; k++) begin
+        samples += wave_samples[k];
+      end
+      cycles = wave_cycle[last] - wave_cycle[first];
+    end else if (count > 0) begin
+      first = -1;
+      last = (count < LOOP_STAGES ? count : LOOP_STAGES) - 1;
+      for (int k = 0; k <= last; k++) begin
+        samples += wave_samples[k];
+      end
+      cycles = wave_cycle[last] - wave_first_accept;
+    end else begin
+      fail($sformatf("%s: no pixels to measure a rate", label));
+      return 0;
+    end
+    note($sformatf("%s: %0d samples in %0d cycles up to pixel %0d of %0d, from pixel %0d", label, samples, cycles,
+                   last, count, first));
+    return int'((1000 * samples + cycles / 2) / cycles);
+  endfunction
+
+  // Render the measured packets of a volume as one wave after its warm-up packets
+  task automatic measured_wave(int volume, output int rate);
+    logic [31:0] samples_before;
+    logic [31:0] passes_before;
+    longint samples = 0;
+    longint passes = 0;
+    int first = measured_first[volume];
+    int count = measured_count[volume] > 0 ? measured_count[volume] : packet_count[volume];
+
+    start_phase({case_name[volume], " warm-up"});
+    if (first > 0) begin
+      render(volume, "warm-up packets", 0, first);
+    end else begin
+      render(volume, "warm-up with every packet");
+    end
+    check_status("before the measured wave");
+    samples_before = status_samples;
+    passes_before = status_passes;
+
+    start_phase({case_name[volume], " measured wave"});
+    wave_cycle.delete();
+    wave_samples.delete();
+    wave_first_accept = -1;
+    wave_open = 1'b1;
+    $display("FIGURE wave_start_ns %0d", longint'($realtime));
+    render(volume, "measured wave", first, count);
+    $display("FIGURE wave_end_ns %0d", longint'($realtime));
+    wave_open = 1'b0;
+    rate = wave_rate(case_name[volume]);
+    check_status("after the measured wave");
+    for (int index = first; index < first + count; index++) begin
+      logic [31:0] figures = packet_figures(volume, index);
+      samples += figures[15:0];
+      passes += figures[31:16];
+    end
+    if (measured_count[volume] > 0) begin
+      check_counter_growth("measured wave", samples_before, passes_before, samples, passes, 1'b0);
+    end
+  endtask
+
+  // Measure the loop latency with the measured packets, each offered alone
+  task automatic measure_loop(int volume, output real loop_cycles);
+    longint latency [$];
+    int passes [$];
+    int low = -1;
+    int high = -1;
+    logic [31:0] samples_before;
+    logic [31:0] passes_before;
+    longint samples_sum = 0;
+    longint passes_sum = 0;
+
+    start_phase("loop warm-up");
+    render(volume, "warm-up packets", 0, measured_first[volume]);
+    check_status("before the packets alone");
+    samples_before = status_samples;
+    passes_before = status_passes;
+
+    start_phase("loop packets alone");
+    for (int index = measured_first[volume]; index < measured_first[volume] + measured_count[volume]; index++) begin
+      logic [31:0] figures = packet_figures(volume, index);
+      queue_rays(volume, index, 1);
+      wait_idle("packet alone", 40000);
+      latency.push_back(last_latency);
+      passes.push_back(figures[31:16]);
+      samples_sum += figures[15:0];
+      passes_sum += figures[31:16];
+      note($sformatf("packet %0d: %0d passes, latency %0d cycles", index, figures[31:16], last_latency));
+      tick(4);
+    end
+    check_status("after the packets alone");
+    check_counter_growth("packets alone", samples_before, passes_before, samples_sum, passes_sum, 1'b1);
+
+    foreach (passes[i]) begin
+      if (low < 0 || passes[i] < passes[low]) begin
+        low = i;
+      end
+      if (high < 0 || passes[i] > passes[high]) begin
+        high = i;
+      end
+    end
+    if (low < 0 || passes[high] == passes[low]) begin
+      fail("the loop case has no two packets with different pass counts");
+      loop_cycles = 0.0;
+      return;
+    end
+    loop_cycles = real'(latency[high] - latency[low]) / real'(passes[high] - passes[low]);
+    foreach (passes[i]) begin
+      real predicted = real'(latency[low]) + loop_cycles * real'(passes[i] - passes[low]);
+      if (real'(latency[i]) > predicted + 0.5 || real'(latency[i]) < predicted - 0.5) begin
+        note($sformatf("packet %0d alone: latency %0d is %0.1f cycles off the line", i, latency[i],
+                       real'(latency[i]) - predicted));
+      end
+    end
+  endtask
+
+  // Render a case cold, then again with every brick resident and compare the counters with the model
+  task automatic render_twice(int volume);
+    logic [31:0] samples_before;
+    logic [31:0] passes_before;
+    int requests;
+
+    start_phase({case_name[volume], " render"});
+    render(volume, "cold render");
+    report_build();
+    check_status("after the cold render");
+    samples_before = status_samples;
+    passes_before = status_passes;
+
+    start_phase({case_name[volume], " render again"});
+    requests = requests_seen;
+    render(volume, "second render");
+    check_status("after the second render");
+    if (requests_seen != requests || lanes_terminate[volume]) begin
+      note("the second render missed bricks or has lanes that terminate, so its counters are not compared");
+    end else begin
+      check_counter_growth("second render", samples_before, passes_before, resident_samples[volume],
+                           resident_passes[volume], 1'b0);
+    end
+  endtask
+
+  // Tests
+  task automatic test_workload();
+    real loop_cycles;
+    int rate;
+    int floor_rate = 3960 * lanes / 4;
+    load_case("loop", 0, "");
+    load_case("workload", 1, "");
+    power_up();
+
+    start_phase("loop build");
+    build_volume(0);
+    measure_loop(0, loop_cycles);
+    $display("FIGURE loop_cycles %0.2f", loop_cycles);
+
+    start_phase("workload build");
+    build_volume(1);
+    measured_wave(1, rate);
+    $display("FIGURE samples_per_kcycle %0d", rate);
+    if (loop_cycles > 6.0) begin
+      fail($sformatf("loop_cycles %0.2f is above the specification's 6", loop_cycles));
+    end
+    if (rate < floor_rate) begin
+      fail($sformatf("samples_per_kcycle %0d is below the specification's %0d", rate, floor_rate));
+    end
+  endtask
+
+  task automatic test_xview();
+    int rate;
+    load_case("xview", 0, "");
+    power_up();
+    start_phase("xview build");
+    build_volume(0);
+    measured_wave(0, rate);
+    $display("FIGURE xview_samples_per_kcycle %0d", rate);
+  endtask
+
+  // One case rendered twice under the current port settings
+  task automatic test_plain(string name);
+    load_case(name, 0, "");
+    power_up();
+    start_phase({name, " build"});
+    build_volume(0);
+    render_twice(0);
+  endtask
+
+  task automatic test_misses();
+    fill_latency = 400;
+    fill_jitter = 200;
+    fill_spacing = 3;
+    test_plain("misses");
+  endtask
+
+  task automatic test_contend();
+    fill_latency = 0;
+    test_plain("contend");
+  endtask
+
+  task automatic test_slotshare();
+    fill_latency = 0;
+    fill_jitter = 40;
+    test_plain("slotshare");
+  endtask
+
+  task automatic test_faces();
+    fill_latency = 20;
+    test_plain("faces");
+  endtask
+
+  task automatic test_backpressure();
+    ray_gap = 40;
+    fill_gap = 40;
+    fill_latency = 10;
+    fill_jitter = 60;
+    req_stall = 50;
+    pix_stall = 50;
+    pix_burst = 300;
+    test_plain("small");
+  endtask
+
+  task automatic test_random();
+    ray_gap = $urandom_range(60, 0);
+    fill_gap = $urandom_range(60, 0);
+    fill_spacing = $urandom_range(2, 0);
+    fill_latency = $urandom_range(100, 0);
+    fill_jitter = $urandom_range(100, 0);
+    req_stall = $urandom_range(70, 0);
+    pix_stall = $urandom_range(70, 0);
+    pix_burst = $urandom_range(200, 0);
+    note($sformatf("seed %0d: ray gap %0d%%, fill gap %0d%%, spacing %0d, latency %0d+%0d, req stall %0d%%, pix stall %0d%%",
+                   seed, ray_gap, fill_gap, fill_spacing, fill_latency, fill_jitter, req_stall, pix_stall));
+    test_plain("random");
+  endtask
+
+  // Two volumes in a row
+  task automatic test_volumes();
+    longint offered;
+    int waiting;
+    int requests;
+    load_case("volumes", 0, "");
+    load_case("volumes", 1, "2");
+    fill_latency = 30;
+    power_up();
+
+    start_phase("first volume");
+    build_volume(0);
+    queue_rays(0, 0, packet_count[0]);
+
+    // Shift the second configuration in during the build and update it once the first packet is in
+    ring_shift(case_config[1]);
+    while (packets_accepted == 0) begin
+      tick();
+    end
+    update_config(case_config[1], case_name[1]);
+    note($sformatf("%0d pixels of %0d were out after the update", pixels_received, packet_count[0]));
+    wait_idle("first volume");
+
+    // Render the first volume again with its bricks resident, and offer the next occupancy once every packet is in
+    start_phase("first volume again");
+    requests = requests_seen;
+    queue_rays(0, 0, packet_count[0]);
+    while (ray_queue.size() > 0 || ray_valid || requests_seen != fills_done || fabric_queue.size() > 0 ||
+           fill_queue.size() > 0 || fill_tvalid || (requests_seen != requests && in_flight.size() > 0)) begin
+      tick();
+    end
+    waiting = in_flight.size();
+    note($sformatf("second occupancy offered with %0d packets in flight", waiting));
+    if (waiting == 0) begin
+      note("no packet was in flight, so the occupancy did not have to wait");
+    end
+    offered = cycle;
+    start_phase("second volume");
+    send_occupancy(1);
+    note($sformatf("the first volume's last pixel left %0d cycles after the offer, beat 0 was taken after %0d",
+                   last_pixel_cycle - offered, beat0_cycle - offered));
+
+    // Offer the second volume's rays at once
+    queue_rays(1, 0, packet_count[1]);
+    wait_idle("second volume");
+    report_build();
+    check_status("after two volumes");
+  endtask
+
+  // Unexpected fills, stray occupancy beats and a core reset inside an occupancy
+  task automatic test_errors();
+    logic [11:0] stray;
+    logic [127:0] head;
+    int tail;
+    load_case("small", 0, "");
+    fill_latency = 16;
+    power_up();
+
+    start_phase("build");
+    build_volume(0);
+    stray = unserved_brick(0);
+
+    start_phase("unexpected fills");
+    queue_stray_brick(stray);
+    queue_rays(0, 0, packet_count[0]);
+    while (pixels_received < packet_count[0] / 2) begin
+      tick();
+    end
+    queue_stray_brick(unserved_brick(0, stray));
+    wait_idle("rays with unexpected fills");
+    note($sformatf("%0d pixels out with two unrequested bricks on the fill stream", pixels_received));
+
+    // Fill a resident brick again with other data, which must change nothing
+    head = brick_line(0, 0);
+    queue_stray_brick(head[11:0]);
+    wait_idle("a second fill of a resident brick");
+    render(0, "render after a second fill");
+    check_status("after three unexpected fills");
+
+    start_phase("stray occupancy beats");
+    queue_occupancy_beat(0, 9, 1'b0, OCC_STRAY);
+    queue_occupancy_beat(0, 3, 1'b0, OCC_STRAY);
+    queue_occupancy_beat(0, 200, 1'b0, OCC_STRAY);
+    queue_occupancy_beat(0, 255, 1'b1, OCC_STRAY);
+    queue_occupancy_beat(0, 0, 1'b1, OCC_STRAY);
+    wait_idle("stray beats", 10000);
+    check_status("after five stray occupancy beats");
+
+    // Skip beat 10, so that beat 11 ends the occupancy and every later beat is stray
+    start_phase("occupancy out of order");
+    for (int beat = 0; beat < 256; beat++) begin
+      if (beat != 10) begin
+        queue_occupancy_beat(0, beat, beat == 255, beat < 10 ? OCC_BEAT : OCC_STRAY);
+      end
+    end
+    wait_idle("occupancy out of order", 20000);
+    check_status("after an occupancy without beat 10", 1'b0);
+
+    start_phase("core reset inside an occupancy");
+    for (int beat = 0; beat < 256; beat++) begin
+      queue_occupancy_beat(0, beat, beat == 255, OCC_BEAT);
+    end
+    while (fill_queue.size() > 156) begin
+      tick();
+    end
+    core_reset(1'b0);
+    tail = fill_queue.size() + (fill_tvalid ? 1 : 0);
+    note($sformatf("core reset released with %0d occupancy beats left", tail));
+    wait_idle("occupancy tail", 20000);
+    check_status("after the occupancy tail", 1'b0);
+
+    start_phase("rebuild with a brick inside the occupancy");
+    access_brick = stray;
+    program_config(case_config[0], case_name[0]);
+    send_occupancy(0, 127);
+    render(0, "render after the rebuild");
+    check_status("after the rebuild");
+  endtask
+
+  // Wait until half of a case's pixels are out again
+  task automatic wait_half(int volume);
+    int base = pixels_received;
+    while (pixels_received - base < packet_count[volume] / 2) begin
+      tick();
+    end
+  endtask
+
+  // After the accesses of a core reset, configure, rebuild and render
+  task automatic rebuild_after_core_reset(string label);
+    tick(200);
+    if (access_ray >= 0 && (ray_queue.size() != 0 || !ray_valid)) begin
+      fail("the ray packet offered across a core reset was not held at the port");
+    end
+    program_config(case_config[0], label);
+    wait_fills();
+    check_status({"after ", label}, 1'b0);
+    send_occupancy(0);
+    queue_rays(0, 0, packet_count[0], access_ray);
+    wait_idle({"render after ", label});
+    report_build();
+    check_status({"after ", label, " and a rebuild"});
+  endtask
+
+  // Resets alone, together, in mid-traffic and during a configuration crossing
+  task automatic test_resets();
+    logic [191:0] trial;
+    load_case("small", 0, "");
+    fill_latency = 12;
+    fill_jitter = 20;
+    ray_gap = 20;
+    pix_stall = 20;
+    power_up();
+    access_brick = unserved_brick(0);
+
+    start_phase("build");
+    build_volume(0);
+    render(0, "first render");
+    check_status("after the first render");
+
+    start_phase("core reset in mid-traffic");
+    queue_rays(0, 0, packet_count[0]);
+    wait_half(0);
+    core_reset();
+    rebuild_after_core_reset("the core reset");
+
+    // Keep the core's configuration through a ring reset, shifting from the first ring edge after it
+    start_phase("ring reset in mid-traffic");
+    queue_rays(0, 0, packet_count[0]);
+    wait_half(0);
+    ring_reset();
+    ring_shift_after_reset();
+    wait_idle("render through the ring reset");
+    check_status("after the ring reset");
+    send_occupancy(0);
+    render(0, "volume built after the ring reset");
+
+    start_phase("both resets in mid-traffic");
+    queue_rays(0, 0, packet_count[0]);
+    wait_half(0);
+    fork
+      core_reset();
+      begin
+        ring_reset();
+        ring_shift_after_reset();
+      end
+    join
+    rebuild_after_core_reset("both resets");
+
+    // Ring reset in each ring cycle of a configuration crossing
+    start_phase("ring reset across a configuration crossing");
+    trial = case_config[0];
+    for (int delay = 0; delay < 10; delay++) begin
+      trial[7:0] = 8'($urandom());
+      trial[51:48] = case_config[0][51:48] ^ 4'(delay + 1);
+      ring_shift(trial);
+      ring_update();
+      ring_tick(delay);
+      ring_reset();
+      ring_tick(4);
+    end
+    program_config(case_config[0], "after the ring reset sweep");
+    send_occupancy(0);
+    render(0, "after the ring reset sweep");
+
+    // Core reset in each core cycle of a configuration crossing
+    start_phase("core reset across a configuration crossing");
+    trial[51:48] = ~case_config[0][51:48];
+    ring_shift(trial);
+    for (int delay = 0; delay < 56; delay++) begin
+      ring_update();
+      tick(delay);
+      core_reset(1'b0);
+      ring_tick(CROSSING_RING_CYCLES);
+    end
+    program_config(case_config[0], "after the core reset sweep");
+    send_occupancy(0);
+    render(0, "after the core reset sweep");
+    check_status("at the end");
+  endtask
+
+  // Watchdog on the whole run
+  initial begin
+    longint limit = 3000000;
+    void'($value$plusargs("max_cycles=%d", limit));
+    wait (cycle >= limit);
+    fail($sformatf("watchdog: the run is not done after %0d cycles", limit));
+    report_state();
+    finish_run();
+  end
+
+  // Main sequence
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("lanes=%d", lanes));
+    void'($value$plusargs("cases=%s", case_root));
+    void'($urandom(seed));
+    foreach (slot_brick[i]) begin
+      slot_brick[i] = -1;
+    end
+    $display("[0] %s: seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload": test_workload();
+      "xview": test_xview();
+      "misses": test_misses();
+      "contend": test_contend();
+      "slotshare": test_slotshare();
+      "faces": test_faces();
+      "volumes": test_volumes();
+      "errors": test_errors();
+      "backpressure": test_backpressure();
+      "resets": test_resets();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
