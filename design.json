@@ -57,7 +57,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=xview",
+      "+test=misses",
+      "+test=contend",
+      "+test=slotshare",
+      "+test=faces",
+      "+test=volumes",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

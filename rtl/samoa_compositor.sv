@@ -120,7 +120,7 @@ module samoa_compositor #(
     );
   end
 
-  // Carry the sample tags from V3 to V7
+  // Carry the sample tags from V3 to V6
   always_ff @(posedge clk_free) begin
     if (!rst_n) begin
       for (int stage = 0; stage < 3; stage++) begin
@@ -149,12 +149,19 @@ module samoa_compositor #(
     end
   end
 
-  // Keep the termination limit: opacity >= threshold exactly when T <= 4096 - 4 * threshold
+  // Keep the termination limit, since opacity >= threshold exactly when T <= 4096 - 4 * threshold
+  // A threshold of 0 acts as 1, so that only a sample with nonzero opacity can end a lane.
   always_ff @(posedge clk_free) begin
-    done_limit <= 13'h1000 - {1'b0, cfg_threshold, 2'b00};
+    if (cfg_threshold == 10'd0) begin
+      done_limit <= 13'h1000 - 13'd4;
+    end else begin
+      done_limit <= 13'h1000 - {1'b0, cfg_threshold, 2'b00};
+    end
   end
 
   // V6: read the accumulator, substituting start values for a fresh entry
+  // The read leads the write in V8 by two cycles. Samples of one lane are at least six cycles
+  // apart, because a packet comes back to L5 no sooner, and an ID is cleared only after its pixel left.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (PHASES == 1) begin

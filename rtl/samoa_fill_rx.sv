@@ -129,7 +129,7 @@ module samoa_fill_rx #(
 
   assign fill_tready = ready_q;
 
-  // Capture the port while ready; move an unread beat into the skid register
+  // Capture the port and shift an unread beat into the skid register while ready
   always_ff @(posedge clk_port) begin
     port_data <= fill_tdata;
     port_user <= fill_tuser;
@@ -217,6 +217,8 @@ module samoa_fill_rx #(
       if (head_valid && !head_occupancy && head_take && !brick_active) begin
         brick_keep <= head_keep;
       end
+      // Take the slot from a kept brick only, because a dropped brick can pass while the last plane
+      // of the previous brick still waits in the beat register
       if (head_keep && !head_occupancy && !brick_active) begin
         brick_slot <= {head_user[9:8], head_user[5:4], head_user[1:0]};
       end
@@ -254,7 +256,7 @@ module samoa_fill_rx #(
   assign occ_data = beat_data;
   assign occ_offered = (port_valid && port_user[12]) || (skid_valid && skid_user[12]) || occ_valid;
 
-  // Stage a quarter plane: byte 8*y0 + 2*x21 + x0 of the beat goes to word {x0, y0}
+  // Stage a quarter plane, with beat byte 8*y0 + 2*x21 + x0 in word {x0, y0}
   for (genvar quarter = 0; quarter < 4; quarter++) begin : g_stage
     logic [31:0] rows [4];
 
@@ -272,6 +274,7 @@ module samoa_fill_rx #(
   end
 
   // Announce and write each finished plane
+  // The staging holds no further beat until the write, so a plane costs four beats and the announcement.
   assign announce_next = (beat_stage && (beat_number[1:0] == 2'd3)) ? 2'(ANNOUNCE) :
                          (announce_count != 2'd0) ? announce_count - 2'd1 : 2'd0;
 

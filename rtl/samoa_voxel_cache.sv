@@ -125,7 +125,7 @@ module samoa_voxel_cache #(
     );
   end
 
-  // Pick the lowest sampling lane; every sampling lane shares its words
+  // Address the banks from the lowest sampling lane, whose words every sampling lane shares
   assign first_lane[0] = smp_lanes[0];
   assign first_lane[1] = smp_lanes[1] & ~smp_lanes[0];
   assign first_lane[2] = smp_lanes[2] & ~|smp_lanes[1:0];
@@ -160,7 +160,7 @@ module samoa_voxel_cache #(
     end
   end
 
-  // Form the word address of each bank: {slot, z[2:1]}
+  // Form the word address {slot, z[2:1]} of each bank
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
       logic [1:0] brick_x;
@@ -187,6 +187,7 @@ module samoa_voxel_cache #(
         bank_addr[bank] = fill_wr_addr;
         bank_wdata[bank] = fill_wr_data[128*(bank >> 1) +: 128];
       end else begin
+        // Leave the fill data on the data pins of a read, which saves a multiplexer
         bank_ce[bank] = smp_valid;
         bank_we[bank] = 1'b0;
         bank_addr[bank] = read_addr[bank];
@@ -253,6 +254,7 @@ module samoa_voxel_cache #(
   end
 
   // V1: register the bank words next to the macros
+  // The words load only after a read, so they hold through every lane group of a pass.
   for (genvar bank = 0; bank < 8; bank++) begin : g_read_word
     logic [127:0] word;
 
