@@ -319,46 +319,48 @@ matching tags. For each brick that misses, in order of lane and then brick:
 
 1. On an invalid slot, the slot becomes pending with the brick's tag and its
    request flag is set.
-2. On a valid slot with another tag, no pin and no woken waiter other than
-   this packet, the same happens (the slot is replaced).
+2. On a valid slot with another tag, no woken waiter other than this packet,
+   and no pin of another packet, the same happens (the slot is replaced).
 3. On a pending slot, nothing is sent.
-4. On a valid slot that is pinned or has other woken waiters, nothing is sent.
+4. On a valid slot that is pinned by another packet or has other woken
+   waiters, nothing is sent. Such a slot is held.
 
-Requests leave from the flags, lowest slot first, one a cycle. When two lanes
-of one packet miss different bricks on one slot, the lower lane's brick is
-requested.
+Requests leave from the flags, lowest slot first, at most one every two
+cycles. When two lanes of one packet miss different bricks on one slot, the
+lower lane's brick is requested.
+
+Pinning. The oldest packet in flight (by entry order) pins every slot that its
+lowest active lane needs, whether valid, pending or holding another brick,
+each time it passes L5 on a fine pass. Only the oldest packet may replace a
+pinned slot. The pins are renewed at each of its fine passes, cleared at its
+jump passes, and cleared when it is no longer the oldest. Pinning guarantees
+progress: the bricks that the oldest packet's lowest lane needs are requested
+for it and cannot be taken by another packet before its next pass. Without it
+two packets that each need the same two slots for different bricks can evict
+each other forever.
 
 Parking. A packet whose every active lane missed parks, when a park entry is
-free, and records the slot and the brick it waits for: the first missed brick
-on a pending slot, else the first missed brick on a slot with woken waiters
-other than this packet. A packet with neither goes round again, because
-nothing would ever wake it. When the buffer is full and a woken packet waits,
-the two swap: the parking packet takes the woken packet's entry and the woken
-packet enters L0 in the next cycle. Otherwise the packet goes round again. A
-packet that parks on a slot in the cycle in which that slot's fill completes
-is parked as woken and counted as a woken waiter, so the wake is not lost.
-L5 and the wakes act on the slot table and the park entries as they stood at
-the start of the cycle.
+free, and records the slot it waits for: the lowest missed slot that is or
+becomes pending, else the lowest held slot. The oldest packet never parks on
+its own pins. When the buffer is full and a woken packet waits, the two swap:
+the parking packet takes the woken packet's entry and the woken packet enters
+L0 in the next cycle. Otherwise the packet goes round again. A packet that
+parks on a slot in the cycle in which that slot's fill completes is woken as
+its entry is written, and the slot is held for that cycle against
+replacement, so the wake is not lost.
 
 Wake-up. The last write of a fill makes its slot valid with the fill's tag and
 wakes every packet parked on that slot. Each woken packet adds one to the
 slot's woken-waiter count and takes one away at its next pass through L5,
-whatever the outcome. When the count of a slot returns to zero and the slot
-is still valid, every packet still parked on that slot (for another brick) is
-woken too, so that its next miss sends its request. A slot that is replaced
-(made pending) has a count of zero, and the packets parked on it wait for its
-fill. A packet's own wake does not count against it at its own lookup.
+whatever the outcome. A packet's own wake does not count against it at its
+own lookup. When a slot's count returns to zero, or its pin is released, and
+the slot is still valid, every packet still parked on it is woken too, so
+that its next miss can send its request.
 
-Pinning. The oldest packet in flight (by entry order) pins the slots of its
-lowest active lane's neighbourhood whenever it passes L5: each of those slots
-that is valid with the needed tag is pinned. A pinned slot is never replaced.
-The pins are released when that lane samples, when it ends, or when another
-packet becomes the oldest. Pinning guarantees progress: the oldest packet's
-lowest lane always gets every brick that it needs. A brick is protected once
-the oldest packet has seen it valid at L5, or while that packet is its woken
-waiter, and a packet reaches L5 within seven cycles of a fill, which is before
-the next fill of the in-order stream can complete. Without it two packets that each need the same
-two slots for different bricks can evict each other forever.
+Voxel bank arbitration takes part only among active lanes that hit. A lane
+holds when a lane earlier in the order of step index, then lane, needs a
+different word of any bank. A new packet's ``lane_done`` bits are ignored at
+its first L0, because its ID is cleared by ``init_valid`` in that cycle.
 
 Fills. A brick fill is taken when its slot is pending with the brick's tag.
 Any other brick fill is dropped whole and counted as unexpected. Reads of a
