@@ -1,0 +1,38 @@
+# Samoa-RCE build
+
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+SIGNOFF_CONFIG = signoff/samoa_rce.toml
+
+.PHONY: help ci ci-signoff ci-early
+
+help:
+	@echo "make ci              signoff's lock, design and bench checks, the flow through placement, early sign-off and the floorplan check"
+	@echo "make flow-place      synthesis, floorplan and placement (flow-synth, flow-floorplan, flow-gp on the way)"
+	@echo "make flow-cts        the clock tree; flow-route and flow-final go on to GDS"
+	@echo "make flow-count      synthesized cells in total and per unit"
+	@echo "make flow-check      the floorplan and scan check on the placed database"
+	@echo "make flow-timing     setup and hold of the placed database at both corners"
+	@echo "make flow-picture    runs/samoa_rce_placed.png from the placed database"
+
+-include mk/*.mk
+
+# Continuous integration: a failing step does not hide the others, and any failure fails the run
+ci:
+	status=0; \
+	$(MAKE) --no-print-directory ci-signoff || status=1; \
+	if $(MAKE) --no-print-directory flow-place; then \
+	  $(MAKE) --no-print-directory ci-early || status=1; \
+	  $(MAKE) --no-print-directory flow-check || status=1; \
+	else \
+	  status=1; \
+	fi; \
+	echo "ci: $$([[ $$status == 0 ]] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_bench
+
+ci-early: flow-place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/ci_early

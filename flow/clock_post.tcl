@@ -1,0 +1,77 @@
+# Samoa-RCE after the clock tree
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Find the clock inputs of the core's clock gates, which the register tree feeds ahead of every gate
+set gate_inputs {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm CLK]
+  if {[[$pin getNet] getName] in {ring_clk}} continue
+  lappend gate_inputs [list $pin {*}[$pin getAvgXY]]
+}
+
+# Group the macros' clock pins by the channel that they face: pins less than 12 um apart
+set channels {}
+set group {}
+set last_x ""
+foreach entry [lsort -integer -index 1 [lmap entry $::samoa_macro_clocks {
+    set pin [lindex $entry 0]
+    lassign [$pin getAvgXY] found x y
+    list $pin $x $y
+  }]] {
+  if {$last_x ne "" && [lindex $entry 1] - $last_x > 12 * $dbu} {
+    lappend channels $group
+    set group {}
+  }
+  lappend group $entry
+  set last_x [lindex $entry 1]
+}
+lappend channels $group
+
+# Drive each channel's pair from a buffer between its clock pins, fed from the nearest clock gate's input.
+# The macros are then clocked a gate and a leaf tree ahead of the flops, which gives their inputs the hold margin they need.
+set buffer_master [$db findMaster BUFx8_ASAP7_75t_SL]
+set number 0
+foreach pins $channels {
+  set x [expr {round([tcl::mathop::+ {*}[lmap entry $pins {lindex $entry 1}]] / [llength $pins])}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap entry $pins {lindex $entry 2}]] / [llength $pins])}]
+  set source ""
+  set best 1e18
+  foreach gate $gate_inputs {
+    lassign $gate pin found gate_x gate_y
+    set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set source [$pin getNet]
+    }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$number"]
+  set output [odb::dbNet_create $block "clknet_macro_$number"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  foreach entry $pins {
+    [lindex $entry 0] connect $output
+  }
+  utl::info FLW 941 "Macro clock buffer $number drives [llength $pins] clock pins from [$source getName]"
+  incr number
+}
+global_connect
+detailed_placement
+
+# Read the constraints again with the tree built, so that port budgets count from the mean arrival
+set ::clock_tree_built 1
+source $::env(SAMOA_SDC)
+estimate_parasitics -placement
+
+# Repair setup and hold against the built tree
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

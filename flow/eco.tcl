@@ -1,0 +1,1 @@
+# Samoa-RCE engineering changes

@@ -1,0 +1,88 @@
+# Samoa-RCE flow through ORFS
+
+NUM_CORES ?= 8
+PYTHON_EXE ?= python3
+export TMPDIR := /tmp
+
+# Build the RTL that design.json lists
+FLOW_WORK ?= build/flow
+FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/samoa_rce/base
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+
+# Bar DFFHQx4, which has no scan twin, and the RVT cells that only the port drivers use; the platform sets this list, so it goes on the command line
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+export FLOW_SETTINGS = $(FLOW_RTL) | $(FLOW_DONT_USE)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) FLOW_RTL="$(FLOW_RTL)" FLOW_LIB_DIR=$(FLOW_LIB_DIR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+STAGE = scripts/flow_stage.sh
+
+# Mend the kit's flop libraries as sign-off does: the clock gate's falling-only arc carries a condition that, with the enable tied high,
+# disables the rising arc too, and every register behind an always-enabled gate would go untimed in the flow
+FLOW_LIB_DIR = $(FLOW_WORK)/lib
+FLOW_SEQ_LIBS = $(foreach flavour,LVT SLVT,$(foreach corner,SS FF,$(FLOW_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
+
+$(FLOW_LIB_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	mkdir -p $(@D)
+	perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@
+	grep -q combinational_fall $@
+
+FLOW_SDC = flow/samoa_rce_flow.sdc constraints/samoa_rce_func.sdc
+FLOW_FLOORPLAN = flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/floorplan_macros.tcl flow/floorplan_pdn.tcl
+FLOW_PLACE = flow/scan_stitch.tcl flow/floorplan_pins.tcl flow/place_post.tcl
+FLOW_CLOCK = flow/clock.tcl flow/clock_post.tcl
+
+.PHONY: flow-synth flow-floorplan flow-gp flow-place flow-cts flow-route flow-final flow-count flow-check flow-picture flow-timing
+
+flow-synth: $(FLOW_SEQ_LIBS)
+	$(STAGE) synth $(FLOW_STAMPS) - $(FLOW_RESULTS)/1_synth.odb $(FLOW_RTL) flow/config.mk $(FLOW_SDC) $(FLOW_SEQ_LIBS) -- \
+	  $(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+flow-floorplan: flow-synth
+	$(STAGE) floorplan $(FLOW_STAMPS) synth $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_FLOORPLAN) -- \
+	  $(ORFS) do-floorplan
+
+flow-gp: flow-floorplan
+	$(STAGE) gp $(FLOW_STAMPS) floorplan $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_PLACE) -- \
+	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+flow-place: flow-gp
+	$(STAGE) place $(FLOW_STAMPS) gp $(FLOW_RESULTS)/3_place.odb flow/config.mk -- \
+	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+flow-cts: flow-place
+	$(STAGE) cts $(FLOW_STAMPS) place $(FLOW_RESULTS)/4_cts.odb $(FLOW_CLOCK) -- \
+	  $(ORFS) do-4_1_cts do-4_cts
+
+flow-route: flow-cts
+	$(STAGE) route $(FLOW_STAMPS) cts $(FLOW_RESULTS)/5_route.odb flow/eco.tcl -- \
+	  $(ORFS) do-route
+
+flow-final: flow-route
+	$(STAGE) final $(FLOW_STAMPS) route $(FLOW_RESULTS)/6_final.gds flow/config.mk -- \
+	  $(ORFS) do-finish do-gds
+
+# Count synthesized cells in total and per unit
+flow-count: flow-synth
+	COUNT_DB=$(FLOW_RESULTS)/1_synth.odb openroad -no_init -no_splash -exit -threads 1 scripts/cell_count.tcl
+
+# Hold the placed design to the floorplan and scan targets
+flow-check: flow-place
+	CHECK_DB=$(FLOW_RESULTS)/3_place.odb openroad -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl
+
+# Take a picture of the placed design
+flow-picture: flow-place
+	PICTURE_DB=$(FLOW_RESULTS)/3_place.odb PICTURE_SHAPES=$(FLOW_WORK)/placed.shapes \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/layout_picture.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_WORK)/placed.shapes runs/samoa_rce_placed.png
+
+# Report placed timing at both corners
+FLOW_KIT_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+flow_corner_libs = $(foreach flavour,LVT SLVT,$(foreach part,AO_$(flavour)_$(1)_nldm_211120.lib.gz INVBUF_$(flavour)_$(1)_nldm_220122.lib.gz OA_$(flavour)_$(1)_nldm_211120.lib.gz SIMPLE_$(flavour)_$(1)_nldm_211120.lib.gz,$(FLOW_KIT_LIBS)/asap7sc7p5t_$(part)) $(FLOW_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(1)_nldm_220123.lib) \
+  $(FLOW_KIT_LIBS)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz $(FLOW_KIT_LIBS)/fakeram_256x128.lib
+
+flow-timing: flow-place
+	TIMING_DB=$(FLOW_RESULTS)/3_place.odb TIMING_SDC=constraints/samoa_rce_func.sdc \
+	  SLOW_LIBS="$(call flow_corner_libs,SS)" FAST_LIBS="$(call flow_corner_libs,FF)" \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/timing_report.tcl | tee $(FLOW_WORK)/timing_place.txt

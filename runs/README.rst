@@ -1,0 +1,92 @@
+Samoa-RCE runs
+==============
+
+Each row is one flow run that decided something. Timing is setup in mode
+``func`` at the slow corner (SS) from ``make flow-timing``, and hold at the
+fast corner (FF), both with placement parasitics. Before the clock tree the
+clocks are ideal, so hold figures from placement say little. Every figure
+that involves a macro rests on the typical-only ``fakeram_256x128`` view and
+is an estimate. The record of each run is the ``.rst`` file named in the last
+column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - design
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+     - record
+   * - stub, kit libraries
+     - flow stub
+     - global placement
+     - 0.0 ps (most registers untimed)
+     - 0.0 ps
+     - not run
+     - not read
+     - not routed
+     - 2,064 um2 cells, 16,854 um2 macros
+     - ``clock_gate_arcs.rst``
+   * - stub, mended libraries
+     - flow stub
+     - global placement
+     - -82.4 ps
+     - -196.3 ps
+     - not run
+     - not read
+     - not routed
+     - as above
+     - ``clock_gate_arcs.rst``
+   * - stub, macro clocks on leaf nets
+     - flow stub
+     - clock tree, failed (RSZ-0060)
+     - not reached
+     - not reached
+     - -114.5 ps
+     - not read
+     - not routed
+     - as above
+     - ``macro_clock.rst``
+   * - stub, a macro clock buffer per channel
+     - flow stub
+     - clock tree
+     - +2.4 ps (flow)
+     - 0.0 ps (flow)
+     - +19.9 ps (flow)
+     - not read
+     - not routed
+     - as above
+     - ``macro_clock.rst``
+   * - RTL 1
+     - first RTL that elaborated
+     - detailed placement
+     - -210.8 ps
+     - -25,791 ps (426 endpoints)
+     - 0.0 ps
+     - 0.099
+     - not routed
+     - 20,599 um2 cells, 52.46%, core 327.24 x 218.16 um
+     - ``first_placement.rst``
+   * - RTL 2
+     - RTL of the second placement
+     - detailed placement
+     - -58.4 ps
+     - -4,415 ps (177 endpoints)
+     - 0.0 ps
+     - not read
+     - not routed
+     - 20,676 um2 cells, 52.57%, core 327.24 x 218.16 um
+     - ``first_placement.rst``
+
+The stub has the real port list and twelve macros with a little logic. Its
+figures tested the flow, not the design. ``check_floorplan.rst`` records the
+floorplan check failing on a damaged copy of the first placed database.
+
+``samoa_rce_placed.png`` shows the placed design of RTL 2: cells light, scan
+flops darker, the twelve macros along the north edge, and the M8 (red) and M9
+(blue) supply straps.
