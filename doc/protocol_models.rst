@@ -1,19 +1,20 @@
 Residency protocol models
 =========================
 
-The residency protocol of ``samoa_rce`` (slot table, park buffer, request
-port and brick fills) is checked with two Murphi models before its RTL is
-written. The models are in ``model/murphi``:
+The residency protocol of ``samoa_rce`` (slot table, pins, park buffer,
+request port and brick fills) is checked with two Murphi models. The models
+are in ``model/murphi`` and follow the rules that ``samoa_residency``,
+``samoa_step_loop`` and ``samoa_park`` implement, as the specification
+states them in "Residency, parking and replay":
 
 * ``residency_messages.m`` holds the messages between the slot table and the
   memory fabric. Every step is atomic and steps interleave freely.
-* ``residency_loop.m`` holds the step loop, the park buffer and the slot
-  table cycle by cycle, with the request and fill ports and the fill writes.
+* ``residency_loop.m`` holds the step loop, the park buffer, the slot table,
+  the wake queue and the request port cycle by cycle, with the fill writes.
 
-Both follow the rules of the specification's section "Residency, parking and
-replay" and the loop of "The step loop", with the fixes described under
-Findings below. Constants at the top of each model switch each fix off, so
-that you can reproduce the counterexamples.
+Constants at the top of each model switch single rules off, so that you can
+see why the implementation needs them, and one switch adds a proposed fix
+that the RTL does not have.
 
 Running the models
 ------------------
@@ -25,12 +26,64 @@ You run every check with ``make model``. It needs the Debian package
 threads, and runs it with a limit of 300 s. The target prints a line as each
 run starts and one with its result, and it fails on a violation, on a
 time-out and on an expected counterexample that is not found. Runs are
-sequential and take about four minutes in all. The target is not
-part of CI.
+sequential and take about eight minutes in all. The target is not part of
+CI.
 
 A run that fails leaves its log and trace in ``build/murphi/NAME.log``. The
 trace prints only the fields that changed in each step. In the loop model
 one ``cycle`` rule is one clock cycle.
+
+Rules as modelled
+-----------------
+
+Each packet has one active lane, so its lowest active lane is that lane. At
+each pass through L5 the models apply these rules to the table as it stood at
+the start of the pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - as modelled
+   * - replacement
+     - A missed slot is replaced when it is invalid, or when it is valid, has
+       no woken waiter other than the packet itself, and is not pinned or the
+       packet is the oldest. A pending slot is never replaced.
+   * - pins
+     - The oldest packet pins every slot that it needs at each of its passes,
+       whatever the slot holds. The set replaces the previous one.
+   * - pin release
+     - Pins are cleared when their owner is no longer the oldest. In the loop
+       model this happens three cycles after its exit pass, and for two of
+       those cycles no packet is the oldest, because the entry order is
+       registered twice in ``samoa_residency``.
+   * - park record
+     - The lowest missed slot that is pending or is replaced in this pass,
+       else the lowest missed valid slot that is not replaced. The oldest
+       packet leaves out its own pins and goes round again when nothing is
+       left.
+   * - park
+     - A packet with a record parks when an entry is free or a woken packet
+       can swap. The entry is reserved at L5 and written in the next cycle.
+   * - fill wake
+     - The last write of a fill makes the slot valid and wakes every packet
+       parked on it, also the one whose entry is written in that cycle.
+   * - wake in the park cycle
+     - A packet that parks on a pending slot in the cycle of that slot's
+       ``fill_done`` is written woken one cycle later, and the slot is held
+       against replacement in that cycle.
+   * - count
+     - A woken packet adds one to its slot's count and takes it away at its
+       next pass, whatever the outcome.
+   * - release wake
+     - When a slot's count returns to zero or it loses its pin, the slot joins
+       a wake queue. The lowest queued slot is taken each cycle, and two
+       cycles after the event every packet parked on it (or being written) is
+       woken if the slot is valid at the start of that cycle.
+   * - requests
+     - Flags are loaded lowest slot first into the request register, which
+       passes to the port register only when that register was empty, so
+       requests leave at most one every two cycles.
 
 Sizes and scenarios
 -------------------
@@ -72,22 +125,23 @@ is parked, which is what the RTL's eight entries give with few packets in
 flight. Runs with three packets cover a slot that is handed on between two
 waiting packets.
 
-The scenario with paths 6 and tags 3 (both packets on path 1, packet 1 on
-tag 1) is the case of packet A sampling between x = 7 and 8 (bricks bx 0 and
-1) and packet B between x = 39 and 40 (bx 4 and 5) at equal y and z. Paths 0
-with tags 2 puts two packets on bx 0, and with three packets, paths 0 with
-tags 5 puts packet 0 on bx 0 and packets 1 and 2 on bx 4.
+Paths 6 with tags 3 (both packets on path 1, packet 1 on tag 1) is the case
+of packet A sampling between x = 7 and 8 (bricks bx 0 and 1) and packet B
+between x = 39 and 40 (bx 4 and 5) at equal y and z. Paths 0 with tags 2
+puts two packets on bx 0, and with three packets, paths 0 with tags 5 puts
+packet 0 on bx 0 and packets 1 and 2 on bx 4.
 
 Messages model
 --------------
 
 The model holds the slot table (state, tag, woken-waiter count, pin, request
-flag), the packets, the park buffer, the request queue of an in-order fabric
-and a ghost copy of each slot's voxel data. Its steps are a packet entering,
-a pass through L5 with the lookup, request, park and swap rules, a woken
-packet leaving the park buffer, a request leaving its flag (lowest slot
-first), the first write of a fill, the last write of a fill with its wakes,
-and a new volume once the loop is idle.
+flag, queued wake), the packets, the park buffer, the request queue of an
+in-order fabric and a ghost copy of each slot's voxel data. Its steps are a
+packet entering, a pass through L5, a woken packet leaving the park buffer, a
+queued wake of one slot, a request leaving its flag (lowest slot first), the
+first write of a fill, the last write of a fill with its wakes, and a new
+volume once the loop is idle. Pins change atomically with the pass of the
+oldest packet and with its exit.
 
 A message that the receiving state does not expect stops the check: a fill
 for a slot that is not pending with the fill's tag, a request from a slot
@@ -99,14 +153,13 @@ Loop model
 
 The loop model holds six stages with one packet a stage. At L0 a packet
 returning from L5 goes first, then a woken parked packet, then a new one.
-L5 applies the lookup to the slot table as it stood at the start of the
-cycle. The table, the park entries, the counts and the pins change at the end
-of the cycle. The environment chooses in each cycle whether a new ray is
-offered, when the fabric starts the next fill, and which woken packet enters
-L0 when several wait.
+The table, the park entries, the counts, the pins and the wake queue change
+at the end of the cycle. The environment chooses in each cycle whether a new
+ray is offered, when the fabric starts the next fill, and which woken packet
+enters L0 when several wait.
 
-The specification leaves the cycle of each port event open, so the model
-takes these, counted from the L5 pass that sets a request flag in cycle t.
+The model takes these event cycles from the RTL, counted from the L5 pass
+that sets a request flag in cycle t.
 
 .. list-table::
    :header-rows: 1
@@ -116,21 +169,25 @@ takes these, counted from the L5 pass that sets a request flag in cycle t.
    * - request flag set, slot pending
      - t
    * - flag loaded into the request register, lowest slot first
-     - t + 1
-   * - request accepted (``req_ready`` always high)
-     - t + 2
+     - t + 1, ``rq_valid`` high from t + 2
+   * - request in the port register, taken by the fabric
+     - t + 3, at most one every two cycles
    * - fill beat 0 accepted (fabric latency 1 to 3 cycles)
-     - t + 3 to t + 5, and after the previous fill's last beat
+     - t + 4 to t + 6, and after the previous fill's last beat
    * - ``fill_write_next`` after the fourth beat of a plane
      - beat cycle + 1
    * - plane write into the voxel banks
      - beat cycle + 2
-   * - ``fill_done``: last write, slot valid, wakes
+   * - ``fill_done``: last write, slot valid, fill wakes
      - cycle of the eighth write
+   * - park entry written (``pk_write``) for a park decided at L5 in cycle u
+     - u + 1
    * - sample read for a lane that hit at L5 in cycle u
      - u + 1
-   * - a woken packet at L5, for a wake in cycle w
-     - w + 7 at the earliest
+   * - release wake for a count that returns to zero in cycle u
+     - u + 2
+   * - pins of an oldest packet that exits at L5 in cycle u cleared
+     - u + 3, release wake at u + 5
 
 Beats arrive at full rate, 32 to a brick, with a plane write every four
 beats. A lane that hits at L5 while ``fill_write_next`` is high holds and
@@ -151,15 +208,17 @@ Properties
        brick, and no fill write takes the banks in that cycle.
    * - order
      - Every fill must meet its slot pending with its tag. A pending slot has
-       exactly one request (in flag, register, fabric or fill), and any other
-       slot has none.
+       exactly one request (in flag, request register, port, fabric or
+       fill), and any other slot has none.
    * - waiter counts
-     - A slot's count equals the packets woken on it that have not passed L5,
-       and a pending slot's count is zero. A new volume finds every count at
-       zero and no pin.
+     - A slot's count equals the packets woken on it that have not passed L5.
+       With strict counts also: a pending slot's count is zero, and a woken
+       packet finds its slot valid. A new volume finds every count at zero
+       and no pin.
    * - no lost wake
-     - An invariant: no parked packet that is not woken waits for a brick
-       that is resident.
+     - An invariant: a parked packet that is not woken waits on a pending
+       slot, or on a slot that holds another brick and is pinned, has a
+       count or has a release wake queued.
    * - deadlock
      - Rumur's deadlock check, which fails on a state whose only steps lead
        back to itself.
@@ -169,16 +228,19 @@ Properties
    * - request count
      - In the bench cases below, at most the requests that the case expects.
 
-The full three-packet runs leave out the liveness property. At 14 million
-states Rumur proved about 11,000 liveness constraints a second, far beyond
-the five-minute limit, so these runs keep only the deadlock check and, in
-the loop model, the fill bound.
+The full three-packet runs have 7 to 34 million states and leave out the
+liveness property to stay within the five-minute limit. They keep the
+deadlock check and, in the loop model, the fill bound. The three-packet
+bench cases are small and keep liveness.
 
 Results
 -------
 
 These are the results of ``make model`` on this machine, with four threads.
-A run marked with an error name is expected to find that counterexample.
+A run with an error name is expected to find that counterexample. The runs
+``loop_three_packets`` and ``loop_release_race`` show a failure of the
+implemented rules, described below. ``messages_three_packets`` is the
+longest run and stays within the limit by about 100 s.
 
 .. list-table::
    :header-rows: 1
@@ -191,223 +253,230 @@ A run marked with an error name is expected to find that counterexample.
    * - ``messages``
      - 2 packets, 1 entry
      - pass
-     - 28,984
+     - 51,412
      - under 1 s
    * - ``messages_two_entries``
      - 2 packets, 2 entries
      - pass
-     - 32,802
+     - 53,460
      - under 1 s
    * - ``messages_unordered``
      - fabric returns bricks in any order
      - pass
-     - 32,266
+     - 54,528
      - under 1 s
    * - ``messages_three_packets``
      - 3 packets, 1 entry
      - pass
-     - 13,972,184
-     - 73 s
-   * - ``messages_draft_record``
-     - drafted record rule
-     - deadlock
-     - 19,857
+     - 34,164,422
+     - 198 s
+   * - ``messages_no_release_wake``
+     - no release wake
+     - lost wake
+     - 13,973
      - under 1 s
    * - ``loop``
      - 2 packets, 1 entry
      - pass
-     - 97,120
-     - 1 s
+     - 105,468
+     - 2 s
    * - ``loop_two_entries``
      - 2 packets, 2 entries
      - pass
-     - 87,266
-     - 4 s
+     - 101,834
+     - 6 s
    * - ``loop_three_packets``
      - 3 packets, 1 entry
+     - count on a pending slot
+     - 7,415,191
+     - 29 s
+   * - ``loop_three_packets_loose``
+     - 3 packets, 1 entry, counts relaxed
      - pass
-     - 14,149,886
+     - 13,754,786
      - 50 s
-   * - ``loop_three_packets_two_entries``
-     - 3 packets, 2 entries
+   * - ``loop_three_packets_two_entries_loose``
+     - 3 packets, 2 entries, counts relaxed
      - pass
-     - 10,119,342
-     - 35 s
+     - 11,264,152
+     - 43 s
+   * - ``loop_three_packets_cancel``
+     - 3 packets, 1 entry, wake cancel added
+     - pass
+     - 13,724,206
+     - 54 s
    * - ``loop_review_pinned``
      - review case, 1 entry, at most 4 requests
      - pass
-     - 890
+     - 1,019
      - under 1 s
    * - ``loop_review_pinned_two_entries``
      - review case, 2 entries, at most 4 requests
      - pass
-     - 919
+     - 1,123
+     - under 1 s
+   * - ``loop_review_unpinned``
+     - review case without pins
+     - fill bound
+     - 2,304
      - under 1 s
    * - ``loop_wake_case``
      - two packets on bx 0, 2 entries, at most 1 request
      - pass
-     - 410
+     - 494
      - under 1 s
-   * - ``loop_drain_case``
-     - bx 0 then two packets on bx 4, 2 entries, at most 2 requests
-     - pass
-     - 1,880
-     - under 1 s
-   * - ``loop_review_unpinned``
-     - review case without pinning
-     - fill bound
-     - 2,193
-     - under 1 s
-   * - ``loop_draft_record``
-     - drafted record rule
-     - deadlock
-     - 79,903
-     - under 1 s
-   * - ``loop_draft_wake``
-     - no wake for a packet parking in the ``fill_done`` cycle, 2 entries
+   * - ``loop_no_park_wake``
+     - as the wake case, no wake in the ``fill_done`` cycle
      - lost wake
-     - 31,465
+     - 386
      - under 1 s
-   * - ``loop_draft_drain``
-     - drafted drain wake, 3 packets
+   * - ``loop_no_release_wake``
+     - no release wake
+     - lost wake
+     - 62,760
+     - 1 s
+   * - ``loop_release_race``
+     - bx 0 then two packets on bx 4, 1 entry
      - count on a pending slot
-     - 6,831,027
-     - 23 s
+     - 894
+     - under 1 s
+   * - ``loop_release_race_loose``
+     - as the race, 2 entries, counts relaxed, at most 2 requests
+     - pass
+     - 2,659
+     - under 1 s
+   * - ``loop_release_race_cancel``
+     - as the race, 2 entries, wake cancel added, at most 2 requests
+     - pass
+     - 2,629
+     - under 1 s
 
 The state count of a run that stops at a counterexample depends on the
-thread schedule. Separate runs with lowered bounds, not part of the target,
-gave the largest number of fills between two samples: 2 for two packets and
-one entry, 4 for two packets and two entries or three packets and one entry,
-and 6 for three packets and two entries. The review case needs exactly four
-requests in every interleaving (a limit of three fails).
+thread schedule. The review case needs exactly four requests in every
+interleaving (a separate run with a limit of three fails).
 
 Findings
 --------
 
-Pinning is needed
-~~~~~~~~~~~~~~~~~
+Release wake races a replacement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Without pinning the review case livelocks, in the loop model at one and at
-two park entries. Packet A gets bx 0 and parks on slot 1 for bx 1. B enters,
-replaces bx 0 by bx 4 and parks on it. When bx 1 arrives, A misses slot 0
-and parks on it behind B's wake. B, woken by bx 4, replaces bx 1 by bx 5,
-and its drained count wakes A, which replaces bx 4 by bx 0. The pair repeats
-without a sample, and the fill bound fails after nine fills. With pinning
-every interleaving finishes with four requests.
+The implemented rules fail the strict count checks with three packets, at
+one and at two park entries. ``wake_zero`` is qualified with the slot's
+``slot_valid`` at the start of the cycle, but the packet at L5 in that cycle
+can replace the same slot, since the count is still zero and the pin is
+gone. The woken packets then add their count to a slot that is now pending.
 
-Record rule
-~~~~~~~~~~~
+The shortest trace (``loop_release_race``, one entry) runs like this. A wants
+bx 0, and B and C want bx 4. A parks on slot 0, which it pins, and bx 0 is
+filled. C parks on slot 0 while A's pin holds it. A samples and exits, and
+its count and pin releases wake C. B, now the oldest, cannot replace slot 0
+while C holds a count, and cannot park on its own pin, so it goes round. C
+misses, parks on slot 0 again and takes its count away, which queues a wake
+of slot 0. Two cycles later the wake reaches the park buffer in the same
+cycle as B reaches L5. B sees a count of zero and replaces slot 0 with bx 4,
+and in that cycle C is woken and its count goes onto the pending slot.
 
-As drafted, a packet whose misses are not all on pinned slots records the
-first missed brick even when that slot is pinned and has no woken waiters.
-Nothing then wakes it: the slot is not pending, its count never returns to
-zero, and the release of a pin wakes no one. Both models deadlock in the
-review case. B enters as A is woken by bx 1, finds slot 0 pinned for A and
-slot 1 valid with A's wake, and parks on slot 0. A samples and leaves, and
-B waits forever.
+With the checks of counts relaxed (``STRICT_COUNTS`` false), every other
+property holds in all three-packet runs and the bench case: no stale sample,
+no lost wake, no deadlock, and every packet can still finish with two
+requests. The cost is a wasted pass of C, which leaves the buffer, misses on
+the pending slot and parks on it again, and a count on a pending slot that
+the specification does not define. If the count is still held when the fill
+completes, the new brick is held for C until its next pass.
 
-The fix, as modelled, is for the specification to read: "A packet records
-the first missed brick of its lowest missing lane that is on a pending slot,
-else the first missed brick on a slot with woken waiters other than itself. A
-packet with neither goes round again." This replaces "else the first missed
-brick" and the sentence on packets that missed only on pinned slots.
+The smallest fix found is to cancel a release wake whose slot is replaced in
+the same cycle (``wake_zero`` also requires that ``replace`` of
+``zero_slot`` is low). Packets parked on the slot then wait for its fill.
+``CANCEL_ON_REPLACE`` models this, and it passes every check with three
+packets. Holding the slot against replacement in the wake cycle instead, as
+is done for a packet that parks in a ``fill_done`` cycle, fails: a packet
+that parks on the slot held only by that wake is never woken. The RTL was
+not changed.
 
-Wake in the fill_done cycle
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Oldest packet stalled by a woken waiter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The last write of a fill wakes the packets parked on its slot. A packet that
-is at L5 in that cycle sees the slot still pending, misses and parks on it
-after the wake has been taken, so it is never woken. This needs a free park
-entry while another packet waits, so it appears with two entries. In the
-counterexample both packets want bx 0, and B reaches L5 in the cycle of the
-last write of bx 0's fill.
+The same trace shows a slow hand-over. After A leaves, B is the oldest and
+pins slot 0, while C is woken on it again and again by its own count
+returning to zero. B can replace the slot only in the two cycles between C's
+pass and C's next wake. In the bench case every interleaving still finishes
+(liveness holds in ``loop_release_race_loose``), but the full three-packet
+runs do not check liveness, so a longer stall with other timings is not
+excluded.
 
-The fix, as modelled, is for the specification to add: "A packet that parks
-on the slot of the fill that completes in the same cycle (``fill_done`` with
-``fill_done_slot`` equal to the recorded slot) is parked woken and counts as
-a woken waiter." This keeps ``fill_done`` out of the L5 compare.
+Rules that the implementation needs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Drain wake of a replaced slot
+Each of these runs switches one implemented rule off and finds a
+counterexample.
+
+* Without pins (``loop_review_unpinned``) the review case livelocks. Packet
+  A gets bx 0 and parks for bx 1. B replaces bx 0 by bx 4, and the pair
+  goes on evicting each other's bricks without a sample, so the fill bound
+  fails after nine fills. With pins every interleaving finishes with four
+  requests.
+* Without the release wake (``loop_no_release_wake``,
+  ``messages_no_release_wake``) a packet parked on a slot held by a pin is
+  never woken once the pin goes. In the loop model A wants bx 0 and B wants
+  bx 4. A samples and exits, and B reaches L5 two cycles later, while A's
+  pin still holds slot 0, so B parks on it and waits forever.
+* Without the wake of a packet that parks in a ``fill_done`` cycle
+  (``loop_no_park_wake``) a packet at L5 in the cycle of the last write sees
+  the slot pending, parks on it after the fill wake has gone, and is never
+  woken. Both packets want bx 0, and this needs a free entry, so it appears
+  with two entries.
+
+Switching off the hold of a slot in the cycle such a packet is written
+(``HOLD_ON_PARK`` false) gave no counterexample in separate runs with three
+packets at one and at two entries, with the wake cancel of the first finding
+added. The models therefore do not show that this hold is needed.
+
+Order of fills and stale data
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-When the last woken waiter of a slot replaces that slot in its own pass, the
-count returns to zero on a slot that is now pending. The drafted rule wakes
-the packets parked on it for another brick, which puts a count on a pending
-slot and costs each of them a wasted pass. It takes three packets: A wants
-bx 0, B and C want bx 4. B is woken by A's drained count, C parks behind it,
-and B's replacement wakes C while bx 4 is pending. A separate three-packet
-run of the drafted rule without the checks on counts, not part of the target,
-found no deadlock and no stale sample, but the count of a pending slot is not
-defined by the specification.
-
-The fix, as modelled, is for the specification to read: "When the count of a
-slot returns to zero and the slot stays valid, every packet still parked on
-it for another brick is woken. A slot replaced in that pass wakes its parked
-packets with its fill. The count of a pending slot is zero."
-
-Progress depends on loop timing
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The specification says that the oldest packet's bricks, once filled for it,
-cannot be replaced. A brick is protected only once the oldest packet has seen
-it valid at L5 (the pin), or while the oldest packet counts as its woken
-waiter. In between, a packet woken by the same fill could replace it. The
-loop prevents this: a circulating packet reaches L5 within six cycles of a
-fill, and a packet woken by the fill needs seven. In a separate run with a
-bound of eight fills added, not part of the target, the messages model,
-which has no timing, found a schedule of the review case with pinning in
-which fills go on without a sample. That model therefore checks only that
-every packet can still finish, and the loop model checks the bound.
-
-Order of fills
-~~~~~~~~~~~~~~
 
 A brick fill is accepted by the state of its slot, and each slot has at most
 one request outstanding, so the residency logic is also correct when the
-fabric returns bricks in another order (``messages_unordered``). The in-order
-rule of the fill stream matters for the occupancy only.
-
-Stale data
-~~~~~~~~~~
-
-With the shortest fabric latency the first plane write of a fill comes eight
-cycles after the L5 pass that replaced its slot, and a sample read one cycle
-after its L5 hit, so a read never meets a later fill.
+fabric returns bricks in another order (``messages_unordered``). With the
+shortest fabric latency the first plane write of a fill comes nine cycles
+after the L5 pass that replaced its slot, and a sample read one cycle after
+its L5 hit, so a read never meets a later fill.
 
 Decisions in the models
 -----------------------
 
-The specification does not fix these points, and the models take the
-choices below. The RTL must match them or the models must follow the RTL.
+The specification does not fix these points. The models take them from the
+RTL, and they must change if the RTL does.
 
-* The lookup at L5 uses the table as it stood at the start of the cycle, and
-  wakes use the park entries of the start of the cycle.
-* The drained wake compares each packet's brick with the slot's tag at the
-  start of the pass.
-* A packet woken on a slot keeps its count until its next L5 pass, also while
-  it waits in the park buffer.
-* A wake adds one count for each packet woken, also for packets woken for
-  another brick.
+* The lookup at L5 uses the table as it stood at the start of the cycle.
+* A woken packet keeps its count until its next L5 pass, also while it waits
+  in the park buffer.
+* A release wake wakes every packet parked on the slot, whatever brick it
+  waits for, and adds one count for each.
+* A release wake is dropped when the slot is not valid at the start of the
+  wake cycle. Packets parked on it then wait for its fill.
 * Which woken packet enters L0 first is left free. The models try every
-  choice.
-* The oldest packet pins in every pass, also when a fill write makes it
-  hold, and releases its pins when it samples or leaves.
-* Event cycles follow the table under Loop model.
+  choice, where the RTL takes the lowest entry.
+* ``pk_room`` is modelled as a free entry or a woken entry to swap with,
+  counted at the start of the cycle.
 
 What the models leave out
 -------------------------
 
-The models have one active lane a packet, so lane order of requests, lanes
-that hold while others sample, and voxel bank conflicts are not covered.
-Passes are all fine passes: jumps, distance reads and bank arbitration are
-left out. Output credit is always available, pixels and the compositor are
-not modelled, and lane termination is not. ``req_ready`` is always high and
-fill beats never pause, which a longer fabric latency only delays. A new
-volume starts as soon as the loop is idle, with no occupancy beats, and core
-reset is not modelled. Unexpected fills from a faulty fabric are not offered,
-because the model of the fabric answers only requests. ``LANES`` below four
-is not covered. Sizes stop at three packets, two slots, two tags and two park
-entries.
+The models have one active lane a packet, so lane order of requests, the
+lowest lane's pins when other lanes miss, lanes that hold while others
+sample, and voxel bank conflicts are not covered. Passes are all fine
+passes, so the release of pins at a jump pass, distance reads and bank
+arbitration are left out. Output credit is always available, pixels and the
+compositor are not modelled, and lane termination is not. ``req_ready`` is
+always high and fill beats never pause, which a longer fabric latency only
+delays. A new volume starts as soon as the loop is idle, with no occupancy
+beats, and core reset is not modelled. Unexpected fills from a faulty fabric
+are not offered, because the model of the fabric answers only requests. The
+4-bit count never saturates at these sizes. ``LANES`` below four is not
+covered. Sizes stop at three packets, two slots, two tags and two park
+entries. In the messages model the oldest packet changes at once when it
+exits, without the three cycles of the loop model.
 
 Bench scenarios
 ---------------
@@ -417,8 +486,9 @@ y = z = 3.5 with a step of 0.5 voxel along x, and the occupancy marks the
 cells of bricks bx 0, 1, 4 and 5 at by = bz = 0, so every pass is a fine
 pass. The RTL's pipeline offsets differ from the model's by a few cycles, so
 each case sweeps the entry cycle of the later packets over the window given.
-The runs ``loop_review_pinned``, ``loop_wake_case`` and ``loop_drain_case``
-check the expected request counts in the model, over every timing it allows.
+The runs ``loop_review_pinned``, ``loop_wake_case`` and
+``loop_release_race_loose`` check the expected request counts in the model,
+over every timing it allows.
 
 .. list-table::
    :header-rows: 1
@@ -426,26 +496,31 @@ check the expected request counts in the model, over every timing it allows.
    * - case
      - rays and step limit
      - timing and fills
-     - expected with the specified rules
+     - expected with the implemented rules
    * - pinning (review case)
      - A at x = 7.5, B at x = 39.5, step limit 1
      - B enters 0 to 80 cycles after A, with fill latencies of 1 and 3
        cycles.
      - Both pixels leave and match the reference model. There are exactly
        four requests, one each for bricks 0x000, 0x001, 0x004 and 0x005.
-   * - record rule
-     - as the review case
-     - B enters in the cycle after bx 1's fill completes, within plus or
-       minus 6 cycles, while A is woken by that fill.
-     - B does not park on slot 0, and it requests bx 4 and bx 5 after A
-       samples. Both pixels leave.
+   * - release wake
+     - A at x = 3.5, B at x = 35.5, step limit 1
+     - B reaches L5 one to three cycles after A's exit pass, while A's pin
+       still holds slot 0. The window is swept over plus or minus 6 cycles.
+     - B parks on slot 0, is woken when the pin is released, and requests
+       bx 4. There are two requests (0x000, then 0x004), and both pixels
+       leave.
    * - wake in the ``fill_done`` cycle
      - A and B at x = 3.5, step limit 1
      - B reaches L5 in the cycle of the last write of bx 0's fill, within
        plus or minus 8 cycles.
      - There is one request (0x000), and both pixels leave.
-   * - drain wake
+   * - release wake against replacement
      - A at x = 3.5, B and C at x = 35.5, step limit 1
-     - B enters as bx 0's fill completes, and C six to eight cycles later.
+     - B enters in the cycle after A, and C six to twelve cycles after A, so
+       that C parks on slot 0 while A's pin holds it and B becomes the oldest
+       when A leaves.
      - There are two requests (0x000, then 0x004), and all three pixels
-       leave. An RTL assertion that a pending slot's count is zero holds.
+       leave. An RTL assertion that a pending slot's count is zero fails in
+       some entry cycles of the sweep, as in ``loop_release_race``, until the
+       wake cancel is added.

@@ -13,6 +13,10 @@ MODEL_REVIEW := s/FIRST_PATHS : 0/FIRST_PATHS : 6/; s/LAST_PATHS : PATH_CHOICES-
 MODEL_SAME_BRICK := s/LAST_PATHS : PATH_CHOICES-1/LAST_PATHS : 0/; s/FIRST_TAGS : 0/FIRST_TAGS : 2/; s/LAST_TAGS : TAG_CHOICES-1/LAST_TAGS : 2/
 MODEL_HAND_ON := s/LAST_PATHS : PATH_CHOICES-1/LAST_PATHS : 0/; s/FIRST_TAGS : 0/FIRST_TAGS : 5/; s/LAST_TAGS : TAG_CHOICES-1/LAST_TAGS : 5/
 MODEL_TWO_ENTRIES := s/PARK_ENTRIES : 1/PARK_ENTRIES : 2/
+MODEL_LOOSE := s/STRICT_COUNTS : true/STRICT_COUNTS : false/
+MODEL_CANCEL := s/CANCEL_ON_REPLACE : false/CANCEL_ON_REPLACE : true/
+MODEL_LOST_WAKE := invariant "every parked packet has a wake to come" failed
+MODEL_PENDING_COUNT := invariant "a pending slot has no waiters" failed
 
 messages_model := residency_messages
 messages_edits :=
@@ -30,9 +34,9 @@ messages_three_packets_model := residency_messages
 messages_three_packets_edits := $(MODEL_THREE)
 messages_three_packets_expect := pass
 
-messages_draft_record_model := residency_messages
-messages_draft_record_edits := s/PARK_ON_IDLE_PIN : false/PARK_ON_IDLE_PIN : true/
-messages_draft_record_expect := deadlock
+messages_no_release_wake_model := residency_messages
+messages_no_release_wake_edits := s/WAKE_ON_RELEASE : true/WAKE_ON_RELEASE : false/
+messages_no_release_wake_expect := $(MODEL_LOST_WAKE)
 
 loop_model := residency_loop
 loop_edits :=
@@ -44,11 +48,19 @@ loop_two_entries_expect := pass
 
 loop_three_packets_model := residency_loop
 loop_three_packets_edits := $(MODEL_THREE)
-loop_three_packets_expect := pass
+loop_three_packets_expect := $(MODEL_PENDING_COUNT)
 
-loop_three_packets_two_entries_model := residency_loop
-loop_three_packets_two_entries_edits := $(MODEL_THREE); $(MODEL_TWO_ENTRIES)
-loop_three_packets_two_entries_expect := pass
+loop_three_packets_loose_model := residency_loop
+loop_three_packets_loose_edits := $(MODEL_THREE); $(MODEL_LOOSE)
+loop_three_packets_loose_expect := pass
+
+loop_three_packets_two_entries_loose_model := residency_loop
+loop_three_packets_two_entries_loose_edits := $(MODEL_THREE); $(MODEL_TWO_ENTRIES); $(MODEL_LOOSE)
+loop_three_packets_two_entries_loose_expect := pass
+
+loop_three_packets_cancel_model := residency_loop
+loop_three_packets_cancel_edits := $(MODEL_THREE); $(MODEL_CANCEL)
+loop_three_packets_cancel_expect := pass
 
 loop_review_pinned_model := residency_loop
 loop_review_pinned_edits := $(MODEL_REVIEW); s/REQUEST_LIMIT : 0/REQUEST_LIMIT : 4/
@@ -58,36 +70,41 @@ loop_review_pinned_two_entries_model := residency_loop
 loop_review_pinned_two_entries_edits := $(MODEL_REVIEW); $(MODEL_TWO_ENTRIES); s/REQUEST_LIMIT : 0/REQUEST_LIMIT : 4/
 loop_review_pinned_two_entries_expect := pass
 
-loop_wake_case_model := residency_loop
-loop_wake_case_edits := $(MODEL_SAME_BRICK); $(MODEL_TWO_ENTRIES); s/REQUEST_LIMIT : 0/REQUEST_LIMIT : 1/
-loop_wake_case_expect := pass
-
-loop_drain_case_model := residency_loop
-loop_drain_case_edits := $(MODEL_THREE_PACKETS); $(MODEL_HAND_ON); $(MODEL_TWO_ENTRIES); s/REQUEST_LIMIT : 0/REQUEST_LIMIT : 2/
-loop_drain_case_expect := pass
-
 loop_review_unpinned_model := residency_loop
 loop_review_unpinned_edits := $(MODEL_REVIEW); s/PINNING : true/PINNING : false/
 loop_review_unpinned_expect := invariant "fills between samples stay bounded" failed
 
-loop_draft_record_model := residency_loop
-loop_draft_record_edits := s/PARK_ON_IDLE_PIN : false/PARK_ON_IDLE_PIN : true/
-loop_draft_record_expect := deadlock
+loop_wake_case_model := residency_loop
+loop_wake_case_edits := $(MODEL_SAME_BRICK); $(MODEL_TWO_ENTRIES); s/REQUEST_LIMIT : 0/REQUEST_LIMIT : 1/
+loop_wake_case_expect := pass
 
-loop_draft_wake_model := residency_loop
-loop_draft_wake_edits := $(MODEL_TWO_ENTRIES); s/WAKE_ON_PARK : true/WAKE_ON_PARK : false/
-loop_draft_wake_expect := invariant "no parked packet waits for a resident brick" failed
+loop_no_park_wake_model := residency_loop
+loop_no_park_wake_edits := $(MODEL_SAME_BRICK); $(MODEL_TWO_ENTRIES); s/WAKE_ON_PARK : true/WAKE_ON_PARK : false/
+loop_no_park_wake_expect := $(MODEL_LOST_WAKE)
 
-loop_draft_drain_model := residency_loop
-loop_draft_drain_edits := $(MODEL_THREE); s/DRAIN_ON_REPLACE : false/DRAIN_ON_REPLACE : true/
-loop_draft_drain_expect := invariant "a pending slot has no waiters" failed
+loop_no_release_wake_model := residency_loop
+loop_no_release_wake_edits := s/WAKE_ON_RELEASE : true/WAKE_ON_RELEASE : false/
+loop_no_release_wake_expect := $(MODEL_LOST_WAKE)
+
+loop_release_race_model := residency_loop
+loop_release_race_edits := $(MODEL_THREE_PACKETS); $(MODEL_HAND_ON)
+loop_release_race_expect := $(MODEL_PENDING_COUNT)
+
+loop_release_race_loose_model := residency_loop
+loop_release_race_loose_edits := $(MODEL_THREE_PACKETS); $(MODEL_HAND_ON); $(MODEL_TWO_ENTRIES); $(MODEL_LOOSE); s/REQUEST_LIMIT : 0/REQUEST_LIMIT : 2/
+loop_release_race_loose_expect := pass
+
+loop_release_race_cancel_model := residency_loop
+loop_release_race_cancel_edits := $(MODEL_THREE_PACKETS); $(MODEL_HAND_ON); $(MODEL_TWO_ENTRIES); $(MODEL_CANCEL); s/REQUEST_LIMIT : 0/REQUEST_LIMIT : 2/
+loop_release_race_cancel_expect := pass
 
 MODEL_RUNS := messages messages_two_entries messages_unordered \
-  messages_three_packets messages_draft_record \
-  loop loop_two_entries loop_three_packets loop_three_packets_two_entries \
-  loop_review_pinned loop_review_pinned_two_entries loop_wake_case loop_drain_case \
-  loop_review_unpinned \
-  loop_draft_record loop_draft_wake loop_draft_drain
+  messages_three_packets messages_no_release_wake \
+  loop loop_two_entries loop_three_packets loop_three_packets_loose \
+  loop_three_packets_two_entries_loose loop_three_packets_cancel \
+  loop_review_pinned loop_review_pinned_two_entries loop_review_unpinned \
+  loop_wake_case loop_no_park_wake loop_no_release_wake \
+  loop_release_race loop_release_race_loose loop_release_race_cancel
 
 # Check one variant; a run that was meant to fail must fail with its own error
 define model_run

@@ -1,13 +1,19 @@
 -- Residency loop, cycle by cycle
 
 const
-  -- Set PINNING or WAKE_ON_PARK to false, or PARK_ON_IDLE_PIN or
-  -- DRAIN_ON_REPLACE to true, to reproduce the counterexamples of the draft
-  -- rules.
+  -- Set one of these to false to switch an implemented rule off
   PINNING : true;
-  PARK_ON_IDLE_PIN : false;
-  DRAIN_ON_REPLACE : false;
+  WAKE_ON_RELEASE : true;
   WAKE_ON_PARK : true;
+  HOLD_ON_PARK : true;
+
+  -- Set STRICT_COUNTS to false to drop the checks that a woken packet's
+  -- slot is valid and that a pending slot has no count.
+  STRICT_COUNTS : true;
+
+  -- CANCEL_ON_REPLACE true drops a release wake whose slot is replaced in
+  -- the same cycle, which the implementation does not do.
+  CANCEL_ON_REPLACE : false;
 
   PACKETS : 2;
   SLOTS : 2;
@@ -31,6 +37,10 @@ const
   PLANE_BEATS : 4;
   LATENCY_MAX : 3;
   FILL_BOUND : 8;
+
+  -- The pins of a packet that left stay for three cycles, two of them with
+  -- no packet marked oldest, because the entry order is registered twice.
+  SETTLE : 3;
 
   -- A REQUEST_LIMIT above zero bounds the requests of one volume
   REQUEST_LIMIT : 0;
@@ -56,6 +66,7 @@ type
     waiters : PacketCount;
     pinned : boolean;
     flag : boolean;
+    wake : boolean;
   end;
 
   -- Ghost contents of the slot's voxel words
@@ -64,7 +75,7 @@ type
     complete : boolean;
   end;
 
-  Place : enum { Queued, Looping, Parked, Done };
+  Place : enum { Queued, Looping, Parking, Parked, Done };
 
   Packet : record
     path : PathId;
@@ -104,6 +115,18 @@ type
     point : PointId;
   end;
 
+  -- Park entry written in the cycle after the park decision
+  Entry : record
+    valid : boolean;
+    id : PacketId;
+    woken : boolean;
+  end;
+
+  ZeroWake : record
+    valid : boolean;
+    slot : SlotId;
+  end;
+
 var
   slot : array [SlotId] of Slot;
   data : array [SlotId] of Data;
@@ -111,6 +134,7 @@ var
   pipe : array [Stage] of PacketId;
   entered : PacketCount;
   request : Request;
+  port : Request;
   fabric : array [SlotId] of Request;
   fabricLength : SlotCount;
   waited : Latency;
@@ -118,6 +142,9 @@ var
   writeNext : Write;
   writeNow : Write;
   sample : Sample;
+  entry : Entry;
+  zeroWake : ZeroWake;
+  settle : 0..SETTLE;
   starved : FillCount;
   requests : 0..REQUEST_LIMIT+1;
 
@@ -144,23 +171,23 @@ end;
 
 function InFlight(p : PacketId) : boolean;
 begin
-  return packet[p].place = Looping | packet[p].place = Parked;
+  return packet[p].place = Looping | packet[p].place = Parking | packet[p].place = Parked;
 end;
 
 function Oldest(p : PacketId) : boolean;
 begin
-  return InFlight(p) & forall q : PacketId do
+  return settle <= 1 & InFlight(p) & forall q : PacketId do
     q = p | !InFlight(q) | packet[q].age > packet[p].age
   end;
 end;
 
-function ParkedCount() : PacketCount;
+function Reserved() : PacketCount;
 var
   count : PacketCount;
 begin
   count := 0;
   for q : PacketId do
-    if packet[q].place = Parked then
+    if packet[q].place = Parking | packet[q].place = Parked then
       count := count + 1;
     end;
   end;
@@ -182,9 +209,9 @@ begin
   return count;
 end;
 
-function RequestsFor(s : SlotId) : 0..SLOTS+3;
+function RequestsFor(s : SlotId) : 0..SLOTS+4;
 var
-  count : 0..SLOTS+3;
+  count : 0..SLOTS+4;
 begin
   count := 0;
   if slot[s].flag then
@@ -192,6 +219,11 @@ begin
   end;
   if request.valid then
     if request.slot = s then
+      count := count + 1;
+    end;
+  end;
+  if port.valid then
+    if port.slot = s then
       count := count + 1;
     end;
   end;
@@ -210,28 +242,25 @@ begin
   return count;
 end;
 
-function Hits(p : PacketId; s : SlotId) : boolean;
-begin
-  return slot[s].state = Valid & slot[s].tag = packet[p].want[s];
-end;
-
 function WokenWaiting() : boolean;
 begin
   return exists q : PacketId do packet[q].place = Parked & packet[q].woken end;
 end;
 
-procedure ReleasePins();
+-- A parked packet that is not woken must have a wake still to come
+function WakeComing(p : PacketId) : boolean;
+var
+  s : SlotId;
 begin
-  for s : SlotId do
-    slot[s].pinned := false;
+  s := packet[p].parkSlot;
+  if slot[s].state = Pending then
+    return true;
   end;
-end;
-
-procedure Park(p : PacketId; s : SlotId);
-begin
-  packet[p].place := Parked;
-  packet[p].parkSlot := s;
-  packet[p].parkTag := packet[p].want[s];
+  if slot[s].state = Valid & slot[s].tag != packet[p].parkTag then
+    return slot[s].pinned | slot[s].waiters > 0 | slot[s].wake
+           | zeroWake.valid & zeroWake.slot = s;
+  end;
+  return false;
 end;
 
 procedure Unpark(q : PacketId);
@@ -242,6 +271,14 @@ begin
   undefine packet[q].parkTag;
 end;
 
+procedure WakeOn(q : PacketId; s : SlotId);
+begin
+  assert isundefined(packet[q].wakeSlot) "wake of a packet that holds a count";
+  packet[q].woken := true;
+  packet[q].wakeSlot := s;
+  slot[s].waiters := slot[s].waiters + 1;
+end;
+
 -- Run one clock cycle. The environment picks the new ray, the fill start
 -- and the woken packet that enters L0.
 
@@ -250,40 +287,63 @@ var
   before : array [SlotId] of Slot;
   wasParked : array [PacketId] of boolean;
   wasWoken : array [PacketId] of boolean;
-  drained : array [PacketId] of boolean;
-  fillWake : array [PacketId] of boolean;
+  miss : array [SlotId] of boolean;
+  replace : array [SlotId] of boolean;
+  pinNext : array [SlotId] of boolean;
   stall : boolean;
   l5 : boolean;
   p : PacketId;
   hit : boolean;
   oldest : boolean;
-  onlyPinned : boolean;
+  othersZero : boolean;
+  lateBlock : boolean;
   recorded : boolean;
   recordSlot : SlotId;
+  fromPending : boolean;
   path : PathId;
   point : PointId;
   woken : boolean;
   wakeSlot : SlotId;
   returning : boolean;
   parking : boolean;
+  leaving : boolean;
   entering : boolean;
   enter : PacketId;
-  load : boolean;
-  loadSlot : SlotId;
   done : boolean;
   doneSlot : SlotId;
+  zero : boolean;
+  writing : boolean;
+  written : PacketId;
+  lateSlot : SlotId;
+  lateWoken : boolean;
+  pickWake : boolean;
+  pickSlot : SlotId;
+  load : boolean;
+  take : boolean;
+  loadSlot : SlotId;
 begin
   before := slot;
   for q : PacketId do
     wasParked[q] := packet[q].place = Parked;
     wasWoken[q] := wasParked[q] & packet[q].woken;
-    drained[q] := false;
-    fillWake[q] := false;
   end;
   stall := writeNext.valid;
   done := writeNow.valid & writeNow.last;
   if done then
     doneSlot := writeNow.slot;
+  end;
+  zero := zeroWake.valid;
+  if zero then
+    zero := before[zeroWake.slot].state = Valid;
+  end;
+  writing := entry.valid;
+  lateWoken := false;
+  if writing then
+    written := entry.id;
+    lateWoken := entry.woken;
+    if lateWoken then
+      lateSlot := packet[written].parkSlot;
+    end;
   end;
 
   -- Read the voxel banks for the sample issued last cycle
@@ -303,6 +363,13 @@ begin
   l5 := !isundefined(pipe[STAGES-1]);
   returning := false;
   parking := false;
+  leaving := false;
+  oldest := false;
+  woken := false;
+  for s : SlotId do
+    pinNext[s] := before[s].pinned;
+    replace[s] := false;
+  end;
   if l5 then
     p := pipe[STAGES-1];
     path := packet[p].path;
@@ -311,28 +378,52 @@ begin
     woken := !isundefined(packet[p].wakeSlot);
     if woken then
       wakeSlot := packet[p].wakeSlot;
-      assert before[wakeSlot].state = Valid "woken on a slot that is not valid";
-      for q : PacketId do
-        if wasParked[q] & !wasWoken[q] & packet[q].parkSlot = wakeSlot then
-          drained[q] := packet[q].parkTag != before[wakeSlot].tag;
-        end;
-      end;
+      assert !STRICT_COUNTS | before[wakeSlot].state = Valid "woken on a slot that is not valid";
     end;
 
     -- Look up the neighbourhood
     hit := true;
     for s : SlotId do
-      if Needs(path, point, s) & !Hits(p, s) then
+      miss[s] := Needs(path, point, s)
+                 & !(before[s].state = Valid & before[s].tag = packet[p].want[s]);
+      if miss[s] then
         hit := false;
       end;
     end;
 
-    -- Pin the oldest packet's resident bricks
+    -- Replace free slots, never one held by a pin or by another woken packet
+    for s : SlotId do
+      othersZero := before[s].waiters = 0
+                    | before[s].waiters = 1 & woken & wakeSlot = s;
+      lateBlock := HOLD_ON_PARK & lateWoken & lateSlot = s;
+      replace[s] := miss[s]
+                    & (before[s].state = Invalid
+                       | before[s].state = Valid & (!before[s].pinned | oldest)
+                         & othersZero & !lateBlock);
+    end;
+
+    -- Record the lowest pending miss, else the lowest held slot
+    recorded := false;
+    fromPending := false;
+    for s : SlotId do
+      if !recorded & miss[s] & (before[s].state = Pending | replace[s]) then
+        recorded := true;
+        fromPending := true;
+        recordSlot := s;
+      end;
+    end;
+    for s : SlotId do
+      if !recorded & miss[s] & before[s].state = Valid & !replace[s]
+         & !(oldest & before[s].pinned) then
+        recorded := true;
+        recordSlot := s;
+      end;
+    end;
+
+    -- Pin everything that the oldest packet needs
     if PINNING & oldest then
       for s : SlotId do
-        if Needs(path, point, s) & Hits(p, s) then
-          slot[s].pinned := true;
-        end;
+        pinNext[s] := Needs(path, point, s);
       end;
     end;
 
@@ -349,11 +440,9 @@ begin
       sample.id := p;
       sample.point := point;
       starved := 0;
-      if oldest then
-        ReleasePins();
-      end;
       if point = LastPoint(path) then
         packet[p].place := Done;
+        leaving := true;
       else
         packet[p].point := point + 1;
         returning := true;
@@ -366,44 +455,25 @@ begin
 
     else
 
-      -- Request or wait for each missed brick
-      onlyPinned := true;
+      -- Request each replaced slot
       for s : SlotId do
-        if Needs(path, point, s) & !Hits(p, s) then
-          if !slot[s].pinned then
-            onlyPinned := false;
-          end;
-          if slot[s].state = Invalid
-             | slot[s].state = Valid & !slot[s].pinned & slot[s].waiters = 0 then
-            slot[s].state := Pending;
-            slot[s].tag := packet[p].want[s];
-            slot[s].flag := true;
-          end;
-        end;
-      end;
-
-      -- Record a pending slot first
-      recorded := false;
-      for s : SlotId do
-        if !recorded & Needs(path, point, s) & !Hits(p, s) & slot[s].state = Pending then
-          recorded := true;
-          recordSlot := s;
-        end;
-      end;
-
-      -- Else the first missed brick, or the first that has woken waiters
-      for s : SlotId do
-        if !recorded & Needs(path, point, s) & !Hits(p, s) then
-          if PARK_ON_IDLE_PIN & !onlyPinned | !PARK_ON_IDLE_PIN & slot[s].waiters > 0 then
-            recorded := true;
-            recordSlot := s;
-          end;
+        if replace[s] then
+          slot[s].state := Pending;
+          slot[s].tag := packet[p].want[s];
+          slot[s].flag := true;
         end;
       end;
 
       -- Park when an entry is free or a woken packet can swap
-      parking := recorded & (ParkedCount() < PARK_ENTRIES | WokenWaiting());
+      parking := recorded & (Reserved() < PARK_ENTRIES | WokenWaiting());
       returning := !parking;
+    end;
+  end;
+
+  -- Cancel a release wake of a slot replaced now
+  if CANCEL_ON_REPLACE & zero then
+    if replace[zeroWake.slot] then
+      zero := false;
     end;
   end;
 
@@ -424,16 +494,41 @@ begin
     packet[enter].age := entered;
     entered := entered + 1;
   end;
-  if parking then
-    Park(p, recordSlot);
-    assert ParkedCount() <= PARK_ENTRIES "park buffer overflow";
+
+  -- Wake parked packets on the filled slot and on a released held slot
+  for q : PacketId do
+    if wasParked[q] & !wasWoken[q] then
+      if done & packet[q].parkSlot = doneSlot then
+        WakeOn(q, doneSlot);
+      elsif zero & packet[q].parkSlot = zeroWake.slot then
+        WakeOn(q, zeroWake.slot);
+      end;
+    end;
   end;
 
-  -- Drop the pins of a packet that leaves
-  if l5 then
-    if packet[p].place = Done & oldest then
-      ReleasePins();
+  -- Write the park entry decided last cycle, catching the wakes of this cycle
+  if writing then
+    packet[written].place := Parked;
+    if lateWoken then
+      WakeOn(written, lateSlot);
+    elsif done & packet[written].parkSlot = doneSlot then
+      WakeOn(written, doneSlot);
+    elsif zero & packet[written].parkSlot = zeroWake.slot then
+      WakeOn(written, zeroWake.slot);
     end;
+    assert Reserved() <= PARK_ENTRIES "park buffer overflow";
+  end;
+  clear entry;
+  undefine entry.id;
+
+  -- Reserve the entry of a packet that parks now
+  if parking then
+    packet[p].place := Parking;
+    packet[p].parkSlot := recordSlot;
+    packet[p].parkTag := packet[p].want[recordSlot];
+    entry.valid := true;
+    entry.id := p;
+    entry.woken := WAKE_ON_PARK & fromPending & done & recordSlot = doneSlot;
   end;
 
   -- Write a plane of the fill
@@ -444,48 +539,51 @@ begin
     data[writeNow.slot].owner := writeNow.tag;
     data[writeNow.slot].complete := writeNow.last;
   end;
-
-  -- Make the filled slot valid and wake its parked packets. The wake sees
-  -- the park entries of the start of the cycle, so a packet that parks on
-  -- this slot now must be parked woken, or its wake is lost.
   if done then
     slot[doneSlot].state := Valid;
-    for q : PacketId do
-      if wasParked[q] & !wasWoken[q] & packet[q].parkSlot = doneSlot then
-        fillWake[q] := true;
-      end;
-    end;
-    if parking & WAKE_ON_PARK & recordSlot = doneSlot then
-      fillWake[p] := true;
-    end;
-    for q : PacketId do
-      if fillWake[q] then
-        assert isundefined(packet[q].wakeSlot) "wake of a packet that holds a count";
-        packet[q].woken := true;
-        packet[q].wakeSlot := doneSlot;
-        slot[doneSlot].waiters := slot[doneSlot].waiters + 1;
-      end;
-    end;
     if starved <= FILL_BOUND then
       starved := starved + 1;
     end;
   end;
 
-  -- Wake the other-brick waiters of a drained slot that stays valid. A slot
-  -- replaced in this pass wakes its waiters with its fill.
-  if l5 then
-    if woken then
-      if slot[wakeSlot].waiters = 0
-         & (DRAIN_ON_REPLACE | slot[wakeSlot].state = Valid) then
-        for q : PacketId do
-          if drained[q] & packet[q].place = Parked then
-            packet[q].woken := true;
-            packet[q].wakeSlot := wakeSlot;
-            slot[wakeSlot].waiters := slot[wakeSlot].waiters + 1;
-          end;
-        end;
-      end;
+  -- Queue a wake for the next slot in line
+  pickWake := false;
+  for s : SlotId do
+    if !pickWake & before[s].wake then
+      pickWake := true;
+      pickSlot := s;
     end;
+  end;
+  if pickWake then
+    slot[pickSlot].wake := false;
+    zeroWake.valid := true;
+    zeroWake.slot := pickSlot;
+  else
+    clear zeroWake;
+    undefine zeroWake.slot;
+  end;
+  if l5 & woken then
+    if slot[wakeSlot].waiters = 0 then
+      slot[wakeSlot].wake := true;
+    end;
+  end;
+
+  -- Release the pins of a packet that is no longer the oldest
+  if !(l5 & oldest) & settle = 1 then
+    for s : SlotId do
+      pinNext[s] := false;
+    end;
+  end;
+  for s : SlotId do
+    if WAKE_ON_RELEASE & before[s].pinned & !pinNext[s] then
+      slot[s].wake := true;
+    end;
+    slot[s].pinned := pinNext[s];
+  end;
+  if leaving & oldest then
+    settle := SETTLE;
+  elsif settle > 0 then
+    settle := settle - 1;
   end;
 
   -- Advance the loop
@@ -545,13 +643,26 @@ begin
     end;
   end;
 
-  -- Hand the request to the fabric and load the next flag
-  if request.valid then
-    fabric[fabricLength].slot := request.slot;
-    fabric[fabricLength].tag := request.tag;
+  -- Hand the port register to the fabric, which is always ready
+  if port.valid then
+    fabric[fabricLength].slot := port.slot;
+    fabric[fabricLength].tag := port.tag;
     fabric[fabricLength].valid := true;
     fabricLength := fabricLength + 1;
   end;
+
+  -- Move the request into the port register only when that register was
+  -- empty, which spaces requests two cycles apart
+  take := request.valid & !port.valid;
+  if take then
+    port := request;
+  else
+    clear port;
+    undefine port.slot;
+    undefine port.tag;
+  end;
+
+  -- Load the lowest flag into the request register
   load := false;
   for s : SlotId do
     if !load & before[s].flag then
@@ -559,7 +670,7 @@ begin
       loadSlot := s;
     end;
   end;
-  if load then
+  if load & (!request.valid | take) then
     assert slot[loadSlot].state = Pending "request from a slot that is not pending";
     slot[loadSlot].flag := false;
     request.valid := true;
@@ -568,7 +679,7 @@ begin
     end;
     request.slot := loadSlot;
     request.tag := slot[loadSlot].tag;
-  else
+  elsif take then
     clear request;
     undefine request.slot;
     undefine request.tag;
@@ -590,6 +701,7 @@ ruleset paths : FIRST_PATHS..LAST_PATHS; tags : FIRST_TAGS..LAST_TAGS do
       slot[s].waiters := 0;
       slot[s].pinned := false;
       slot[s].flag := false;
+      slot[s].wake := false;
       undefine data[s];
       undefine fabric[s];
     end;
@@ -623,6 +735,9 @@ ruleset paths : FIRST_PATHS..LAST_PATHS; tags : FIRST_TAGS..LAST_TAGS do
     clear request;
     undefine request.slot;
     undefine request.tag;
+    clear port;
+    undefine port.slot;
+    undefine port.tag;
     fabricLength := 0;
     waited := 0;
     clear receive;
@@ -638,6 +753,11 @@ ruleset paths : FIRST_PATHS..LAST_PATHS; tags : FIRST_TAGS..LAST_TAGS do
     clear sample;
     undefine sample.id;
     undefine sample.point;
+    clear entry;
+    undefine entry.id;
+    clear zeroWake;
+    undefine zeroWake.slot;
+    settle := 0;
     starved := 0;
     requests := 0;
   end;
@@ -664,8 +784,9 @@ end;
 rule "new volume"
   entered = PACKETS
   & (forall p : PacketId do packet[p].place = Done end)
-  & (forall s : SlotId do slot[s].state != Pending end)
+  & (forall s : SlotId do slot[s].state != Pending & !slot[s].wake end)
   & !sample.valid & !writeNow.valid & !writeNext.valid
+  & !zeroWake.valid & settle = 0
 ==>
 begin
   for s : SlotId do
@@ -697,7 +818,7 @@ invariant "a pending slot has exactly one request, other slots none"
   end;
 
 invariant "a pending slot has no waiters"
-  forall s : SlotId do
+  STRICT_COUNTS -> forall s : SlotId do
     slot[s].state = Pending -> slot[s].waiters = 0
   end;
 
@@ -709,11 +830,9 @@ invariant "waiter count matches the woken packets"
 invariant "fills between samples stay bounded"
   starved <= FILL_BOUND;
 
-invariant "no parked packet waits for a resident brick"
+invariant "every parked packet has a wake to come"
   forall p : PacketId do
-    packet[p].place = Parked & !packet[p].woken ->
-      !(slot[packet[p].parkSlot].state = Valid
-        & slot[packet[p].parkSlot].tag = packet[p].parkTag)
+    packet[p].place = Parked & !packet[p].woken -> WakeComing(p)
   end;
 
 invariant "requests within the limit"

@@ -1,12 +1,10 @@
 -- Residency messages
 
 const
-  -- Set PINNING to false, or PARK_ON_IDLE_PIN or DRAIN_ON_REPLACE to true,
-  -- to reproduce the counterexamples of the draft rules. IN_ORDER false lets
-  -- the fabric return bricks in any order.
+  -- Set PINNING or WAKE_ON_RELEASE to false to switch an implemented rule
+  -- off. IN_ORDER false lets the fabric return bricks in any order.
   PINNING : true;
-  PARK_ON_IDLE_PIN : false;
-  DRAIN_ON_REPLACE : false;
+  WAKE_ON_RELEASE : true;
   IN_ORDER : true;
 
   PACKETS : 2;
@@ -43,6 +41,7 @@ type
     waiters : PacketCount;
     pinned : boolean;
     flag : boolean;
+    wake : boolean;
   end;
 
   -- Ghost contents of the slot's voxel words
@@ -164,6 +163,22 @@ begin
   return slot[s].state = Valid & slot[s].tag = packet[p].want[s];
 end;
 
+-- A parked packet that is not woken must have a wake still to come
+
+function WakeComing(p : PacketId) : boolean;
+var
+  s : SlotId;
+begin
+  s := packet[p].parkSlot;
+  if slot[s].state = Pending then
+    return true;
+  end;
+  if slot[s].state = Valid & slot[s].tag != packet[p].parkTag then
+    return slot[s].pinned | slot[s].waiters > 0 | slot[s].wake;
+  end;
+  return false;
+end;
+
 -- Wake the packets parked on a slot
 
 procedure Wake(s : SlotId);
@@ -178,10 +193,17 @@ begin
   end;
 end;
 
-procedure ReleasePins();
+-- Change the pins and queue a wake for each slot that loses its pin
+
+procedure SetPins(p : PacketId; keep : boolean);
 begin
   for s : SlotId do
-    slot[s].pinned := false;
+    if slot[s].pinned & !(keep & Needs(packet[p].path, packet[p].point, s)) then
+      if WAKE_ON_RELEASE then
+        slot[s].wake := true;
+      end;
+    end;
+    slot[s].pinned := keep & Needs(packet[p].path, packet[p].point, s);
   end;
 end;
 
@@ -189,11 +211,11 @@ end;
 
 procedure Pass(p : PacketId);
 var
-  before : array [SlotId] of Slot;
-  drained : array [PacketId] of boolean;
+  miss : array [SlotId] of boolean;
+  replace : array [SlotId] of boolean;
   hit : boolean;
   oldest : boolean;
-  onlyPinned : boolean;
+  othersZero : boolean;
   recorded : boolean;
   recordSlot : SlotId;
   path : PathId;
@@ -201,47 +223,61 @@ var
   woken : boolean;
   wakeSlot : SlotId;
 begin
-  before := slot;
   path := packet[p].path;
   point := packet[p].point;
   oldest := Oldest(p);
-
-  -- Note the waiters of the slot that woke this packet
   woken := !isundefined(packet[p].wakeSlot);
-  for q : PacketId do
-    drained[q] := false;
-  end;
   if woken then
     wakeSlot := packet[p].wakeSlot;
     assert slot[wakeSlot].state = Valid "woken on a slot that is not valid";
-    for q : PacketId do
-      if packet[q].place = Parked & !packet[q].woken & packet[q].parkSlot = wakeSlot then
-        drained[q] := packet[q].parkTag != slot[wakeSlot].tag;
-      end;
-    end;
   end;
 
   -- Look up the neighbourhood
   hit := true;
   for s : SlotId do
-    if Needs(path, point, s) & !Hits(p, s) then
+    miss[s] := Needs(path, point, s) & !Hits(p, s);
+    if miss[s] then
       hit := false;
     end;
   end;
 
-  -- Pin the oldest packet's resident bricks
-  if PINNING & oldest then
-    for s : SlotId do
-      if Needs(path, point, s) & Hits(p, s) then
-        slot[s].pinned := true;
-      end;
+  -- Replace free slots, never one held by a pin or by another woken packet
+  for s : SlotId do
+    othersZero := slot[s].waiters = 0
+                  | slot[s].waiters = 1 & woken & wakeSlot = s;
+    replace[s] := miss[s]
+                  & (slot[s].state = Invalid
+                     | slot[s].state = Valid & (!slot[s].pinned | oldest) & othersZero);
+  end;
+
+  -- Record the lowest pending miss, else the lowest held slot
+  recorded := false;
+  for s : SlotId do
+    if !recorded & miss[s] & (slot[s].state = Pending | replace[s]) then
+      recorded := true;
+      recordSlot := s;
     end;
+  end;
+  for s : SlotId do
+    if !recorded & miss[s] & slot[s].state = Valid & !replace[s]
+       & !(oldest & slot[s].pinned) then
+      recorded := true;
+      recordSlot := s;
+    end;
+  end;
+
+  -- Pin everything that the oldest packet needs
+  if PINNING & oldest then
+    SetPins(p, true);
   end;
 
   -- Take back the packet's own wake
   if woken then
     slot[wakeSlot].waiters := slot[wakeSlot].waiters - 1;
     undefine packet[p].wakeSlot;
+    if slot[wakeSlot].waiters = 0 then
+      slot[wakeSlot].wake := true;
+    end;
   end;
 
   if hit then
@@ -252,49 +288,23 @@ begin
         assert data[s].owner = packet[p].want[s] & data[s].complete "stale data sampled";
       end;
     end;
-    if oldest then
-      ReleasePins();
-    end;
     if point = LastPoint(path) then
       packet[p].place := Done;
+      if oldest then
+        SetPins(p, false);
+      end;
     else
       packet[p].point := point + 1;
     end;
 
   else
 
-    -- Request or wait for each missed brick
-    onlyPinned := true;
+    -- Request each replaced slot
     for s : SlotId do
-      if Needs(path, point, s) & !Hits(p, s) then
-        if !slot[s].pinned then
-          onlyPinned := false;
-        end;
-        if slot[s].state = Invalid
-           | slot[s].state = Valid & !slot[s].pinned & slot[s].waiters = 0 then
-          slot[s].state := Pending;
-          slot[s].tag := packet[p].want[s];
-          slot[s].flag := true;
-        end;
-      end;
-    end;
-
-    -- Record a pending slot first
-    recorded := false;
-    for s : SlotId do
-      if !recorded & Needs(path, point, s) & !Hits(p, s) & slot[s].state = Pending then
-        recorded := true;
-        recordSlot := s;
-      end;
-    end;
-
-    -- Else the first missed brick, or the first that has woken waiters
-    for s : SlotId do
-      if !recorded & Needs(path, point, s) & !Hits(p, s) then
-        if PARK_ON_IDLE_PIN & !onlyPinned | !PARK_ON_IDLE_PIN & slot[s].waiters > 0 then
-          recorded := true;
-          recordSlot := s;
-        end;
+      if replace[s] then
+        slot[s].state := Pending;
+        slot[s].tag := packet[p].want[s];
+        slot[s].flag := true;
       end;
     end;
 
@@ -319,26 +329,6 @@ begin
       end;
     end;
   end;
-
-  -- Wake the other-brick waiters of a drained slot that stays valid. A slot
-  -- replaced in this pass wakes its waiters with its fill.
-  if woken then
-    if slot[wakeSlot].waiters = 0
-         & (DRAIN_ON_REPLACE | slot[wakeSlot].state = Valid) then
-      for q : PacketId do
-        if drained[q] then
-          packet[q].woken := true;
-          packet[q].wakeSlot := wakeSlot;
-          slot[wakeSlot].waiters := slot[wakeSlot].waiters + 1;
-        end;
-      end;
-    end;
-  end;
-
-  -- Drop the pins of a packet that leaves
-  if packet[p].place = Done & oldest then
-    ReleasePins();
-  end;
 end;
 
 -- Scenario. Packet p takes path (paths / PATHS^p) % PATHS. Packet 0 wants
@@ -356,6 +346,7 @@ ruleset paths : FIRST_PATHS..LAST_PATHS; tags : FIRST_TAGS..LAST_TAGS do
       slot[s].waiters := 0;
       slot[s].pinned := false;
       slot[s].flag := false;
+      slot[s].wake := false;
       undefine data[s];
       undefine fabric[s];
     end;
@@ -419,6 +410,21 @@ ruleset p : PacketId do
     undefine packet[p].parkTag;
   end;
 
+end;
+
+-- Wake the packets parked on a slot whose count returned to zero or whose
+-- pin was released, while it is valid
+
+ruleset s : SlotId do
+  rule "release wake"
+    slot[s].wake
+  ==>
+  begin
+    slot[s].wake := false;
+    if slot[s].state = Valid then
+      Wake(s);
+    end;
+  end;
 end;
 
 -- Requests
@@ -496,7 +502,7 @@ end;
 rule "new volume"
   entered = PACKETS
   & (forall p : PacketId do packet[p].place = Done end)
-  & (forall s : SlotId do slot[s].state != Pending end)
+  & (forall s : SlotId do slot[s].state != Pending & !slot[s].wake end)
 ==>
 begin
   for s : SlotId do
@@ -538,11 +544,9 @@ invariant "waiter count matches the woken packets"
 invariant "park buffer within its size"
   ParkedCount() <= PARK_ENTRIES;
 
-invariant "no parked packet waits for a resident brick"
+invariant "every parked packet has a wake to come"
   forall p : PacketId do
-    packet[p].place = Parked & !packet[p].woken ->
-      !(slot[packet[p].parkSlot].state = Valid
-        & slot[packet[p].parkSlot].tag = packet[p].parkTag)
+    packet[p].place = Parked & !packet[p].woken -> WakeComing(p)
   end;
 
 liveness "every packet samples"
