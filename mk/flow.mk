@@ -33,7 +33,7 @@ FLOW_FLOORPLAN = flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/floor
 FLOW_PLACE = flow/scan_stitch.tcl flow/floorplan_pins.tcl flow/place_post.tcl
 FLOW_CLOCK = flow/clock.tcl flow/clock_post.tcl
 
-.PHONY: flow-synth flow-floorplan flow-gp flow-place flow-cts flow-route flow-final flow-count flow-check flow-picture flow-timing
+.PHONY: flow-synth flow-floorplan flow-gp flow-place flow-cts flow-route flow-final flow-count flow-check flow-picture flow-timing flow-bumps
 
 flow-synth: $(FLOW_SEQ_LIBS)
 	$(STAGE) synth $(FLOW_STAMPS) - $(FLOW_RESULTS)/1_synth.odb $(FLOW_RTL) flow/config.mk $(FLOW_SDC) $(FLOW_SEQ_LIBS) -- \
@@ -70,6 +70,11 @@ flow-count: flow-synth
 # Hold the placed design to the floorplan and scan targets
 flow-check: flow-place
 	CHECK_DB=$(FLOW_RESULTS)/3_place.odb openroad -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl
+
+# Write the bump pads' footprints as sign-off power sources, for signoff/samoa_rce.toml
+flow-bumps: flow-floorplan
+	BUMP_DB=$(FLOW_RESULTS)/2_floorplan.odb BUMP_TOML=$(FLOW_WORK)/bump_sources.toml \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/bump_sources.tcl
 
 # Take a picture of the placed design
 flow-picture: flow-place

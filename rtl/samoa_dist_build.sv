@@ -630,20 +630,29 @@ module samoa_dist_build (
     end
   end
 
+  // Compare the biased run and carry with the biased offer, in parallel with the bias removal, so that
+  // no compare waits for a subtraction. Every candidate stays below 354 and at or above its bias, so
+  // the biased compares give the same minimum as the unbiased ones.
   always_comb begin
-    logic [8:0] swept;
-    logic [8:0] unbiased;
-    logic [7:0] saturated;
     logic [8:0] offered;
+    logic [7:0] ceiling;
+    logic [8:0] threshold;
+    logic       run_below;
+    logic       carry_below;
+    logic       carry_lower;
+    logic [8:0] lowest;
     for (int i = 0; i < HALF; i++) begin
-      swept = result_second ? smaller(run[9*i +: 9], carry) : run[9*i +: 9];
-      unbiased = swept - bias(i, result_second);
-      saturated = unbiased[8] ? FAR : unbiased[7:0];
       offered = above[9*i +: 9];
       if ((i == HALF - 1) && !result_second && !result_first) begin
         offered = smaller(offered, {1'b0, distance_second[7:0]} + 9'd4);
       end
-      result_next[8*i +: 8] = 8'(smaller({1'b0, saturated}, offered));
+      ceiling = offered[8] ? FAR : offered[7:0];
+      threshold = {1'b0, ceiling} + bias(i, result_second);
+      run_below = run[9*i +: 9] < threshold;
+      carry_below = result_second && (carry < threshold);
+      carry_lower = result_second && (carry < run[9*i +: 9]);
+      lowest = (carry_lower ? carry : run[9*i +: 9]) - bias(i, result_second);
+      result_next[8*i +: 8] = (run_below || carry_below) ? lowest[7:0] : ceiling;
     end
   end
 

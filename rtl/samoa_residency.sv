@@ -39,6 +39,23 @@ module samoa_residency (
   output logic         ev_miss
 );
 
+  // Find the lowest set bit as a tree of pair selects, so that the depth grows with log2 of the width
+  function automatic logic [5:0] lowest(input logic [63:0] vector);
+    logic [63:0] found;
+    logic [5:0]  index [64];
+    for (int n = 0; n < 64; n++) begin
+      found[n] = vector[n];
+      index[n] = 6'd0;
+    end
+    for (int level = 0; level < 6; level++) begin
+      for (int n = 0; n < (32 >> level); n++) begin
+        index[n] = found[2*n] ? index[2*n] : (index[2*n + 1] | (6'(found[2*n + 1]) << level));
+        found[n] = found[2*n] | found[2*n + 1];
+      end
+    end
+    return index[0];
+  endfunction
+
   logic clk_free;
 
   samoa_clock_gate u_gate_free (
@@ -69,6 +86,13 @@ module samoa_residency (
   logic [5:0]   fill_last_slot;
   logic         zero_event;
   logic [5:0]   zero_slot;
+
+  // Wake counts of the last cycle and the last decrement, applied one cycle late
+  logic [3:0]   fill_added;
+  logic [3:0]   zero_added;
+  logic [5:0]   zero_added_slot;
+  logic         zero_check;
+  logic [5:0]   zero_check_slot;
 
   // Per lane and slot lookup
   logic [255:0] need;
@@ -147,6 +171,30 @@ module samoa_residency (
   assign low_match = match[64*low_lane +: 64] & low_need;
   assign own_pin = {64{lk_valid & is_oldest & (|lk_active)}} & low_match;
 
+  // Add the last cycle's wake counts to the stored counts
+  logic [255:0] count_settled;
+
+  always_comb begin
+    for (int s = 0; s < 64; s++) begin
+      logic [3:0] fill_part;
+      logic [3:0] zero_part;
+      fill_part = (fill_last_slot == 6'(s)) ? fill_added : 4'd0;
+      zero_part = (zero_added_slot == 6'(s)) ? zero_added : 4'd0;
+      count_settled[4*s +: 4] = slot_count[4*s +: 4] + fill_part + zero_part;
+    end
+  end
+
+  // Decode the slot of the last fill
+  logic [63:0] fill_last_hot;
+  logic [63:0] fill_last_below;
+
+  always_comb begin
+    for (int s = 0; s < 64; s++) begin
+      fill_last_hot[s] = fill_last_slot == 6'(s);
+      fill_last_below[s] = 6'(s) < fill_last_slot;
+    end
+  end
+
   // Decide which misses replace their slot
   logic [63:0] others_zero;
   logic [63:0] late_block;
@@ -156,10 +204,10 @@ module samoa_residency (
   always_comb begin
     for (int s = 0; s < 64; s++) begin
       logic [3:0] count;
-      count = slot_count[4*s +: 4];
+      count = count_settled[4*s +: 4];
       wait_slot_hit[s] = lk_woke & (lk_wait_slot == 6'(s));
       others_zero[s] = (count == 4'd0) | ((count == 4'd1) & wait_slot_hit[s]);
-      late_block[s] = rec_woken & (fill_last_slot == 6'(s));
+      late_block[s] = rec_woken & fill_last_hot[s];
       replace[s] = miss_any[s] & ((~slot_valid[s] & ~slot_pending[s])
                  | (slot_valid[s] & (~slot_pin[s] | is_oldest) & ~own_pin[s] & others_zero[s] & ~late_block[s]));
     end
@@ -172,18 +220,11 @@ module samoa_residency (
   logic [63:0] record_vector;
 
   assign record_vector = (|record_pending) ? record_pending : record_held;
+  assign rec_slot = lowest(record_vector);
 
-  always_comb begin
-    rec_slot = 6'd0;
-    for (int s = 63; s >= 0; s--) begin
-      if (record_vector[s]) begin
-        rec_slot = 6'(s);
-      end
-    end
-  end
-
-  // A fill that ended as the packet decided to park wakes it as it parks
-  assign rec_woken = pk_write & (|record_pending) & fill_last & (rec_slot == fill_last_slot);
+  // A fill that ended as the packet decided to park wakes it as it parks. Test the filled slot's bit and
+  // the bits below it directly, so that the wake does not wait for the encoded record slot.
+  assign rec_woken = pk_write & fill_last & (|(record_pending & fill_last_hot)) & ~(|(record_pending & fill_last_below));
 
   // Pass wake events to the park entries, held slots only while valid
   assign wake_fill = fill_done;
@@ -191,23 +232,25 @@ module samoa_residency (
   assign wake_zero = zero_event & slot_valid[zero_slot];
   assign wake_zero_slot = zero_slot;
 
-  // Count woken waiters
+  // Count woken waiters. The wake counts of this cycle are registered and added in the next one,
+  // so that the park compare and the count adders do not share a cycle.
   logic [255:0] count_next;
   logic [63:0]  count_zero;
 
   always_comb begin
     for (int s = 0; s < 64; s++) begin
-      logic [3:0] increment;
       logic [3:0] adjust;
-      logic [3:0] count;
       logic       decrement;
       decrement = lk_pass & wait_slot_hit[s];
-      increment = ({4{fill_done && fill_done_slot == 6'(s)}} & wake_fill_count)
-                | ({4{wake_zero && zero_slot == 6'(s)}} & wake_zero_count);
       adjust = (decrement & ~late_block[s]) ? 4'hf : {3'd0, late_block[s] & ~decrement};
-      count = slot_count[4*s +: 4] + increment + adjust;
-      count_next[4*s +: 4] = count;
-      count_zero[s] = decrement & (count == 4'd0);
+      count_next[4*s +: 4] = count_settled[4*s +: 4] + adjust;
+    end
+  end
+
+  // Test the count of the last decremented slot once its wake counts have been added
+  always_comb begin
+    for (int s = 0; s < 64; s++) begin
+      count_zero[s] = zero_check & (zero_check_slot == 6'(s)) & (count_settled[4*s +: 4] == 4'd0);
     end
   end
 
@@ -234,28 +277,14 @@ module samoa_residency (
   logic [63:0] wake_pending;
   logic [5:0]  wake_pick;
 
-  always_comb begin
-    wake_pick = 6'd0;
-    for (int s = 63; s >= 0; s--) begin
-      if (wake_pending[s]) begin
-        wake_pick = 6'(s);
-      end
-    end
-  end
+  assign wake_pick = lowest(wake_pending);
 
   // Pick the lowest request flag
   logic [5:0]  request_slot;
   logic        request_load;
   logic [5:0]  request_tag;
 
-  always_comb begin
-    request_slot = 6'd0;
-    for (int s = 63; s >= 0; s--) begin
-      if (slot_request[s]) begin
-        request_slot = 6'(s);
-      end
-    end
-  end
+  assign request_slot = lowest(slot_request);
 
   assign request_load = (|slot_request) & (~rq_valid | rq_ready);
   assign request_tag = slot_tag[6*request_slot +: 6];
@@ -271,6 +300,9 @@ module samoa_residency (
       zero_event <= 1'b0;
       wake_pending <= 64'd0;
       fill_last <= 1'b0;
+      fill_added <= 4'd0;
+      zero_added <= 4'd0;
+      zero_check <= 1'b0;
     end else begin
       for (int s = 0; s < 64; s++) begin
         if (replace[s]) begin
@@ -292,6 +324,9 @@ module samoa_residency (
       wake_pending <= (wake_pending & ~(64'd1 << wake_pick)) | count_zero | (slot_pin & ~pin_next);
       zero_event <= |wake_pending;
       fill_last <= fill_done;
+      fill_added <= {4{fill_done}} & wake_fill_count;
+      zero_added <= {4{wake_zero}} & wake_zero_count;
+      zero_check <= lk_pass & lk_woke;
     end
   end
 
@@ -302,6 +337,8 @@ module samoa_residency (
       end
     end
     zero_slot <= wake_pick;
+    zero_added_slot <= zero_slot;
+    zero_check_slot <= lk_wait_slot;
     fill_last_slot <= fill_done_slot;
     record_pending <= miss_any & (slot_pending | replace);
     record_held <= miss_any & slot_valid & ~replace & ~({64{is_oldest}} & (slot_pin | own_pin));

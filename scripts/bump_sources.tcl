@@ -1,8 +1,8 @@
 # Bump pad footprints as sign-off power sources
 
 # Read the database with the power grid
-if {![info exists ::env(BUMP_DB)] || ![file exists $::env(BUMP_DB)]} {
-  puts "bump_sources: no database"
+if {![info exists ::env(BUMP_DB)] || ![file exists $::env(BUMP_DB)] || ![info exists ::env(BUMP_TOML)]} {
+  puts "bump_sources: set BUMP_DB to a database with the grid and BUMP_TOML to the output"
   exit 1
 }
 read_db $::env(BUMP_DB)
@@ -16,7 +16,8 @@ set pad_size 16.0
 set step 2.0
 set first_row [dict create VDD 20.0 VSS 40.0]
 
-# Print points along the M9 strap under each pad, every 2 um of its 16 um footprint
+# Write points along the M9 strap under each pad, every 2 um of its 16 um footprint
+set out [open $::env(BUMP_TOML) w]
 foreach rail {VDD VSS} {
   set points {}
   foreach swire [[$block findNet $rail] getSWires] {
@@ -34,5 +35,7 @@ foreach rail {VDD VSS} {
       }
     }
   }
-  puts "sources.$rail = \[[join $points {, }]\]"
+  puts $out "sources.$rail = \[[join $points {, }]\]"
+  puts "bump_sources: [llength $points] points on $rail"
 }
+close $out

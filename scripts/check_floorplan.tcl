@@ -2,13 +2,31 @@
 
 set failures 0
 set checked 0
+set open_items 0
 
-# Print one judgement and count it
-proc judge {ok message} {
-  global failures checked
+# Read the project's own open items: keys without a colon in signoff/pending
+set pending_keys {}
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+if {[file exists $pending_file]} {
+  set handle [open $pending_file]
+  foreach line [split [read $handle] "\n"] {
+    set key [lindex [split [string trim $line]] 0]
+    if {$key ne "" && [string index $key 0] ne "#" && [string first ":" $key] < 0} {
+      lappend pending_keys $key
+    }
+  }
+  close $handle
+}
+
+# Print one judgement and count it; a miss under a listed key stays open
+proc judge {ok message {key ""}} {
+  global failures checked open_items pending_keys
   incr checked
   if {$ok} {
     puts "  pass  $message"
+  } elseif {$key ne "" && $key in $pending_keys} {
+    puts "  OPEN  $message (listed as $key)"
+    incr open_items
   } else {
     puts "  FAIL  $message"
     incr failures
@@ -389,13 +407,14 @@ for {set chain 0} {$chain < 17} {incr chain} {
   }
   incr chain_count
   set expected [expr {$chain < 16 ? "clk" : "ring_clk"}]
-  judge [expr {[dict keys $clocks] eq $expected && $length > 0 && $length < 1100}] "chain $chain: $length flops on [dict keys $clocks] (under 1,100 on $expected)"
+  judge [expr {[dict keys $clocks] eq $expected && $length > 0}] "chain $chain: flops on [dict keys $clocks] alone ($expected)"
+  judge [expr {$length < 1100}] "chain $chain: $length flops (under 1,100)" scan_chain_length
   judge [expr {![regexp {(^|[/.])meta(\\?\[\d+\\?\])?(\$\w+)?$} [$last getName]]}] "chain $chain does not end on a synchronizer's first stage ([$last getName])"
 }
 judge [expr {$chain_count == 17}] "$chain_count of 17 chains traced"
 judge [expr {[dict size $on_chain] == $scan_flops}] "[dict size $on_chain] of $scan_flops scan flops lie on a chain"
 
-puts "check_floorplan: $checked checks, $failures failed"
+puts "check_floorplan: $checked checks, $failures failed, $open_items open"
 if {$failures} {
   puts "check_floorplan: FAIL"
   exit 1

@@ -169,7 +169,6 @@ module samoa_rce_tb;
   int           measured_count [2];
   longint       resident_samples [2];
   longint       resident_passes [2];
-  bit           lanes_terminate [2];
   int           brick_group [2][4096];
 
   // Run settings
@@ -421,14 +420,12 @@ module samoa_rce_tb;
     end
 
     // Check that each expected pixel carries its packet's address
-    lanes_terminate[volume] = 1'b0;
     for (int index = 0; index < packet_count[volume]; index++) begin
       logic [127:0] pixel = expected_pixel(volume, index);
       if (pixel[127:112] != pixel_address(volume, index)) begin
         fail($sformatf("case %s packet %0d: pixel address %04h, ray address %04h", case_name[volume], index,
                        pixel[127:112], pixel_address(volume, index)));
       end
-      lanes_terminate[volume] |= any_lane_done(pixel, case_config[volume]);
     end
     note($sformatf("case %s: %0d packets, %0d bricks, volume index %0d", case_name[volume], packet_count[volume],
                    brick_count[volume], case_config[volume][51:48]));
@@ -852,7 +849,7 @@ module samoa_rce_tb;
   endtask
 
   // Read status and compare it with what the ports have seen
-  task automatic check_status(string label, bit built = 1'b1);
+  task automatic check_status(string label, bit built = 1'b1, bit report = 1'b1);
     logic [191:0] status;
     logic [15:0]  packets;
     logic [15:0]  misses;
@@ -869,8 +866,10 @@ module samoa_rce_tb;
     unexpected = status[175:168];
     dropped = status[183:176];
     flags = status[191:184];
-    note($sformatf("status %s: samples %0d passes %0d packets %0d misses %0d unexpected %0d dropped %0d flags %08b",
-                   label, status_samples, status_passes, packets, misses, unexpected, dropped, flags));
+    if (report) begin
+      note($sformatf("status %s: samples %0d passes %0d packets %0d misses %0d unexpected %0d dropped %0d flags %08b",
+                     label, status_samples, status_passes, packets, misses, unexpected, dropped, flags));
+    end
     if (packets != 16'(packets_accepted)) begin
       fail($sformatf("status packets %0d, the ray port accepted %0d", packets, packets_accepted));
     end
@@ -1306,28 +1305,49 @@ module samoa_rce_tb;
     end
   endtask
 
-  // Render a case cold, then again with every brick resident and compare the counters with the model
-  task automatic render_twice(int volume);
-    logic [31:0] samples_before;
-    logic [31:0] passes_before;
-    int requests;
+  // Render a case, then run each packet alone twice and compare the second run's counters with the model
+  task automatic render_and_repeat_alone(int volume);
+    int compared = 0;
+    longint issued = 0;
 
     start_phase({case_name[volume], " render"});
-    render(volume, "cold render");
+    render(volume, "render");
     report_build();
-    check_status("after the cold render");
-    samples_before = status_samples;
-    passes_before = status_passes;
+    check_status("after the render");
 
-    start_phase({case_name[volume], " render again"});
-    requests = requests_seen;
-    render(volume, "second render");
-    check_status("after the second render");
-    if (requests_seen != requests || lanes_terminate[volume]) begin
-      note("the second render missed bricks or has lanes that terminate, so its counters are not compared");
-    end else begin
-      check_counter_growth("second render", samples_before, passes_before, resident_samples[volume],
-                           resident_passes[volume], 1'b0);
+    start_phase({case_name[volume], " packets alone"});
+    for (int index = 0; index < packet_count[volume]; index++) begin
+      logic [31:0] figures = packet_figures(volume, index);
+      logic [31:0] samples_before;
+      logic [31:0] passes_before;
+      int requests;
+      queue_rays(volume, index, 1);
+      wait_idle("packet alone");
+      check_status("", 1'b1, 1'b0);
+      samples_before = status_samples;
+      passes_before = status_passes;
+      requests = requests_seen;
+      queue_rays(volume, index, 1);
+      wait_idle("packet alone again");
+      check_status("", 1'b1, 1'b0);
+
+      // A packet alone with its bricks resident passes exactly as often as the model says
+      if (requests_seen == requests && !any_lane_done(expected_pixel(volume, index), case_config[volume])) begin
+        compared++;
+        issued += status_samples - samples_before;
+        if (status_passes - passes_before != figures[31:16]) begin
+          fail($sformatf("packet %0d alone took %0d passes, the model %0d", index, status_passes - passes_before,
+                         figures[31:16]));
+        end
+      end
+    end
+    note($sformatf("%0d of %0d packets alone had their bricks resident and no lane ending by opacity", compared,
+                   packet_count[volume]));
+    if (compared == packet_count[volume]) begin
+      note($sformatf("the packets alone issued %0d samples, the model %0d", issued, resident_samples[volume]));
+      if (issued != resident_samples[volume]) begin
+        fail($sformatf("the packets alone issued %0d samples, the model %0d", issued, resident_samples[volume]));
+      end
     end
   endtask
 
@@ -1373,7 +1393,7 @@ module samoa_rce_tb;
     power_up();
     start_phase({name, " build"});
     build_volume(0);
-    render_twice(0);
+    render_and_repeat_alone(0);
   endtask
 
   task automatic test_misses();
