@@ -32,7 +32,7 @@ ci:
 	exit $$status
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/ci_bench
 
 ci-early: flow-place
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/ci_early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(NUM_CORES) --out build/signoff/ci_early

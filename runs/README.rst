@@ -67,7 +67,7 @@ column.
      - detailed placement
      - -210.8 ps
      - -25,791 ps (426 endpoints)
-     - 0.0 ps
+     - no failing endpoint
      - 0.099
      - not routed
      - 20,599 um2 cells, 52.46%, core 327.24 x 218.16 um
@@ -77,16 +77,26 @@ column.
      - detailed placement
      - -58.4 ps
      - -4,415 ps (177 endpoints)
-     - 0.0 ps
+     - no failing endpoint
      - not read
      - not routed
      - 20,676 um2 cells, 52.57%, core 327.24 x 218.16 um
      - ``first_placement.rst``
+   * - RTL 3, by ``.ci/run``
+     - RTL with the residency's log-depth searches
+     - detailed placement
+     - +30.8 ps (met)
+     - 0 ps
+     - +0.3 ps
+     - 0.0995
+     - not routed
+     - 20,954 um2 cells, 51.93%, core 330.48 x 220.32 um
+     - ``ci_run.rst``
 
 The stub has the real port list and twelve macros with a little logic. Its
 figures tested the flow, not the design. ``check_floorplan.rst`` records the
 floorplan check failing on a damaged copy of the first placed database.
 
-``samoa_rce_placed.png`` shows the placed design of RTL 2: cells light, scan
+``samoa_rce_placed.png`` shows the placed design of RTL 3: cells light, scan
 flops darker, the twelve macros along the north edge, and the M8 (red) and M9
 (blue) supply straps.

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Flow stage by content
-#
-# Usage: flow_stage.sh STAGE STAMP_DIR PREVIOUS OUTPUT INPUT... -- COMMAND...
 set -euo pipefail
+
+# Read the stage, its stamp folder, the previous stage, its output and inputs, then the command after --
 
 stage=$1
 stamp_dir=$2

@@ -26,18 +26,20 @@ set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
 source flow/setup.tcl
 estimate_parasitics -placement
 
-# Sum the failing endpoints of one corner and check
+# Give the worst slack of one corner and check, and the sum over its failing endpoints
 proc slack_summary {corner delay} {
-  set worst 0.0
+  set worst ""
   set total 0.0
   set failing 0
-  foreach path [find_timing_paths -path_delay $delay -scenes $corner -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay $delay -scenes $corner -slack_max 1e6 -group_path_count 1 -endpoint_path_count 1] {
     set slack [get_property $path slack]
-    set worst [expr {min($worst, $slack)}]
-    set total [expr {$total + $slack}]
+    set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+  }
+  foreach path [find_timing_paths -path_delay $delay -scenes $corner -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
+    set total [expr {$total + [get_property $path slack]}]
     incr failing
   }
-  return [format "WNS %7.1f ps  TNS %10.1f ps  %6d endpoints" $worst $total $failing]
+  return [format "worst %7.1f ps  TNS %10.1f ps  %6d failing endpoints" $worst $total $failing]
 }
 
 # Summary: setup and hold at both corners
@@ -47,11 +49,11 @@ foreach corner {slow fast} {
   puts "  $corner hold  [slack_summary $corner min]"
 }
 
-# Count failing setup endpoints at the slow corner by the unit that holds them, keeping each unit's worst
-puts "timing_report: failing setup endpoints at the slow corner by unit"
+# Count setup endpoints within 100 ps of failing at the slow corner by unit, keeping each unit's worst
+puts "timing_report: setup endpoints under 100 ps of slack at the slow corner, by unit"
 set by_unit [dict create]
 set worst_of [dict create]
-foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
+foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 100 -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
   set pin [get_property $path endpoint]
   set unit [lindex [split [get_full_name $pin] "/"] 0]
   dict incr by_unit $unit
@@ -64,7 +66,7 @@ foreach {unit count} [lsort -integer -decreasing -stride 2 -index 1 $by_unit] {
   puts [format "  %-28s %6d   worst %7.1f ps at %s" $unit $count $slack [get_full_name $pin]]
 }
 
-# Show the worst path of each unit that fails, and the worst path into the macros
+# Show the worst path of each unit near failing, and the worst paths into and out of the macros
 foreach unit [dict keys $worst_of] {
   puts "timing_report: worst setup path of $unit"
   report_checks -path_delay max -scenes slow -to [lindex [dict get $worst_of $unit] 0] -fields {fanout} -digits 1
