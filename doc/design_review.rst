@@ -107,3 +107,11 @@ A run marked planned does not exist yet.
      - moderate
      - The core holds an update as pending and makes it active when occupancy beat 0 is accepted.
      - ``+test=volumes``, update while the first volume renders
+
+The ``+test=volumes`` run fails, because it offers the second occupancy while
+packets that still need bricks are in flight, so R6, R16 and R18 are not yet
+shown by a passing run. The Murphi loop model of the rules as built finds a
+further case at three packets: a release wake that lands in the cycle in
+which its slot is replaced leaves a waiter count on a pending slot. It causes
+no stale sample and no deadlock in the model, and the fix (cancel such a
+wake) is not yet in the RTL.
