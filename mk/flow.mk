@@ -14,8 +14,11 @@ FLOW_STAMPS = $(FLOW_WORK)/stamps
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 export FLOW_SETTINGS = $(FLOW_RTL) | $(FLOW_DONT_USE)
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+orfs_with = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) \
   WORK_HOME=$(FLOW_WORK) FLOW_RTL="$(FLOW_RTL)" FLOW_LIB_DIR=$(FLOW_LIB_DIR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+ORFS = $(call orfs_with,flow/config.mk)
+# The route and final stages read the routing settings on top
+ORFS_ROUTE = $(call orfs_with,flow/config_route.mk)
 STAGE = scripts/flow_stage.sh
 
 # Mend the kit's flop libraries as sign-off does: the clock gate's falling-only arc carries a condition that, with the enable tied high,
@@ -33,7 +36,7 @@ FLOW_FLOORPLAN = flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/floor
 FLOW_PLACE = flow/scan_stitch.tcl flow/floorplan_pins.tcl flow/place_post.tcl
 FLOW_CLOCK = flow/clock.tcl flow/clock_post.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/config_late.mk
 
-.PHONY: flow-synth flow-floorplan flow-gp flow-place flow-cts flow-grt flow-route flow-final flow-count flow-check flow-picture flow-timing flow-bumps
+.PHONY: flow-synth flow-floorplan flow-gp flow-place flow-cts flow-grt flow-route flow-eco flow-final flow-count flow-check flow-picture flow-timing flow-bumps
 
 flow-synth: $(FLOW_SEQ_LIBS)
 	$(STAGE) synth $(FLOW_STAMPS) - $(FLOW_RESULTS)/1_synth.odb $(FLOW_RTL) flow/config.mk $(FLOW_SDC) $(FLOW_SEQ_LIBS) -- \
@@ -60,12 +63,20 @@ flow-grt: flow-cts
 	  $(ORFS) do-5_1_grt
 
 flow-route: flow-grt
-	$(STAGE) route $(FLOW_STAMPS) grt $(FLOW_RESULTS)/5_route.odb flow/eco.tcl -- \
-	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(STAGE) route $(FLOW_STAMPS) grt $(FLOW_RESULTS)/5_2_route_drt.odb flow/config_route.mk flow/route_steps.tcl -- \
+	  sh -c '$(ORFS_ROUTE) do-5_2_route && cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb'
 
-flow-final: flow-route
-	$(STAGE) final $(FLOW_STAMPS) route $(FLOW_RESULTS)/6_final.gds -- \
-	  $(ORFS) do-finish do-gds
+# Mend the last timing misses on the routed database (flow/eco.tcl), then fill and finish the routing stage
+flow-eco: flow-route
+	$(STAGE) eco $(FLOW_STAMPS) route $(FLOW_RESULTS)/5_route.odb flow/eco.tcl -- \
+	  sh -c 'ECO_IN=$(FLOW_RESULTS)/5_2_route_drt.odb ECO_OUT=$(FLOW_RESULTS)/5_2_route.odb ECO_SDC=$(FLOW_RESULTS)/5_1_grt.sdc \
+	    ECO_SLOW_LIBS="$(call flow_corner_libs,SS)" ECO_FAST_LIBS="$(call flow_corner_libs,FF)" ECO_REPORTS=$(FLOW_WORK)/eco \
+	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco.tcl && \
+	    $(ORFS_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc'
+
+flow-final: flow-eco
+	$(STAGE) final $(FLOW_STAMPS) eco $(FLOW_RESULTS)/6_final.gds -- \
+	  $(ORFS_ROUTE) do-finish do-gds
 
 # Count synthesized cells in total and per unit
 flow-count: flow-synth
