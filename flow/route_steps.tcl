@@ -96,7 +96,11 @@ foreach step $schedule {
     break
   }
   lassign $step size offset maze shape_cost marker_cost fixed_cost decay mode guide
-  set before [drt::detailed_route_num_drvs]
+  # The router has no count before its first pass
+  set before -1
+  if {$pass > 0} {
+    set before [drt::detailed_route_num_drvs]
+  }
   if {$mode == 1 || $before < 0 || $before >= $wide_below} {
     set size $window
   }
