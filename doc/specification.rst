@@ -1180,7 +1180,7 @@ ring. Together the twelve runs stay under 40 s.
    * - ``+test=misses``
      - Eight pairs of bricks that share a slot, slow and jittered fills and a full park buffer.
    * - ``+test=contend``
-     - Two packets that each need slots 0 and 1 for different bricks.
+     - Two packets that each need slots 0 and 1 for different bricks, then lone lanes on all 64 slots, rounds that free one packet ID at a time, and packets that park in the cycle their slot's fill ends.
    * - ``+test=slotshare``
      - Two packets that need bricks 0x100 and 0x104, which share slot 16.
    * - ``+test=faces``

@@ -32,6 +32,7 @@ class Case:
     measured_first: int = 0
     measured_count: int = 0
     measured_passes: int = 0
+    layout: list = field(default_factory=list)
 
 
 # Volume helpers
@@ -329,8 +330,125 @@ def random_case():
                 [Volume(config, voxels, packets)])
 
 
+# Slot case settings
+SWEEP_CORNERS = (7.5, 23.5)
+SWEEP_DEPTHS = (5.75, 21.75)
+SWEEP_TAGS = [(1, 0, 0), (0, 0, 0), (1, 0, 0), (0, 0, 0),
+              (0, 1, 0), (0, 0, 0), (0, 1, 0), (0, 0, 0),
+              (0, 0, 1), (0, 0, 0), (0, 0, 1), (0, 0, 0)]
+LAST_SWEEP_TAG = (1, 1, 1)
+PACKET_IDS = 16
+ID_ROUNDS = 14
+ID_ROUND_PACKETS = 18
+ID_SLOW_PACKETS = 8
+ID_SLOW_TAGS = [(1, 0, 0), (0, 1, 0), (0, 0, 1), (1, 0, 0)]
+PARK_SLOTS = (6, 17, 28, 39, 50, 61)
+PARK_TRIALS = 16
+
+
+def slot_brick(slot, tag):
+    return (4 * tag[0] + (slot & 3), 4 * tag[1] + (slot >> 2 & 3), 4 * tag[2] + (slot >> 4))
+
+
+def lone_lane_packet(lane_index, position, address):
+    # Keep the other lanes at the same entry without a ray
+    lanes = []
+    for index in range(model.LANES):
+        if index == lane_index:
+            lanes.append(model.lane_from_floats(position, (0, 0, 0.5)))
+        else:
+            lanes.append(model.Lane(tuple(model.entry_fixed(v) for v in position), (0, 0, 0)))
+    return model.Packet(lanes, address)
+
+
+def sweep_packets(lane_index, tag, first_address):
+    # Sample across the corner of eight bricks, so that eight corners need every slot
+    packets = []
+    for z in SWEEP_DEPTHS:
+        for y in SWEEP_CORNERS:
+            for x in SWEEP_CORNERS:
+                position = (32 * tag[0] + x, 32 * tag[1] + y, 32 * tag[2] + z)
+                packets.append(lone_lane_packet(lane_index, position, first_address + len(packets)))
+    return packets
+
+
+def brick_packet(brick, address, offset=2.25):
+    bx, by, bz = brick
+    return view_z(8 * bx + offset, 8 * by + offset, 8 * bz + 1.25, 0.5, address)
+
+
+def empty_packet(address):
+    return model.Packet([model.Lane((0, 0, 0), (0, 0, 0)) for _ in range(model.LANES)], address)
+
+
+def slots_case():
+    rng = np.random.default_rng(111)
+    config = model.Config(ramp_low=0x20, ramp_gain=0x10, threshold=0x3f0, volume=0xb, step_limit=6)
+    voxels = rng.integers(40, 161, size=(model.VOXELS,) * 3).astype(np.uint8)
+    packets = []
+
+    # Sweep every slot with one lane at a time, changing one tag axis each time
+    for number, tag in enumerate(SWEEP_TAGS):
+        packets += sweep_packets(number % 4, tag, len(packets))
+
+    # Fill every packet ID: eight packets that miss and park, one without rays whose pixel leaves first,
+    # and packets on resident bricks whose pixels wait behind it
+    slow = 0
+    for round_index in range(ID_ROUNDS):
+        medium = 0
+        parked = 0
+        for position in range(ID_ROUND_PACKETS):
+            if position == round_index:
+                packets.append(empty_packet(len(packets)))
+            elif parked < ID_SLOW_PACKETS and position < PACKET_IDS:
+                slot = 32 + slow % 32
+                brick = slot_brick(slot, ID_SLOW_TAGS[slow // 32])
+                packets.append(brick_packet(brick, len(packets)))
+                slow += 1
+                parked += 1
+            else:
+                packets.append(brick_packet((medium % 4, medium // 4, 0), len(packets)))
+                medium += 1
+
+    # Pair a packet that misses the slot below on lane 0 and the slot itself on lane 1 with one that needs the
+    # slot alone. Lane 1 leaves through a face after three samples, so that lane 0 stays the lowest lane and
+    # the slot is never pinned.
+    for slot in PARK_SLOTS:
+        corner = (slot & 3, slot >> 2 & 3, slot >> 4)
+        axis = next(axis for axis in range(3) if corner[axis] in (0, 3))
+        for trial in range(PARK_TRIALS):
+
+            # Keep the brick at the face and change the tag on another axis from trial to trial
+            tag = [2, 2, 2]
+            tag[(axis + 1 + trial % 2) % 3] = 1
+            tag[axis] = 0 if corner[axis] == 0 else 3
+            low = slot_brick(slot - 1, tag)
+            high = slot_brick(slot, tag)
+            pair = brick_packet(low, len(packets))
+            position = [8 * value + 2.25 for value in high]
+            step = [0.0, 0.0, 0.0]
+            position[axis] = 1.25 if corner[axis] == 0 else 125.75
+            step[axis] = -0.5 if corner[axis] == 0 else 0.5
+            pair.lanes[1] = model.lane_from_floats(position, step)
+            pair.lanes[2] = model.Lane(pair.lanes[2].entry, (0, 0, 0))
+            pair.lanes[3] = model.Lane(pair.lanes[3].entry, (0, 0, 0))
+            packets.append(pair)
+            packets.append(brick_packet(high, len(packets), offset=4.25))
+
+    packets += sweep_packets(0, LAST_SWEEP_TAG, len(packets))
+    layout = [len(SWEEP_CORNERS) * len(SWEEP_CORNERS) * len(SWEEP_DEPTHS), len(SWEEP_TAGS), ID_ROUNDS,
+              ID_ROUND_PACKETS, len(PARK_SLOTS), PARK_TRIALS]
+    return Case("slots",
+                "A volume of tissue everywhere, rendered by the ``contend`` run after its own case. Twelve sweeps "
+                "of eight lone lanes, each lane in turn, sample across brick corners so that each sweep needs all "
+                "64 slots, with one tag axis changed from the sweep before. Then 14 rounds of 18 packets fill all "
+                "16 packet IDs with the pixel port stalled, trial pairs park a packet on six slots in each cycle "
+                "around the end of their fill, and a last sweep replaces every slot again.",
+                [Volume(config, voxels, packets)], layout=layout)
+
+
 CASE_BUILDERS = [workload_case, loop_case, xview_case, misses_case, contend_case,
-                 slotshare_case, faces_case, volumes_case, small_case, random_case]
+                 slotshare_case, faces_case, volumes_case, small_case, random_case, slots_case]
 
 
 # Writing
@@ -399,7 +517,7 @@ def write_case(case, table):
         summaries[0]["issued"], second["issued"],
         summaries[0]["passes"], second["passes"],
         summaries[0]["looked_up"], second["looked_up"],
-    ]
+    ] + case.layout
     (folder / "packets.hex").write_text(hex_lines(figures, 8))
     (folder / "meta.hex").write_text(hex_lines(meta, 8))
     return summaries
@@ -421,6 +539,12 @@ META_ROWS = [
     ("12", "passes of volume 2"),
     ("13", "bricks that fine passes of volume 1 look up, the fewest requests it can make"),
     ("14", "the same for volume 2"),
+    ("15", "packets of each slot sweep (``slots`` only, like the words below)"),
+    ("16", "lone-lane sweeps from packet 0"),
+    ("17", "ID rounds after the sweeps"),
+    ("18", "packets of each ID round"),
+    ("19", "park slots after the ID rounds"),
+    ("20", "park trials of each slot, two packets each, before a last sweep"),
 ]
 
 FILE_ROWS = [
@@ -431,7 +555,7 @@ FILE_ROWS = [
     ("``pixels.hex``", "one a packet", "expected ``pix_data`` in the order of ``rays.hex``, 32 digits"),
     ("``packets.hex``", "one a packet", "``{passes[15:0], samples[15:0]}``, 8 digits"),
     ("``dist.hex``", "1,024", "distance bank image, word ``w`` of bank ``b`` on line ``256*b + w``"),
-    ("``meta.hex``", "15", "case figures, listed below"),
+    ("``meta.hex``", "15 or 21", "case figures, listed below"),
 ]
 
 

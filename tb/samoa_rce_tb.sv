@@ -40,6 +40,14 @@ module samoa_rce_tb;
   localparam int JUMP_STEP_MAX = 18918;
   localparam int JUMP_STEP_MIN = 8192;
 
+  // Slot test timing. A park trial holds back the fill of the slot below, so that the slot itself fills first.
+  localparam int ID_SETTLE_CYCLES = 200;
+  localparam int ID_FILL_LATENCY = 400;
+  localparam int PARK_LATE_CYCLES = 150;
+
+  // Cycles from the first beat of a park trial's fill to the offer of the packet that parks, in the first trial
+  localparam int PARK_OFFSET_FIRST = 26;
+
   localparam int ERROR_LIMIT = 8;
   localparam int QUIET_LIMIT = 60000;
 
@@ -177,6 +185,7 @@ module samoa_rce_tb;
   longint       resident_samples [2];
   longint       resident_passes [2];
   int           brick_group [2][4096];
+  int           layout [2][6];
 
   // Run settings
   string test_name = "workload";
@@ -190,6 +199,9 @@ module samoa_rce_tb;
   int    req_stall = 0;
   int    pix_stall = 0;
   int    pix_burst = 0;
+  bit    fill_any_order = 1'b0;
+  int    late_brick = -1;
+  int    late_cycles = 0;
 
   // Agent state
   ray_ref_t ray_queue [$];
@@ -234,6 +246,9 @@ module samoa_rce_tb;
   int          pixels_received = 0;
   longint      last_pixel_cycle = 0;
   longint      last_latency = 0;
+  logic [15:0] last_pixel_address = '0;
+  int          watch_brick = -1;
+  longint      watch_cycle = -1;
   longint      beat0_cycle = 0;
   longint      beat2_cycle = 0;
   bit          occupancy_held = 1'b0;
@@ -393,6 +408,9 @@ module samoa_rce_tb;
     measured_count[volume] = second == 0 ? meta[7] : 0;
     resident_samples[volume] = meta[9 + second];
     resident_passes[volume] = meta[11 + second];
+    for (int word = 0; word < 6; word++) begin
+      layout[volume][word] = meta[15 + word];
+    end
     if (packet_count[volume] > MAX_PACKETS || brick_count[volume] > MAX_BRICKS) begin
       fail($sformatf("case %s is larger than the bench tables", case_name[volume]));
       finish_run();
@@ -521,6 +539,9 @@ module samoa_rce_tb;
           fills_done++;
           slot_brick[brick_slot(brick)] = -1;
         end
+        if (int'(brick) == watch_brick && watch_cycle < 0) begin
+          watch_cycle = cycle;
+        end
       end
       default: begin
         if (fill_beat.last && rst_n) begin
@@ -549,6 +570,9 @@ module samoa_rce_tb;
     request.group = brick_group[active_volume][request.brick];
     request.due = cycle + fill_latency + (fill_jitter > 0 ? $urandom_range(fill_jitter, 0) : 0);
     request.stale = 1'b0;
+    if (int'(request.brick) == late_brick) begin
+      request.due += late_cycles;
+    end
     slot = brick_slot(request.brick);
     if (rst_n) begin
       requests_seen++;
@@ -613,6 +637,7 @@ module samoa_rce_tb;
     figures = packet_figures(entry.volume, entry.index);
     pixels_received++;
     last_pixel_cycle = cycle;
+    last_pixel_address = address;
     last_latency = cycle - entry.accepted;
     if (wave_open) begin
       wave_cycle.push_back(cycle);
@@ -673,6 +698,7 @@ module samoa_rce_tb;
 
   // Offer the next fill beat
   task automatic drive_fill();
+    int pick;
     if (fill_fire) begin
       fill_tvalid = 1'b0;
       fill_idle = 0;
@@ -681,9 +707,16 @@ module samoa_rce_tb;
       fill_idle++;
     end
 
-    // Answer requests in order once their latency has passed
-    if (fabric_queue.size() > 0 && fabric_queue[0].due <= cycle) begin
-      request_t request = fabric_queue.pop_front();
+    // Answer requests once their latency has passed, in order unless any order is allowed
+    pick = -1;
+    foreach (fabric_queue[i]) begin
+      if (pick < 0 && fabric_queue[i].due <= cycle && (i == 0 || fill_any_order)) begin
+        pick = i;
+      end
+    end
+    if (pick >= 0) begin
+      request_t request = fabric_queue[pick];
+      fabric_queue.delete(pick);
       for (int beat = 0; beat < 32; beat++) begin
         beat_t entry;
         entry.data = brick_line(request.volume, BRICK_LINES * request.group + 1 + beat);
@@ -997,12 +1030,12 @@ module samoa_rce_tb;
   endtask
 
   // Render packets of a volume and check their pixels
-  task automatic render(int volume, string label, int first = 0, int count = -1);
+  task automatic render(int volume, string label, int first = 0, int count = -1, longint limit = 400000);
     longint start = cycle;
     int pixels_before = pixels_received;
     int requests = requests_seen;
     queue_rays(volume, first, count < 0 ? packet_count[volume] : count);
-    wait_idle(label);
+    wait_idle(label, limit);
     note($sformatf("%s: %0d pixels in %0d cycles, %0d requests", label, pixels_received - pixels_before, cycle - start,
                    requests_seen - requests));
   endtask
@@ -1486,6 +1519,121 @@ module samoa_rce_tb;
   task automatic test_contend();
     fill_latency = 0;
     test_plain("contend");
+    start_phase("slots build");
+    load_case("slots", 1, "");
+    build_volume(1);
+    slot_sweeps(1);
+    id_rounds(1);
+    park_rounds(1);
+
+    // Replace every slot once more, after the park rounds have moved the waiter counts
+    start_phase("last sweep");
+    render(1, "lane 0 alone on a new tag", packet_count[1] - layout[1][0], layout[1][0], 20000);
+    check_status("after the slot tests");
+  endtask
+
+  // Find the brick that holds a lane's entry
+  function automatic logic [11:0] entry_brick(logic [447:0] packet, int lane);
+    logic [59:0] entry = packet[108*lane +: 60];
+    return {entry[59:56], entry[39:36], entry[19:16]};
+  endfunction
+
+  // Sweep all 64 slots with lone lanes, each lane in turn
+  task automatic slot_sweeps(int volume);
+    int size = layout[volume][0];
+    start_phase("lone-lane sweeps");
+    for (int sweep = 0; sweep < layout[volume][1]; sweep++) begin
+      render(volume, $sformatf("sweep %0d with lane %0d alone", sweep, sweep % 4), size * sweep, size, 20000);
+    end
+  endtask
+
+  // Fill all 16 IDs with the pixel port stalled, let one pixel leave, and expect exactly one more packet in.
+  // Round r releases ID r first, so that each ID in turn is the only free one.
+  task automatic id_rounds(int volume);
+    int first = layout[volume][0] * layout[volume][1];
+    int size = layout[volume][3];
+    start_phase("ID rounds");
+    fill_latency = ID_FILL_LATENCY;
+    for (int round = 0; round < layout[volume][2]; round++) begin
+      int base = first + size * round;
+      int accepted;
+      longint start = cycle;
+      pix_stall = 100;
+      queue_rays(volume, base, size);
+      while (in_flight.size() < PACKET_IDS) begin
+        tick();
+        if (cycle - start > 20000) begin
+          fail($sformatf("ID round %0d: only %0d packets in flight", round, in_flight.size()));
+          report_state();
+          finish_run();
+        end
+      end
+      tick(ID_SETTLE_CYCLES);
+      accepted = packets_accepted;
+      if (!pix_valid || ray_ready) begin
+        fail($sformatf("ID round %0d: pix_valid %b and ray_ready %b with every ID in use", round, pix_valid, ray_ready));
+      end
+
+      // Release one pixel, which must be that of the packet without rays
+      ready_force = 1;
+      tick(3);
+      if (last_pixel_address != pixel_address(volume, base + round)) begin
+        fail($sformatf("ID round %0d: the first pixel out is for address %04h, expected %04h", round,
+                       last_pixel_address, pixel_address(volume, base + round)));
+      end
+      tick(40);
+      if (packets_accepted != accepted + 1) begin
+        fail($sformatf("ID round %0d: %0d packets accepted after one pixel left, expected 1", round,
+                       packets_accepted - accepted));
+      end
+      pix_stall = 0;
+      wait_idle($sformatf("ID round %0d", round), 20000);
+      note($sformatf("round %0d: ID %0d freed alone, one packet taken, done in %0d cycles", round, round,
+                     cycle - start));
+    end
+    fill_latency = 0;
+  endtask
+
+  // Park a packet on a slot in each cycle around the end of that slot's fill. The first packet of a trial
+  // misses the slot below on lane 0 and the slot itself on lane 1, and waits on the slot below, whose fill
+  // comes last. The second packet needs the slot alone and is offered one cycle later in each trial.
+  task automatic park_rounds(int volume);
+    int first = layout[volume][0] * layout[volume][1] + layout[volume][2] * layout[volume][3];
+    int trials = layout[volume][5];
+    start_phase("park rounds");
+    fill_any_order = 1'b1;
+    late_cycles = PARK_LATE_CYCLES;
+    for (int slot_index = 0; slot_index < layout[volume][4]; slot_index++) begin
+      longint start = cycle;
+      logic [11:0] brick;
+      for (int trial = 0; trial < trials; trial++) begin
+        int pair = first + 2 * (slot_index * trials + trial);
+        longint offered = cycle;
+        logic [447:0] packet = ray_packet(volume, pair);
+        brick = entry_brick(packet, 1);
+        late_brick = int'(entry_brick(packet, 0));
+        watch_brick = int'(brick);
+        watch_cycle = -1;
+        queue_rays(volume, pair, 1);
+        while (watch_cycle < 0) begin
+          tick();
+          if (cycle - offered > 5000) begin
+            fail($sformatf("park trial %0d: brick %03h not filled after 5000 cycles", trial, brick));
+            report_state();
+            finish_run();
+          end
+        end
+        while (cycle < watch_cycle + PARK_OFFSET_FIRST + trial) begin
+          tick();
+        end
+        queue_rays(volume, pair + 1, 1);
+        wait_idle($sformatf("park trial %0d", trial), 5000);
+      end
+      note($sformatf("slot %0d: %0d trials in %0d cycles", brick_slot(brick), trials, cycle - start));
+    end
+    fill_any_order = 1'b0;
+    late_brick = -1;
+    watch_brick = -1;
   endtask
 
   task automatic test_slotshare();
