@@ -36,7 +36,7 @@ FLOW_FLOORPLAN = flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/floor
 FLOW_PLACE = flow/scan_stitch.tcl flow/floorplan_pins.tcl flow/place_post.tcl
 FLOW_CLOCK = flow/clock.tcl flow/clock_post.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/config_late.mk
 
-.PHONY: flow-synth flow-floorplan flow-gp flow-place flow-cts flow-grt flow-route flow-eco flow-final flow-count flow-check flow-picture flow-timing flow-bumps
+.PHONY: flow-synth flow-floorplan flow-gp flow-place flow-cts flow-grt flow-route flow-eco flow-final flow-count flow-check flow-picture flow-picture-final flow-timing flow-bumps
 
 flow-synth: $(FLOW_SEQ_LIBS)
 	$(STAGE) synth $(FLOW_STAMPS) - $(FLOW_RESULTS)/1_synth.odb $(FLOW_RTL) flow/config.mk $(FLOW_SDC) $(FLOW_SEQ_LIBS) -- \
@@ -96,6 +96,12 @@ flow-picture: flow-place
 	PICTURE_DB=$(FLOW_RESULTS)/3_place.odb PICTURE_SHAPES=$(FLOW_WORK)/placed.shapes \
 	  openroad -no_init -no_splash -exit -threads 1 scripts/layout_picture.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_WORK)/placed.shapes runs/samoa_rce_placed.png
+
+# Take a picture of the final design
+flow-picture-final: flow-final
+	PICTURE_DB=$(FLOW_RESULTS)/6_final.odb PICTURE_SHAPES=$(FLOW_WORK)/final.shapes \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/layout_picture.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_WORK)/final.shapes runs/samoa_rce_final.png
 
 # Report placed timing at both corners
 FLOW_KIT_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM

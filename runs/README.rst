@@ -120,3 +120,6 @@ floorplan check failing on a damaged copy of the first placed database.
 ``samoa_rce_placed.png`` shows the placed design of RTL 3: cells light, scan
 flops darker, the twelve macros along the north edge, and the M8 (red) and M9
 (blue) supply straps.
+
+The frozen RTL's run (flow of commit d3391f9) reached detailed routing with
+no violation (``detailed_routing.rst``); its ECO stage stopped before fill.

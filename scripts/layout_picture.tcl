@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
     box_line $out macro [$inst getBBox]
   } elseif {[string match SDFH* [$master getName]]} {
     box_line $out flop [$inst getBBox]
-  } elseif {![string match TAPCELL* [$master getName]]} {
+  } elseif {![string match TAPCELL* [$master getName]] && ![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
     box_line $out cell [$inst getBBox]
   }
 }
