@@ -1,10 +1,12 @@
 # Samoa-RCE engineering change on the routed database
 #
 # Reads the router's database, extracts it, and mends what timing still misses
-# with the routed wires: setup first, then hold at both corners, each with the
-# flow's margins. New and resized cells are legalised with every other cell
-# locked, the touched nets lose their wires, and global and detailed routing
-# run again incrementally. Writes a report of the slack before and after.
+# with the routed wires: far tie loads get their own tie cells, then slew and
+# capacitance, setup, and hold at both corners are repaired, estimating the nets
+# that change from their placement. New and resized cells are legalised with
+# every other cell locked, the touched nets lose their wires, and global and
+# detailed routing route them again. Writes a report of the slack before and
+# after.
 #
 # Inputs (environment): ECO_IN, ECO_OUT, ECO_SDC, ECO_SLOW_LIBS, ECO_FAST_LIBS,
 # ECO_REPORTS, FLOW_HOME; the thread count comes from openroad -threads.
@@ -24,6 +26,10 @@ proc note {text} {
 }
 
 read_db $::env(ECO_IN)
+# Drop the global routes kept in the database: they no longer match nets that the global
+# repair changed, and with them the repair stops on the first such net (RSZ-0074) or in the
+# global router's callback when a cell changes (signal 11 in GlobalRouter::addDirtyNet)
+grt::clear_route_guides
 define_corners SS FF
 foreach lib $::env(ECO_SLOW_LIBS) { read_liberty -corner SS $lib }
 foreach lib $::env(ECO_FAST_LIBS) { read_liberty -corner FF $lib }
@@ -63,10 +69,71 @@ foreach inst [$block getInsts] {
   set master_before([$inst getName]) [[$inst getMaster] getName]
 }
 
-source $platform/fastroute.tcl
-global_route -start_incremental
+# The global router skips nets that already have wires, so the repair cannot run an
+# incremental global route on this database. It estimates the nets that it changes from
+# their placement instead, with the platform's layer values, and keeps the extracted
+# parasitics of every other net
+source $platform/setRC.tcl
+est::set_parasitics_src placement
 
-repair_timing -setup -skip_pin_swap -verbose
+# A clock gate that is always enabled takes its enable from a tie cell, and the gate's clones
+# from the tree share that net: one TIEHIx1 drove 64 enables across the die at 0.97 ns of slew
+# at SS, which the repair leaves alone since the net is constant. Give every tie load that
+# lies more than 10 um from its tie cell a tie cell of its own beside it
+proc output_iterm {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  error "[$inst getName] has no output"
+}
+set split_nets {}
+set split_count 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    lappend ties $inst
+  }
+}
+foreach tie $ties {
+  set master [$tie getMaster]
+  set net [[output_iterm $tie] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set reach [expr {10 * [$block getDbUnitsPerMicron]}]
+  lassign [$tie getLocation] tie_x tie_y
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    lassign [[$load getInst] getLocation] load_x load_y
+    if {abs($load_x - $tie_x) + abs($load_y - $tie_y) <= $reach} {
+      continue
+    }
+    incr split_count
+    set copy [odb::dbInst_create $block $master "[$tie getName]_split$split_count"]
+    set copy_net [odb::dbNet_create $block "[$net getName]_split$split_count"]
+    $load disconnect
+    $load connect $copy_net
+    [output_iterm $copy] connect $copy_net
+    $copy setLocation $load_x $load_y
+    $copy setPlacementStatus PLACED
+    if {[lsearch -exact $split_nets $net] < 0} {
+      lappend split_nets $net
+    }
+  }
+}
+note "tie cells added: $split_count, on [llength $split_nets] tie nets"
+
+# Repair slew and capacitance with a margin for the estimate, then setup, then hold
+repair_design -slew_margin 5 -cap_margin 5 -verbose
+
+# Buffer removal estimates the merged net from global routes whatever the source, and crashed
+# in GlobalRouter::getPinGridPositions on this database (not tried again since the routes are
+# dropped above), so the setup repair leaves buffers in place
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 10 -verbose
 
 # Lock every cell that the repair left alone, and legalise the rest
@@ -91,7 +158,7 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # Drop the wires of every net on a changed instance, so that routing redoes them
-set touched {}
+set touched $split_nets
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -106,8 +173,15 @@ foreach net $touched {
   }
 }
 note "nets rerouted: [llength $touched]"
-global_route -end_incremental
-detailed_route -output_drc $::env(ECO_REPORTS)/eco_drc.rpt -verbose 1
+
+# Route the unwired nets globally (the router leaves wired nets alone), then in detail
+source $platform/fastroute.tcl
+global_route -congestion_iterations 30 -verbose
+detailed_route -output_drc $::env(ECO_REPORTS)/eco_drc.rpt -verbose 1 -drc_report_iter_step 5
+check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas.log
+if {![design_is_routed]} {
+  error "the ECO left unrouted nets"
+}
 
 extract after
 slack_summary after

@@ -34,12 +34,6 @@ modes = ["func"]
 reason = "Each reset port enters its own two-flop reset synchronizer (samoa_reset_sync) in its clock domain."
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "In scan shift the reset synchronizers' flops take their scan inputs, so the reset ports reach no flop."
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.u_link.cfg_req", "u_ring.u_core.cfg_ack", "u_ring.u_core.status_req", "u_ring.u_link.status_ack"]
 reason = "Each request and acknowledge of the four-phase handshakes between the ring and the core enters a two-flop synchronizer (samoa_sync) in the other domain."
