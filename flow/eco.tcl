@@ -79,7 +79,7 @@ est::set_parasitics_src placement
 # A clock gate that is always enabled takes its enable from a tie cell, and the gate's clones
 # from the tree share that net: one TIEHIx1 drove 64 enables across the die at 0.97 ns of slew
 # at SS, which the repair leaves alone since the net is constant. Give every tie load that
-# lies more than 10 um from its tie cell a tie cell of its own beside it
+# lies more than 10 um from its tie cell, except the nearest, a tie cell of its own beside it
 proc output_iterm {inst} {
   foreach term [$inst getITerms] {
     if {[$term isOutputSignal]} {
@@ -104,12 +104,17 @@ foreach tie $ties {
   }
   set reach [expr {10 * [$block getDbUnitsPerMicron]}]
   lassign [$tie getLocation] tie_x tie_y
+  # The nearest load stays on the tie cell, so that no tie is left driving nothing
+  set loads {}
   foreach load [$net getITerms] {
-    if {![$load isInputSignal]} {
-      continue
+    if {[$load isInputSignal]} {
+      lassign [[$load getInst] getLocation] load_x load_y
+      lappend loads [list [expr {abs($load_x - $tie_x) + abs($load_y - $tie_y)}] $load_x $load_y $load]
     }
-    lassign [[$load getInst] getLocation] load_x load_y
-    if {abs($load_x - $tie_x) + abs($load_y - $tie_y) <= $reach} {
+  }
+  foreach entry [lrange [lsort -integer -index 0 $loads] 1 end] {
+    lassign $entry distance load_x load_y load
+    if {$distance <= $reach} {
       continue
     }
     incr split_count
