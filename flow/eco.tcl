@@ -1,12 +1,12 @@
 # Samoa-RCE engineering change on the routed database
 #
 # Reads the router's database, extracts it, and mends what timing still misses
-# with the routed wires: far tie loads get their own tie cells, then slew and
-# capacitance, setup, and hold at both corners are repaired, estimating the nets
+# with the routed wires: far tie loads get their own tie cells, far registers on
+# slow leaf clock nets get a buffer of their own, then slew and capacitance,
+# setup, and hold at both corners are repaired, estimating the nets
 # that change from their placement. New and resized cells are legalised with
-# every other cell locked, the touched nets lose their wires, and global and
-# detailed routing route them again. Writes a report of the slack before and
-# after.
+# every other cell locked, the touched nets lose their wires, and global
+# routing routes them again; flow/eco_route.tcl then routes them in detail. Writes a report of the slack before the change and of what changed.
 #
 # Inputs (environment): ECO_IN, ECO_OUT, ECO_SDC, ECO_SLOW_LIBS, ECO_FAST_LIBS,
 # ECO_REPORTS, FLOW_HOME; the thread count comes from openroad -threads.
@@ -132,6 +132,54 @@ foreach tie $ties {
 }
 note "tie cells added: $split_count, on [llength $split_nets] tie nets"
 
+# Some leaf buffers of the tree stand 60 um or more from the registers that they clock, and
+# their long leaf wires gave 171 register clock pins up to 353 ps of slew at TT against the
+# specification's 60 ps. Give the register clock pins of each leaf net that are over 50 ps at
+# SS (these wire-bound slews read within 1% of TT's) a buffer of the driver's kind at their
+# centre. Macro clock pins keep their own tree and lead.
+proc fix_clock_leaves {target} {
+  set block [ord::get_db_block]
+  set far [dict create]
+  foreach pin [all_registers -clock_pins] {
+    # Macro clock pins keep their own tree and lead (flow/clock.tcl)
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      continue
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $target} {
+      dict lappend far [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set count 0
+  dict for {name pins} $far {
+    set net [get_nets $name]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      error "clock net $name has [llength $driver] drivers"
+    }
+    set cell [get_property [get_cells -of_objects $driver] ref_name]
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} { error "no odb pin for [get_full_name $pin]" }
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {double($sum_x) / [llength $pins] / $dbu}]
+    set y [expr {double($sum_y) / [llength $pins] / $dbu}]
+    incr count
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -net $net -load_pins $pins \
+      -location [list $x $y] -buffer_name eco_clkbuf -net_name eco_clknet]]
+    [[output_iterm $buffer] getNet] setSigType CLOCK
+    note "  clock leaf $name: [llength $pins] pins to [$buffer getName] ($cell) at [format %.1f $x], [format %.1f $y]"
+  }
+  return $count
+}
+note "clock leaves split: [fix_clock_leaves 50]"
+
 # Repair slew and capacitance with a margin for the estimate, then setup, then hold
 repair_design -slew_margin 5 -cap_margin 5 -verbose
 
@@ -179,16 +227,9 @@ foreach net $touched {
 }
 note "nets rerouted: [llength $touched]"
 
-# Route the unwired nets globally (the router leaves wired nets alone), then in detail
+# Route the unwired nets globally (the router leaves wired nets alone); flow/eco_route.tcl
+# routes them in detail in a session of its own, since the router needs most of the memory
 source $platform/fastroute.tcl
 global_route -congestion_iterations 30 -verbose
-detailed_route -output_drc $::env(ECO_REPORTS)/eco_drc.rpt -verbose 1 -drc_report_iter_step 5
-check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas.log
-if {![design_is_routed]} {
-  error "the ECO left unrouted nets"
-}
-
-extract after
-slack_summary after
 write_db $::env(ECO_OUT)
 close $report

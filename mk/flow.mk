@@ -66,12 +66,17 @@ flow-route: flow-grt
 	$(STAGE) route $(FLOW_STAMPS) grt $(FLOW_RESULTS)/5_2_route_drt.odb flow/config_route.mk flow/route_steps.tcl -- \
 	  sh -c '$(ORFS_ROUTE) do-5_2_route && cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb'
 
-# Mend the last timing misses on the routed database (flow/eco.tcl), then fill and finish the routing stage
+# Mend the last timing misses on the routed database (flow/eco.tcl), route the changed nets with the stepped schedule
+# and its settings from flow/config_route.mk (flow/eco_route.tcl), then fill and finish the routing stage
+ROUTE_STEPS_ENV = $(shell sed -n 's/^export \(ROUTE_[A-Z_]*\) ?= \(.*\)/\1=\2/p' flow/config_route.mk)
 flow-eco: flow-route
-	$(STAGE) eco $(FLOW_STAMPS) route $(FLOW_RESULTS)/5_route.odb flow/eco.tcl -- \
-	  sh -c 'ECO_IN=$(FLOW_RESULTS)/5_2_route_drt.odb ECO_OUT=$(FLOW_RESULTS)/5_2_route.odb ECO_SDC=$(FLOW_RESULTS)/5_1_grt.sdc \
+	$(STAGE) eco $(FLOW_STAMPS) route $(FLOW_RESULTS)/5_route.odb flow/eco.tcl flow/eco_route.tcl flow/route_steps.tcl flow/config_route.mk -- \
+	  sh -c 'ECO_IN=$(FLOW_RESULTS)/5_2_route_drt.odb ECO_OUT=$(FLOW_WORK)/eco/5_2_route_eco.odb ECO_SDC=$(FLOW_RESULTS)/5_1_grt.sdc \
 	    ECO_SLOW_LIBS="$(call flow_corner_libs,SS)" ECO_FAST_LIBS="$(call flow_corner_libs,FF)" ECO_REPORTS=$(FLOW_WORK)/eco \
 	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco.tcl && \
+	    ECO_IN=$(FLOW_WORK)/eco/5_2_route_eco.odb ECO_OUT=$(FLOW_RESULTS)/5_2_route.odb ECO_REPORTS=$(FLOW_WORK)/eco \
+	    $(ROUTE_STEPS_ENV) \
+	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco_route.tcl && \
 	    $(ORFS_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc'
 
 flow-final: flow-eco
