@@ -313,8 +313,9 @@ foreach row $macros {
   lassign [arrival_summary $core_trace $drivers] latest earliest
   set lead [tcl::mathfunc::max {*}$leads]
   if {$corner eq "FF"} {
+    # Hold at the macro's inputs: the clock must lead every driving register, the earliest too
     set limit "27 ps least"
-    set result [verdict [expr {$lead >= 27}] macro_clock_lead]
+    set result [verdict [expr {[tcl::mathfunc::min {*}$leads] >= 27}] macro_clock_lead]
   } elseif {$corner eq "SS"} {
     set limit "84 ps most"
     set result [verdict [expr {$lead <= 84}] macro_clock_lead]
