@@ -2,10 +2,16 @@
 #
 # Reads the database that flow/eco.tcl wrote, with the changed nets unwired
 # and routed globally, and routes it in detail with the flow's stepped
-# schedule (flow/route_steps.tcl), since the stock router's first pass rips up
-# every net of each window and outgrew the machine's 47 GB on this block when
-# it ran inside the repair's session. Then checks antennas and that every net
-# is routed.
+# schedule (flow/route_steps.tcl), since the stock router's first pass, run
+# inside the repair's session, outgrew the machine's 47 GB on this block. Then
+# checks antennas and that every net is routed.
+#
+# The schedule's first three passes rip up all nets. On a routed database the
+# stock router runs them in its incremental rip-up mode (3), which routes only
+# the nets without wires and leaves every other wire standing; this session
+# does the same by mapping rip-up mode 1 to 3 in those passes, so that the ECO
+# does not route the whole block again (7,916 s for the frozen RTL). Later
+# passes repair violations as in the full run.
 #
 # Inputs (environment): ECO_IN, ECO_OUT, ECO_REPORTS, FLOW_HOME, and the
 # stepped schedule's ROUTE_WINDOW, ROUTE_WIDE_BELOW, ROUTE_LAST_PASS and
@@ -14,6 +20,16 @@
 set ::env(REPORTS_DIR) $::env(ECO_REPORTS)
 set ::env(RESULTS_DIR) $::env(ECO_REPORTS)
 read_db $::env(ECO_IN)
+rename drt::step_dr drt::step_dr_all
+set ::eco_route_pass 0
+proc drt::step_dr {size offset maze shape_cost marker_cost fixed_cost decay mode guide} {
+  if {$::eco_route_pass <= 2 && $mode == 1} {
+    set mode 3
+    puts "eco_route: pass $::eco_route_pass routes only the unwired nets (rip-up mode 3)"
+  }
+  incr ::eco_route_pass
+  drt::step_dr_all $size $offset $maze $shape_cost $marker_cost $fixed_cost $decay $mode $guide
+}
 detailed_route -single_step_dr -output_drc $::env(ECO_REPORTS)/5_route_drc.rpt -verbose 1 -drc_report_iter_step 5
 source flow/route_steps.tcl
 check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas.log
