@@ -69,6 +69,8 @@ flow-route: flow-grt
 # Mend the last timing misses on the routed database (flow/eco.tcl), route the changed nets with the stepped schedule
 # and its settings from flow/config_route.mk (flow/eco_route.tcl), then fill and finish the routing stage
 ROUTE_STEPS_ENV = $(shell sed -n 's/^export \(ROUTE_[A-Z_]*\) ?= \(.*\)/\1=\2/p' flow/config_route.mk)
+FLOW_ECO ?= 1
+ifeq ($(FLOW_ECO),1)
 flow-eco: flow-route
 	$(STAGE) eco $(FLOW_STAMPS) route $(FLOW_RESULTS)/5_route.odb flow/eco.tcl flow/eco_route.tcl flow/route_steps.tcl flow/config_route.mk -- \
 	  sh -c 'ECO_IN=$(FLOW_RESULTS)/5_2_route_drt.odb ECO_OUT=$(FLOW_WORK)/eco/5_2_route_eco.odb ECO_SDC=$(FLOW_RESULTS)/5_1_grt.sdc \
@@ -78,6 +80,12 @@ flow-eco: flow-route
 	    $(ROUTE_STEPS_ENV) \
 	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco_route.tcl && \
 	    $(ORFS_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc'
+else
+# Without the ECO (FLOW_ECO=0), fill and finish the routed database as it is; the stage's other inputs give it a key of its own
+flow-eco: flow-route
+	$(STAGE) eco $(FLOW_STAMPS) route $(FLOW_RESULTS)/5_route.odb flow/config_route.mk -- \
+	  sh -c 'cp $(FLOW_RESULTS)/5_2_route_drt.odb $(FLOW_RESULTS)/5_2_route.odb && $(ORFS_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc'
+endif
 
 flow-final: flow-eco
 	$(STAGE) final $(FLOW_STAMPS) eco $(FLOW_RESULTS)/6_final.gds -- \
