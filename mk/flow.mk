@@ -39,7 +39,7 @@ FLOW_CLOCK = flow/clock.tcl flow/clock_post.tcl flow/clock_trunk.tcl flow/clock_
 .PHONY: flow-synth flow-floorplan flow-gp flow-place flow-cts flow-grt flow-route flow-eco flow-final flow-count flow-check flow-picture flow-picture-final flow-timing flow-bumps
 
 flow-synth: $(FLOW_SEQ_LIBS)
-	$(STAGE) synth $(FLOW_STAMPS) - $(FLOW_RESULTS)/1_synth.odb $(FLOW_RTL) flow/config.mk $(FLOW_SDC) $(FLOW_SEQ_LIBS) -- \
+	$(STAGE) synth $(FLOW_STAMPS) - $(FLOW_RESULTS)/1_synth.odb $(FLOW_RTL) flow/config.mk flow/synth_names.tcl $(FLOW_SDC) $(FLOW_SEQ_LIBS) -- \
 	  $(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 flow-floorplan: flow-synth
