@@ -76,6 +76,26 @@ before any memory pass and keeps state registers in their RTL encoding. The
 With recoding left on (arrays mapped only), the check passed as well, with
 492 more cells and four more flops, so the encoding line stays.
 
+The fixed synthesis went on through placement at three threads (``make
+flow-place ci-early flow-check`` and ``make flow-timing``, commit b8f6d05):
+
+.. list-table::
+   :header-rows: 1
+
+   * - placed database
+     - result
+   * - setup at SS, placement parasitics, ideal clocks
+     - WNS +27.3 ps, TNS 0
+   * - hold at FF
+     - WNS +0.1 ps, TNS 0
+   * - utilization at the first placement
+     - 52.02% (21,022 um2 of cells, 16,854 um2 of macros)
+   * - ``make flow-check``
+     - 103 checks, 0 failed, 16 open (chains of 1,303 and 1,304 flops,
+       21,269 scan flops on 17 chains)
+   * - ``signoff run --early``
+     - placement, exceptions, constrained and sdc pass
+
 What was not run
 ----------------
 
