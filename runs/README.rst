@@ -112,6 +112,16 @@ column.
      - not read
      - 164,484 instances, 51.8% at placement, core 330.48 x 220.32 um
      - ``first_full_run.rst``, ``clock_tree.rst``
+   * - frozen RTL, whole sign-off without the ECO
+     - frozen RTL, commit a083b0c
+     - GDS and ``make signoff``
+     - -34.3 ps
+     - -727.3 ps
+     - -77.7 ps at FF (21 endpoints)
+     - none
+     - 0 (router and sign-off)
+     - 23,036 um2 cells, 55.2%
+     - ``full_signoff.rst``
 
 The stub has the real port list and twelve macros with a little logic. Its
 figures tested the flow, not the design. ``check_floorplan.rst`` records the
@@ -123,3 +133,5 @@ flops darker, the twelve macros along the north edge, and the M8 (red) and M9
 
 The frozen RTL's run (flow of commit d3391f9) reached detailed routing with
 no violation (``detailed_routing.rst``); its ECO stage stopped before fill.
+The whole sign-off run (``full_signoff.rst``) went to GDS without the ECO,
+whose detailed routing was killed for memory beside it.
