@@ -4,6 +4,7 @@ kind = "block"
 kit = "asap7"
 
 # planned 52,000 instances; this ceiling is twice that
+# (synthesis measured about 154,000 at LANES = 4, under the size bar of 1.5 times this)
 cells = 104000
 
 [limits]
@@ -105,3 +106,8 @@ max = 6
 [[goal]]
 figure = "bench_samples_per_kcycle"
 min = 3960
+
+# outline frozen at RTL freeze: die 336.96 x 224.64 um around the 330.48 x 220.32 um core
+[[goal]]
+figure = "die_area_um2"
+max = 75695
