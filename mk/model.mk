@@ -15,6 +15,7 @@ MODEL_HAND_ON := s/LAST_PATHS : PATH_CHOICES-1/LAST_PATHS : 0/; s/FIRST_TAGS : 0
 MODEL_TWO_ENTRIES := s/PARK_ENTRIES : 1/PARK_ENTRIES : 2/
 MODEL_LOOSE := s/STRICT_COUNTS : true/STRICT_COUNTS : false/
 MODEL_NO_CANCEL := s/CANCEL_ON_REPLACE : true/CANCEL_ON_REPLACE : false/
+MODEL_SIX_CYCLE_PLANES := s/PLANE_CYCLES : 5;/PLANE_CYCLES : 6;/
 MODEL_LOST_WAKE := invariant "every parked packet has a wake to come" failed
 MODEL_PENDING_COUNT := invariant "a pending slot has no waiters" failed
 
@@ -62,6 +63,14 @@ loop_three_packets_loose_model := residency_loop
 loop_three_packets_loose_edits := $(MODEL_THREE); $(MODEL_NO_CANCEL); $(MODEL_LOOSE)
 loop_three_packets_loose_expect := pass
 
+loop_six_cycle_planes_model := residency_loop
+loop_six_cycle_planes_edits := $(MODEL_SIX_CYCLE_PLANES)
+loop_six_cycle_planes_expect := pass
+
+loop_three_packets_six_cycle_planes_model := residency_loop
+loop_three_packets_six_cycle_planes_edits := $(MODEL_THREE); $(MODEL_SIX_CYCLE_PLANES)
+loop_three_packets_six_cycle_planes_expect := pass
+
 loop_review_pinned_model := residency_loop
 loop_review_pinned_edits := $(MODEL_REVIEW); s/REQUEST_LIMIT : 0/REQUEST_LIMIT : 4/
 loop_review_pinned_expect := pass
@@ -106,6 +115,7 @@ MODEL_RUNS := messages messages_two_entries messages_unordered \
   messages_three_packets messages_no_release_wake \
   loop loop_two_entries loop_three_packets loop_three_packets_two_entries \
   loop_three_packets_no_cancel loop_three_packets_loose \
+  loop_six_cycle_planes loop_three_packets_six_cycle_planes \
   loop_review_pinned loop_review_pinned_two_entries loop_review_unpinned \
   loop_wake_case loop_no_park_wake loop_no_release_wake \
   loop_release_race loop_release_race_two_entries loop_release_race_no_cancel \
@@ -114,6 +124,13 @@ MODEL_RUNS := messages messages_two_entries messages_unordered \
 # Check one variant; a run that was meant to fail must fail with its own error
 define model_run
 	@echo "model: $(1): generating from $($(1)_model).m"
+	@printf '%s\n' '$($(1)_edits)' | sed 's/; /\n/g' | while read -r edit; do \
+	  [ -n "$$edit" ] || continue; \
+	  case "$$edit" in s/*) probe="$${edit}p" ;; *) probe="$${edit%d}p" ;; esac; \
+	  if ! sed -n "$$probe" $(MODEL_DIR)/$($(1)_model).m | grep -q .; then \
+	    echo "model: $(1): FAIL, the edit '$$edit' matches nothing in $($(1)_model).m"; exit 1; \
+	  fi; \
+	done
 	@sed -e '$($(1)_edits)' $(MODEL_DIR)/$($(1)_model).m > $(MODEL_BUILD)/$(1).m
 	@rumur --quiet --threads $(MODEL_THREADS) --output $(MODEL_BUILD)/$(1).c $(MODEL_BUILD)/$(1).m
 	@$(MODEL_CC) -O2 -mcx16 -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c -lpthread

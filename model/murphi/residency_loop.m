@@ -33,10 +33,17 @@ const
   LAST_TAGS : TAG_CHOICES-1;
 
   STAGES : 6;
-  BEATS : 32;
-  PLANE_BEATS : 4;
   LATENCY_MAX : 3;
   FILL_BOUND : 8;
+
+  -- The fill port stages beat 3 of a brick five cycles after beat 0 is
+  -- taken, then a plane every PLANE_CYCLES cycles: five at full rate,
+  -- because the staging waits one cycle for each write. The next brick can
+  -- follow after eight planes.
+  PLANES : 8;
+  FIRST_PLANE : 5;
+  PLANE_CYCLES : 5;
+  FILL_CYCLES : PLANES * PLANE_CYCLES;
 
   -- The pins of a packet that left stay for three cycles, two of them with
   -- no packet marked oldest, because the entry order is registered twice.
@@ -53,10 +60,10 @@ type
   Tag : 0..TAGS-1;
   PointId : 0..POINTS-1;
   PathId : 0..PATHS-1;
-  Stage : 0..STAGES-1;
-  Beat : 0..BEATS-1;
+  EntryId : 0..PARK_ENTRIES-1;
   Latency : 0..LATENCY_MAX;
   FillCount : 0..FILL_BOUND+1;
+  FillCycle : 0..FILL_CYCLES;
 
   SlotState : enum { Invalid, Pending, Valid };
 
@@ -83,7 +90,6 @@ type
     place : Place;
     point : PointId;
     age : PacketId;
-    woken : boolean;
     wakeSlot : SlotId;
     parkSlot : SlotId;
     parkTag : Tag;
@@ -99,7 +105,7 @@ type
     active : boolean;
     slot : SlotId;
     tag : Tag;
-    beat : Beat;
+    cycles : FillCycle;
   end;
 
   Write : record
@@ -109,17 +115,36 @@ type
     last : boolean;
   end;
 
+  Completion : record
+    valid : boolean;
+    slot : SlotId;
+  end;
+
   Sample : record
     valid : boolean;
     id : PacketId;
     point : PointId;
   end;
 
-  -- Park entry written in the cycle after the park decision
+  -- Park entry flags and contents, as in samoa_park
   Entry : record
+    reserved : boolean;
+    parked : boolean;
+    woken : boolean;
+    id : PacketId;
+    slot : SlotId;
+  end;
+
+  -- Park decided at L5, written in the next cycle (pk_write)
+  ParkWrite : record
     valid : boolean;
     id : PacketId;
     woken : boolean;
+  end;
+
+  Select : record
+    valid : boolean;
+    entry : EntryId;
   end;
 
   ZeroWake : record
@@ -131,7 +156,9 @@ var
   slot : array [SlotId] of Slot;
   data : array [SlotId] of Data;
   packet : array [PacketId] of Packet;
-  pipe : array [Stage] of PacketId;
+  pipe : array [1..STAGES-1] of PacketId;
+  back : boolean;
+  backId : PacketId;
   entered : PacketCount;
   request : Request;
   port : Request;
@@ -141,8 +168,13 @@ var
   receive : Receive;
   writeNext : Write;
   writeNow : Write;
+  fillDone : Completion;
   sample : Sample;
-  entry : Entry;
+  entry : array [EntryId] of Entry;
+  parkWrite : ParkWrite;
+  target : EntryId;
+  wake : Select;
+  room : boolean;
   zeroWake : ZeroWake;
   zeroCheck : ZeroWake;
   settle : 0..SETTLE;
@@ -182,19 +214,6 @@ begin
   end;
 end;
 
-function Reserved() : PacketCount;
-var
-  count : PacketCount;
-begin
-  count := 0;
-  for q : PacketId do
-    if packet[q].place = Parking | packet[q].place = Parked then
-      count := count + 1;
-    end;
-  end;
-  return count;
-end;
-
 function WokenOn(s : SlotId) : PacketCount;
 var
   count : PacketCount;
@@ -210,9 +229,9 @@ begin
   return count;
 end;
 
-function RequestsFor(s : SlotId) : 0..SLOTS+4;
+function RequestsFor(s : SlotId) : 0..SLOTS+5;
 var
-  count : 0..SLOTS+4;
+  count : 0..SLOTS+5;
 begin
   count := 0;
   if slot[s].flag then
@@ -237,15 +256,17 @@ begin
   end;
   if receive.active & receive.slot = s
      | writeNext.valid & writeNext.slot = s
-     | writeNow.valid & writeNow.slot = s then
+     | writeNow.valid & writeNow.slot = s
+     | fillDone.valid & fillDone.slot = s then
     count := count + 1;
   end;
   return count;
 end;
 
-function WokenWaiting() : boolean;
+-- The receiver can take the first beat of a brick in this cycle
+function ReceiveFree() : boolean;
 begin
-  return exists q : PacketId do packet[q].place = Parked & packet[q].woken end;
+  return !receive.active | receive.cycles + 1 >= FILL_CYCLES;
 end;
 
 -- A parked packet that is not woken must have a wake still to come
@@ -265,40 +286,51 @@ begin
   return false;
 end;
 
-procedure Unpark(q : PacketId);
+function EntryOf(p : PacketId) : 0..PARK_ENTRIES;
+var
+  count : 0..PARK_ENTRIES;
 begin
-  packet[q].place := Looping;
-  packet[q].woken := false;
-  undefine packet[q].parkSlot;
-  undefine packet[q].parkTag;
+  count := 0;
+  for e : EntryId do
+    if entry[e].parked & entry[e].id = p then
+      count := count + 1;
+    end;
+  end;
+  return count;
 end;
 
 procedure WakeOn(q : PacketId; s : SlotId);
 begin
   assert isundefined(packet[q].wakeSlot) "wake of a packet that holds a count";
-  packet[q].woken := true;
   packet[q].wakeSlot := s;
   slot[s].waiters := slot[s].waiters + 1;
 end;
 
--- Run one clock cycle. The environment picks the new ray, the fill start
--- and the woken packet that enters L0.
+-- Run one clock cycle. The environment picks whether a new ray is offered
+-- and whether the fabric starts the next brick.
 
-procedure Cycle(offer : boolean; start : boolean; pick : PacketId);
+procedure Cycle(offer : boolean; start : boolean);
 var
   before : array [SlotId] of Slot;
-  wasParked : array [PacketId] of boolean;
-  wasWoken : array [PacketId] of boolean;
   miss : array [SlotId] of boolean;
   replace : array [SlotId] of boolean;
   pinNext : array [SlotId] of boolean;
+  taken : array [EntryId] of boolean;
+  written : array [EntryId] of boolean;
+  fillMatch : array [EntryId] of boolean;
+  zeroMatch : array [EntryId] of boolean;
+  reservedNext : array [EntryId] of boolean;
+  parkedNext : array [EntryId] of boolean;
+  wokenNext : array [EntryId] of boolean;
   stall : boolean;
+  free : boolean;
   l5 : boolean;
   p : PacketId;
   hit : boolean;
   oldest : boolean;
   othersZero : boolean;
   lateBlock : boolean;
+  canWait : boolean;
   recorded : boolean;
   recordSlot : SlotId;
   fromPending : boolean;
@@ -311,41 +343,46 @@ var
   leaving : boolean;
   entering : boolean;
   enter : PacketId;
+  take : boolean;
   done : boolean;
   doneSlot : SlotId;
   zero : boolean;
   writing : boolean;
-  written : PacketId;
-  lateSlot : SlotId;
+  writeId : PacketId;
+  writeSlot : SlotId;
   lateWoken : boolean;
+  recordFill : boolean;
+  recordZero : boolean;
+  hasFree : boolean;
+  freeEntry : EntryId;
+  targetNext : EntryId;
+  swap : boolean;
+  wakeNext : Select;
+  full : boolean;
   pickWake : boolean;
   pickSlot : SlotId;
   load : boolean;
-  take : boolean;
+  move : boolean;
   loadSlot : SlotId;
+  plane : boolean;
 begin
   before := slot;
-  for q : PacketId do
-    wasParked[q] := packet[q].place = Parked;
-    wasWoken[q] := wasParked[q] & packet[q].woken;
-  end;
+  free := ReceiveFree();
   stall := writeNext.valid;
-  done := writeNow.valid & writeNow.last;
+  done := fillDone.valid;
   if done then
-    doneSlot := writeNow.slot;
+    doneSlot := fillDone.slot;
   end;
   zero := zeroWake.valid;
   if zero then
     zero := before[zeroWake.slot].state = Valid;
   end;
-  writing := entry.valid;
+  writing := parkWrite.valid;
   lateWoken := false;
   if writing then
-    written := entry.id;
-    lateWoken := entry.woken;
-    if lateWoken then
-      lateSlot := packet[written].parkSlot;
-    end;
+    writeId := parkWrite.id;
+    writeSlot := packet[writeId].parkSlot;
+    lateWoken := parkWrite.woken;
   end;
 
   -- Read the voxel banks for the sample issued last cycle
@@ -359,6 +396,32 @@ begin
     sample.valid := false;
     undefine sample.id;
     undefine sample.point;
+  end;
+
+  -- Select what enters L0: a returning packet, then a woken one, then a new one
+  for e : EntryId do
+    taken[e] := false;
+  end;
+  take := false;
+  entering := false;
+  if back then
+    entering := true;
+    enter := backId;
+  elsif wake.valid then
+    assert entry[wake.entry].parked & entry[wake.entry].woken "woken entry selected";
+    take := true;
+    taken[wake.entry] := true;
+    entering := true;
+    enter := entry[wake.entry].id;
+    packet[enter].place := Looping;
+    undefine packet[enter].parkSlot;
+    undefine packet[enter].parkTag;
+  elsif offer & entered < PACKETS then
+    entering := true;
+    enter := entered;
+    packet[enter].place := Looping;
+    packet[enter].age := entered;
+    entered := entered + 1;
   end;
 
   -- Pass the packet at L5
@@ -397,11 +460,20 @@ begin
     for s : SlotId do
       othersZero := before[s].waiters = 0
                     | before[s].waiters = 1 & woken & wakeSlot = s;
-      lateBlock := HOLD_ON_PARK & lateWoken & lateSlot = s;
+      lateBlock := HOLD_ON_PARK & lateWoken & writeSlot = s;
       replace[s] := miss[s]
                     & (before[s].state = Invalid
                        | before[s].state = Valid & (!before[s].pinned | oldest)
                          & othersZero & !lateBlock);
+    end;
+
+    -- The oldest packet may not wait on a valid slot that it pins, even
+    -- when it replaces that slot now
+    canWait := false;
+    for s : SlotId do
+      if miss[s] & !(before[s].state = Valid & oldest & before[s].pinned) then
+        canWait := true;
+      end;
     end;
 
     -- Record the lowest pending miss, else the lowest held slot
@@ -466,8 +538,11 @@ begin
         end;
       end;
 
-      -- Park when an entry is free or a woken packet can swap
-      parking := recorded & (Reserved() < PARK_ENTRIES | WokenWaiting());
+      -- Park when the buffer has room, else go round again
+      parking := canWait & room;
+      if parking then
+        assert recorded "park without a record";
+      end;
       returning := !parking;
     end;
   end;
@@ -479,58 +554,118 @@ begin
     end;
   end;
 
-  -- Choose what enters L0
-  entering := false;
-  if returning then
-    entering := true;
-    enter := p;
-  elsif WokenWaiting() then
-    assert wasWoken[pick] "pick is not a woken packet";
-    entering := true;
-    enter := pick;
-    Unpark(pick);
-  elsif offer & entered < PACKETS then
-    entering := true;
-    enter := entered;
-    packet[enter].place := Looping;
-    packet[enter].age := entered;
-    entered := entered + 1;
-  end;
-
-  -- Wake parked packets on the filled slot and on a released held slot
-  for q : PacketId do
-    if wasParked[q] & !wasWoken[q] then
-      if done & packet[q].parkSlot = doneSlot then
-        WakeOn(q, doneSlot);
-      elsif zero & packet[q].parkSlot = zeroWake.slot then
-        WakeOn(q, zeroWake.slot);
+  -- Wake entries parked on the filled slot or on a released held slot
+  for e : EntryId do
+    fillMatch[e] := false;
+    zeroMatch[e] := false;
+    if entry[e].parked & !entry[e].woken then
+      if done & entry[e].slot = doneSlot then
+        fillMatch[e] := true;
+        WakeOn(entry[e].id, doneSlot);
+      elsif zero & entry[e].slot = zeroWake.slot then
+        zeroMatch[e] := true;
+        WakeOn(entry[e].id, zeroWake.slot);
       end;
     end;
   end;
 
-  -- Write the park entry decided last cycle, catching the wakes of this cycle
-  if writing then
-    packet[written].place := Parked;
-    if lateWoken then
-      WakeOn(written, lateSlot);
-    elsif done & packet[written].parkSlot = doneSlot then
-      WakeOn(written, doneSlot);
-    elsif zero & packet[written].parkSlot = zeroWake.slot then
-      WakeOn(written, zeroWake.slot);
-    end;
-    assert Reserved() <= PARK_ENTRIES "park buffer overflow";
+  -- Write the entry of the packet that parked last cycle, catching the
+  -- wakes of this cycle
+  for e : EntryId do
+    written[e] := false;
   end;
-  clear entry;
-  undefine entry.id;
+  if writing then
+    written[target] := true;
+  end;
+  recordFill := false;
+  recordZero := false;
+  if writing then
+    assert !entry[target].parked | taken[target] "park entry overwritten";
+    packet[writeId].place := Parked;
+    if lateWoken then
+      WakeOn(writeId, writeSlot);
+    elsif done & writeSlot = doneSlot then
+      recordFill := true;
+      WakeOn(writeId, doneSlot);
+    elsif zero & writeSlot = zeroWake.slot then
+      recordZero := true;
+      WakeOn(writeId, zeroWake.slot);
+    end;
+    entry[target].id := writeId;
+    entry[target].slot := writeSlot;
+  end;
+
+  -- Update the park entries: a free entry for a parking packet, else the
+  -- woken entry, whose packet swaps into L0 in the next cycle
+  hasFree := false;
+  for e : EntryId do
+    if !hasFree & !entry[e].reserved then
+      hasFree := true;
+      freeEntry := e;
+    end;
+  end;
+  if parking then
+    if hasFree then
+      targetNext := freeEntry;
+    else
+      assert wake.valid "park into a full buffer without a woken entry";
+      targetNext := wake.entry;
+    end;
+  end;
+  swap := parking & !hasFree & !take;
+  for e : EntryId do
+    reservedNext[e] := entry[e].reserved & !taken[e] | written[e];
+    if parking then
+      if targetNext = e then
+        reservedNext[e] := true;
+      end;
+    end;
+    parkedNext[e] := entry[e].parked & !taken[e] | written[e];
+    if written[e] then
+      wokenNext[e] := lateWoken | recordFill | recordZero;
+    else
+      wokenNext[e] := (entry[e].woken | fillMatch[e] | zeroMatch[e]) & !taken[e];
+    end;
+  end;
+  clear wakeNext;
+  undefine wakeNext.entry;
+  for e : EntryId do
+    if !wakeNext.valid & parkedNext[e] & wokenNext[e] then
+      wakeNext.valid := true;
+      wakeNext.entry := e;
+    end;
+  end;
+  full := true;
+  for e : EntryId do
+    entry[e].reserved := reservedNext[e];
+    entry[e].parked := parkedNext[e];
+    entry[e].woken := wokenNext[e];
+    if !reservedNext[e] then
+      full := false;
+      undefine entry[e].id;
+      undefine entry[e].slot;
+    end;
+  end;
+  if parking then
+    target := targetNext;
+  else
+    undefine target;
+  end;
+  if !swap then
+    wake := wakeNext;
+  end;
+  room := !full | wakeNext.valid & !swap;
 
   -- Reserve the entry of a packet that parks now
+  clear parkWrite;
+  undefine parkWrite.id;
   if parking then
     packet[p].place := Parking;
     packet[p].parkSlot := recordSlot;
     packet[p].parkTag := packet[p].want[recordSlot];
-    entry.valid := true;
-    entry.id := p;
-    entry.woken := WAKE_ON_PARK & fromPending & done & recordSlot = doneSlot;
+    parkWrite.valid := true;
+    parkWrite.id := p;
+    parkWrite.woken := WAKE_ON_PARK & fromPending & done & recordSlot = doneSlot;
   end;
 
   -- Write a plane of the fill
@@ -541,6 +676,8 @@ begin
     data[writeNow.slot].owner := writeNow.tag;
     data[writeNow.slot].complete := writeNow.last;
   end;
+
+  -- Complete the fill one cycle after its last write
   if done then
     slot[doneSlot].state := Valid;
     if starved <= FILL_BOUND then
@@ -599,7 +736,7 @@ begin
   end;
 
   -- Advance the loop
-  for k := STAGES-1 to 1 by -1 do
+  for k := STAGES-1 to 2 by -1 do
     if isundefined(pipe[k-1]) then
       undefine pipe[k];
     else
@@ -607,26 +744,58 @@ begin
     end;
   end;
   if entering then
-    pipe[0] := enter;
+    pipe[1] := enter;
   else
-    undefine pipe[0];
+    undefine pipe[1];
+  end;
+  back := returning;
+  if returning then
+    backId := p;
+  else
+    undefine backId;
   end;
 
-  -- Pass the announced write on
+  -- Pass the fill's write registers on
+  fillDone.valid := writeNow.valid & writeNow.last;
+  if fillDone.valid then
+    fillDone.slot := writeNow.slot;
+  else
+    undefine fillDone.slot;
+  end;
   writeNow := writeNext;
   clear writeNext;
   undefine writeNext.slot;
   undefine writeNext.tag;
 
-  -- Receive a fill beat
-  if !receive.active & start then
+  -- Stage the beats of the brick in flight and announce each full plane
+  if receive.active then
+    receive.cycles := receive.cycles + 1;
+    plane := receive.cycles >= FIRST_PLANE
+             & (receive.cycles - FIRST_PLANE) % PLANE_CYCLES = 0
+             & receive.cycles <= FIRST_PLANE + (PLANES - 1) * PLANE_CYCLES;
+    if plane then
+      writeNext.valid := true;
+      writeNext.slot := receive.slot;
+      writeNext.tag := receive.tag;
+      writeNext.last := receive.cycles = FIRST_PLANE + (PLANES - 1) * PLANE_CYCLES;
+    end;
+    if receive.cycles >= FILL_CYCLES then
+      clear receive;
+      undefine receive.slot;
+      undefine receive.tag;
+      undefine receive.cycles;
+    end;
+  end;
+
+  -- Take the first beat of the next brick
+  if start then
     if !(before[fabric[0].slot].state = Pending & before[fabric[0].slot].tag = fabric[0].tag) then
       error "fill for a slot that does not expect it";
     end;
     receive.active := true;
     receive.slot := fabric[0].slot;
     receive.tag := fabric[0].tag;
-    receive.beat := 0;
+    receive.cycles := 0;
     for i : SlotId do
       if i + 1 < fabricLength then
         fabric[i] := fabric[i + 1];
@@ -635,24 +804,8 @@ begin
     fabricLength := fabricLength - 1;
     undefine fabric[fabricLength];
     waited := 0;
-  elsif receive.active then
-    receive.beat := receive.beat + 1;
-  elsif fabricLength > 0 then
+  elsif fabricLength > 0 & free then
     waited := waited + 1;
-  end;
-  if receive.active then
-    if receive.beat % PLANE_BEATS = PLANE_BEATS - 1 then
-      writeNext.valid := true;
-      writeNext.slot := receive.slot;
-      writeNext.tag := receive.tag;
-      writeNext.last := receive.beat = BEATS - 1;
-    end;
-    if receive.beat = BEATS - 1 then
-      clear receive;
-      undefine receive.slot;
-      undefine receive.tag;
-      undefine receive.beat;
-    end;
   end;
 
   -- Hand the port register to the fabric, which is always ready
@@ -665,8 +818,8 @@ begin
 
   -- Move the request into the port register only when that register was
   -- empty, which spaces requests two cycles apart
-  take := request.valid & !port.valid;
-  if take then
+  move := request.valid & !port.valid;
+  if move then
     port := request;
   else
     clear port;
@@ -682,7 +835,7 @@ begin
       loadSlot := s;
     end;
   end;
-  if load & (!request.valid | take) then
+  if load & (!request.valid | move) then
     assert slot[loadSlot].state = Pending "request from a slot that is not pending";
     slot[loadSlot].flag := false;
     request.valid := true;
@@ -691,7 +844,7 @@ begin
     end;
     request.slot := loadSlot;
     request.tag := slot[loadSlot].tag;
-  elsif take then
+  elsif move then
     clear request;
     undefine request.slot;
     undefine request.tag;
@@ -721,7 +874,6 @@ ruleset paths : FIRST_PATHS..LAST_PATHS; tags : FIRST_TAGS..LAST_TAGS do
       packet[p].place := Queued;
       packet[p].point := 0;
       undefine packet[p].age;
-      packet[p].woken := false;
       undefine packet[p].wakeSlot;
       undefine packet[p].parkSlot;
       undefine packet[p].parkTag;
@@ -740,9 +892,11 @@ ruleset paths : FIRST_PATHS..LAST_PATHS; tags : FIRST_TAGS..LAST_TAGS do
         end;
       end;
     end;
-    for k : Stage do
+    for k : 1..STAGES-1 do
       undefine pipe[k];
     end;
+    back := false;
+    undefine backId;
     entered := 0;
     clear request;
     undefine request.slot;
@@ -755,18 +909,29 @@ ruleset paths : FIRST_PATHS..LAST_PATHS; tags : FIRST_TAGS..LAST_TAGS do
     clear receive;
     undefine receive.slot;
     undefine receive.tag;
-    undefine receive.beat;
+    undefine receive.cycles;
     clear writeNext;
     undefine writeNext.slot;
     undefine writeNext.tag;
     clear writeNow;
     undefine writeNow.slot;
     undefine writeNow.tag;
+    clear fillDone;
+    undefine fillDone.slot;
     clear sample;
     undefine sample.id;
     undefine sample.point;
-    clear entry;
-    undefine entry.id;
+    for e : EntryId do
+      clear entry[e];
+      undefine entry[e].id;
+      undefine entry[e].slot;
+    end;
+    clear parkWrite;
+    undefine parkWrite.id;
+    undefine target;
+    clear wake;
+    undefine wake.entry;
+    room := true;
     clear zeroWake;
     undefine zeroWake.slot;
     clear zeroCheck;
@@ -779,17 +944,14 @@ end;
 
 -- Clock
 
-ruleset offer : boolean; start : boolean; pick : PacketId do
+ruleset offer : boolean; start : boolean do
   rule "cycle"
     (offer -> entered < PACKETS)
-    & (start -> !receive.active & fabricLength > 0)
-    & (!start & !receive.active & fabricLength > 0 -> waited < LATENCY_MAX - 1)
-    & (WokenWaiting()
-       ? packet[pick].place = Parked & packet[pick].woken
-       : pick = 0)
+    & (start -> ReceiveFree() & fabricLength > 0)
+    & (!start & ReceiveFree() & fabricLength > 0 -> waited < LATENCY_MAX - 1)
   ==>
   begin
-    Cycle(offer, start, pick);
+    Cycle(offer, start);
   end;
 end;
 
@@ -799,7 +961,7 @@ rule "new volume"
   entered = PACKETS
   & (forall p : PacketId do packet[p].place = Done end)
   & (forall s : SlotId do slot[s].state != Pending & !slot[s].wake end)
-  & !sample.valid & !writeNow.valid & !writeNext.valid
+  & !sample.valid & !writeNow.valid & !writeNext.valid & !fillDone.valid
   & !zeroWake.valid & !zeroCheck.valid & settle = 0
 ==>
 begin
@@ -841,12 +1003,17 @@ invariant "waiter count matches the woken packets"
     slot[s].waiters = WokenOn(s)
   end;
 
+invariant "a parked packet has exactly one entry"
+  forall p : PacketId do
+    EntryOf(p) = (packet[p].place = Parked ? 1 : 0)
+  end;
+
 invariant "fills between samples stay bounded"
   starved <= FILL_BOUND;
 
 invariant "every parked packet has a wake to come"
   forall p : PacketId do
-    packet[p].place = Parked & !packet[p].woken -> WakeComing(p)
+    packet[p].place = Parked & isundefined(packet[p].wakeSlot) -> WakeComing(p)
   end;
 
 invariant "requests within the limit"
