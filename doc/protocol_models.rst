@@ -4,13 +4,15 @@ Residency protocol models
 The residency protocol of ``samoa_rce`` (slot table, pins, park buffer,
 request port and brick fills) is checked with two Murphi models. The models
 are in ``model/murphi`` and follow the rules that ``samoa_residency``,
-``samoa_step_loop`` and ``samoa_park`` implement, as the specification
-states them in "Residency, parking and replay":
+``samoa_step_loop``, ``samoa_park`` and ``samoa_fill_rx`` implement, as the
+specification states them in "Residency, parking and replay":
 
 * ``residency_messages.m`` holds the messages between the slot table and the
   memory fabric. Every step is atomic and steps interleave freely.
 * ``residency_loop.m`` holds the step loop, the park buffer, the slot table,
-  the wake queue and the request port cycle by cycle, with the fill writes.
+  the wake queue, the request port and the fill port cycle by cycle. Each of
+  its state variables stands for a register of the RTL, and one ``cycle``
+  rule is one clock cycle.
 
 Constants at the top of each model switch single rules off, so that you can
 see why the implementation needs them.
@@ -19,25 +21,31 @@ Running the models
 ------------------
 
 You run every check with ``make model``. It needs the Debian package
-``rumur`` and a C compiler, installs nothing, and stops with a message when
-``rumur`` is missing. Each run generates its variant of a model into
-``build/murphi``, compiles the verifier with ``cc -O2 -mcx16`` for four
-threads, and runs it with a limit of 300 s. The target prints a line as each
-run starts and one with its result, and it fails on a violation, on a
-time-out and on an expected counterexample that is not found. Runs are
-sequential and take about eight minutes in all. The target is not part of
-CI.
+``rumur`` and a C compiler, and installs nothing. Each run generates its
+variant of a model into ``build/murphi`` by a few ``sed`` edits of the
+constants, compiles the verifier with ``cc -O2 -mcx16`` for four threads, and
+runs it with a limit of 300 s. The target prints a line as each run starts
+and one with its result. It fails when:
+
+* ``rumur`` is not installed;
+* an edit of a variant matches nothing in its model;
+* a run that should pass finds a violation, a deadlock or a failed liveness
+  property, or its verifier does not finish normally;
+* a run that should fail does not stop at its own error;
+* a run takes more than 300 s.
+
+Runs are sequential and take about ten minutes in all. The target is not part
+of CI.
 
 A run that fails leaves its log and trace in ``build/murphi/NAME.log``. The
-trace prints only the fields that changed in each step. In the loop model
-one ``cycle`` rule is one clock cycle.
+trace prints only the fields that changed in each step.
 
 Rules as modelled
 -----------------
 
 Each packet has one active lane, so its lowest active lane is that lane. At
 each pass through L5 the models apply these rules to the table as it stood at
-the start of the pass.
+the start of the cycle.
 
 .. list-table::
    :header-rows: 1
@@ -58,15 +66,23 @@ the start of the pass.
        registered twice in ``samoa_residency``.
    * - park record
      - The lowest missed slot that is pending or is replaced in this pass,
-       else the lowest missed valid slot that is not replaced. The oldest
-       packet leaves out its own pins and goes round again when nothing is
-       left.
+       else the lowest missed valid slot that is not replaced, leaving out
+       the oldest packet's own pins.
+   * - may wait
+     - A packet may park only when it missed a slot other than a valid slot
+       that it pins as the oldest packet (``lk_can_wait``). The oldest packet
+       whose only miss is a valid slot that it pins therefore goes round
+       again, even when it replaces that slot in the same pass.
    * - park
-     - A packet with a record parks when an entry is free or a woken packet
-       can swap. The entry is reserved at L5 and written in the next cycle.
+     - A packet that may wait parks when ``pk_room`` was set at the end of
+       the previous cycle. It takes the lowest free entry, or else the
+       selected woken entry, whose packet then enters L0 in the next cycle
+       (a swap). The entry is written in the cycle after the park.
    * - fill wake
-     - The last write of a fill makes the slot valid and wakes every packet
-       parked on it, also the one whose entry is written in that cycle.
+     - ``fill_done`` comes one cycle after the last plane write. In that
+       cycle the slot is made valid at the end of the cycle, and every packet
+       parked on it is woken, also the one whose entry is written in that
+       cycle.
    * - wake in the park cycle
      - A packet that parks on a pending slot in the cycle of that slot's
        ``fill_done`` is written woken one cycle later, and the slot is held
@@ -81,6 +97,11 @@ the start of the pass.
        two cycles after the test or the release every packet parked on it (or
        being written) is woken if the slot is valid at the start of that
        cycle and the packet at L5 does not replace it in that cycle.
+   * - L0
+     - A packet returning from L5 enters first, then the packet of the
+       selected woken entry, then a new packet. The selected entry is the
+       lowest parked and woken entry at the end of the previous cycle, so a
+       packet woken in cycle t can enter L0 in cycle t + 1.
    * - requests
      - Flags are loaded lowest slot first into the request register, which
        passes to the port register only when that register was empty, so
@@ -152,15 +173,20 @@ already holds a count, and a woken packet whose slot is not valid.
 Loop model
 ----------
 
-The loop model holds six stages with one packet a stage. At L0 a packet
-returning from L5 goes first, then a woken parked packet, then a new one.
-The table, the park entries, the counts, the pins and the wake queue change
-at the end of the cycle. The environment chooses in each cycle whether a new
-ray is offered, when the fabric starts the next fill, and which woken packet
-enters L0 when several wait.
+The loop model holds L1 to L5 with one packet a stage, and the L0 select of
+``samoa_step_loop`` (``r_return`` and the returning packet, ``wk_valid``
+with the selected entry, or a new packet). It holds the park entries of
+``samoa_park`` with their reserved, parked and woken flags, the entry
+reserved for the next write, and ``pk_room``. The slot table, the counts, the
+pins, the wake queue, the request and port registers, and the fill port's
+``fill_write_next``, write and ``fill_done`` registers follow
+``samoa_residency``, ``samoa_req_tx`` and ``samoa_fill_rx``. The environment
+chooses in each cycle whether a new ray is offered and when the fabric starts
+the next brick.
 
 The model takes these event cycles from the RTL, counted from the L5 pass
-that sets a request flag in cycle t.
+that sets a request flag in cycle t. The first beat of the fill is taken in
+cycle a.
 
 .. list-table::
    :header-rows: 1
@@ -173,26 +199,69 @@ that sets a request flag in cycle t.
      - t + 1, ``rq_valid`` high from t + 2
    * - request in the port register, taken by the fabric
      - t + 3, at most one every two cycles
-   * - fill beat 0 accepted (fabric latency 1 to 3 cycles)
-     - t + 4 to t + 6, and after the previous fill's last beat
-   * - ``fill_write_next`` after the fourth beat of a plane
-     - beat cycle + 1
+   * - first fill beat taken (fabric latency 1 to 3 cycles)
+     - a = t + 4 to t + 6, and at the earliest a + 40 after the previous
+       brick's a
+   * - fourth beat of plane j staged (``plane_full``)
+     - a + 5 + 5j, for j = 0 to 7
+   * - ``fill_write_next``, no lane samples at L5
+     - a + 6 + 5j
    * - plane write into the voxel banks
-     - beat cycle + 2
-   * - ``fill_done``: last write, slot valid, fill wakes
-     - cycle of the eighth write
+     - a + 7 + 5j
+   * - ``fill_done``: slot valid at the end of the cycle, fill wakes
+     - a + 43
    * - park entry written (``pk_write``) for a park decided at L5 in cycle u
      - u + 1
    * - sample read for a lane that hit at L5 in cycle u
      - u + 1
+   * - woken packet in L0, for a wake in cycle w
+     - w + 1 at the earliest, at L5 in w + 6
    * - count test for a woken packet that passes L5 in cycle u
      - u + 1, release wake at u + 3
    * - pins of an oldest packet that exits at L5 in cycle u cleared
      - u + 3, release wake at u + 5
 
-Beats arrive at full rate, 32 to a brick, with a plane write every four
-beats. A lane that hits at L5 while ``fill_write_next`` is high holds and
-goes round again.
+The plane takes five cycles because the fill port stages no beat in the
+cycle after a plane is full (``write_wait``), so the fabric sees
+``fill_tready`` low once a plane. The runs with six-cycle planes move every
+plane after the first one cycle later, as a fabric that pauses once a plane
+would.
+
+These offsets were read from the RTL and checked against a signal trace of
+``+test=contend`` on the RTL and bench of commit 1d01413 (unchanged at
+8ed5a5a), from a copy of the bench with a monitor module added (the monitor
+is not kept). The lines of the first brick show the
+request, the first beat, the first plane, the last plane and the wake of the
+packets parked on slot 0:
+
+.. code-block:: text
+
+   T 5691 L5 id0 fine1 hit0000 park1 ... REPLACE 0000000000000003
+   T 5692 L5 id1 ... RQLOAD 0 PKWRITE recslot0 recwoken0
+   T 5694 REQFIRE 5000
+   T 5695 FILLFIRE
+   T 5700 FILLFIRE PFULL
+   T 5701 FILLFIRE FWN
+   T 5702 WREN
+   T 5735 FILLFIRE HEAD0 PFULL
+   T 5736 FILLFIRE FWN
+   T 5737 WREN
+   T 5738 FILLFIRE DONE0
+   T 5739 FILLFIRE WKVALID WKTAKE
+   T 5744 L5 id0 fine1 hit0000 park1 exit0 woke1 ws0 ...
+
+A packet at L5 in the ``fill_done`` cycle of its slot (cycle 58423 of the
+same trace) is written woken in the next cycle and enters L0 one cycle later:
+
+.. code-block:: text
+
+   T 58423 L5 id1 fine1 hit0000 park1 ... DONE6
+   T 58424 PKWRITE recslot6 recwoken1
+   T 58425 WKVALID WKTAKE
+   T 58430 L5 id1 fine1 hit1111 park0 exit0 woke1 ws6 ...
+
+The trace of ``+test=faces`` shows the oldest packet replacing its own pinned
+slot without parking (``old1 can0 room1 park0`` with ``REPLACE``).
 
 Properties
 ----------
@@ -209,13 +278,17 @@ Properties
        brick, and no fill write takes the banks in that cycle.
    * - order
      - Every fill must meet its slot pending with its tag. A pending slot has
-       exactly one request (in flag, request register, port, fabric or
-       fill), and any other slot has none.
+       exactly one request (in flag, request register, port, fabric, fill
+       port or ``fill_done``), and any other slot has none.
    * - waiter counts
      - A slot's count equals the packets woken on it that have not passed L5.
        With strict counts also: a pending slot's count is zero, and a woken
        packet finds its slot valid. A new volume finds every count at zero
        and no pin.
+   * - park entries
+     - In the loop model a parked packet is in exactly one entry, and an
+       entry is written only when it is free or its packet leaves in that
+       cycle.
    * - no lost wake
      - An invariant: a parked packet that is not woken waits on a pending
        slot, or on a slot that holds another brick and is pinned, has a
@@ -229,20 +302,20 @@ Properties
    * - request count
      - In the bench cases below, at most the requests that the case expects.
 
-The full three-packet runs have 7 to 34 million states and leave out the
-liveness property to stay within the five-minute limit. They keep the
-deadlock check and, in the loop model, the fill bound. The three-packet
-bench cases are small and keep liveness.
+The full three-packet runs have 12 to 34 million states and leave out the
+liveness property to stay within the five-minute limit (the loop model with
+three packets and liveness ran past 300 s). They keep the deadlock check and,
+in the loop model, the fill bound. The three-packet scenario runs are small
+and keep liveness.
 
 Results
 -------
 
-These are the results of ``make model MODEL_THREADS=3`` on this machine.
-A run with an error name is expected to find that counterexample. The runs
-``loop_three_packets_no_cancel`` and ``loop_release_race_no_cancel`` remove
-the wake cancel and show the race that it closes, described below.
-``messages_three_packets`` is the longest run, and with three threads it
-stays within the limit by only 40 s.
+These are the results of ``make model`` on commit 8ed5a5a, with four threads
+on this machine, 10 minutes in all. A run with an error name is expected to
+find that counterexample. The runs ``loop_three_packets_no_cancel`` and
+``loop_release_race_no_cancel`` remove the wake cancel and show the race that
+it closes, described below. ``messages_three_packets`` is the longest run.
 
 .. list-table::
    :header-rows: 1
@@ -271,99 +344,140 @@ stays within the limit by only 40 s.
      - 3 packets, 1 entry
      - pass
      - 34,164,422
-     - 260 s
+     - 203 s
    * - ``messages_no_release_wake``
      - no release wake
      - lost wake
-     - 13,054
+     - 15,335
      - under 1 s
    * - ``loop``
      - 2 packets, 1 entry
      - pass
-     - 106,294
+     - 119,928
      - 3 s
    * - ``loop_two_entries``
      - 2 packets, 2 entries
      - pass
-     - 102,839
-     - 6 s
+     - 111,907
+     - 9 s
    * - ``loop_three_packets``
      - 3 packets, 1 entry
      - pass
-     - 13,846,624
-     - 67 s
+     - 15,422,391
+     - 60 s
    * - ``loop_three_packets_two_entries``
      - 3 packets, 2 entries
      - pass
-     - 11,376,098
-     - 58 s
+     - 12,026,915
+     - 59 s
    * - ``loop_three_packets_no_cancel``
      - 3 packets, 1 entry, no wake cancel
      - count on a pending slot
-     - 7,011,903
-     - 36 s
+     - 7,699,580
+     - 31 s
    * - ``loop_three_packets_loose``
      - 3 packets, 1 entry, no wake cancel, counts relaxed
      - pass
-     - 13,869,524
-     - 71 s
+     - 15,446,156
+     - 59 s
+   * - ``loop_six_cycle_planes``
+     - 2 packets, 1 entry, planes of six cycles
+     - pass
+     - 133,760
+     - 5 s
+   * - ``loop_three_packets_six_cycle_planes``
+     - 3 packets, 1 entry, planes of six cycles
+     - pass
+     - 17,558,264
+     - 65 s
    * - ``loop_review_pinned``
      - review case, 1 entry, at most 4 requests
      - pass
-     - 1,039
+     - 1,236
      - under 1 s
    * - ``loop_review_pinned_two_entries``
      - review case, 2 entries, at most 4 requests
      - pass
-     - 1,149
+     - 1,254
      - under 1 s
    * - ``loop_review_unpinned``
      - review case without pins
      - fill bound
-     - 2,196
+     - 2,859
      - under 1 s
    * - ``loop_wake_case``
      - two packets on bx 0, 2 entries, at most 1 request
      - pass
-     - 497
+     - 504
      - under 1 s
    * - ``loop_no_park_wake``
      - as the wake case, no wake in the ``fill_done`` cycle
      - lost wake
-     - 386
+     - 419
      - under 1 s
    * - ``loop_no_release_wake``
      - no release wake
      - lost wake
-     - 87,736
+     - 101,931
      - under 1 s
    * - ``loop_release_race``
      - bx 0 then two packets on bx 4, 1 entry
      - pass
-     - 2,527
+     - 2,863
      - under 1 s
    * - ``loop_release_race_two_entries``
      - as the race, 2 entries, at most 2 requests
      - pass
-     - 2,615
+     - 2,621
      - under 1 s
    * - ``loop_release_race_no_cancel``
      - as the race, no wake cancel
      - count on a pending slot
-     - 1,296
+     - 936
      - under 1 s
    * - ``loop_release_race_loose``
      - as the race, 2 entries, no wake cancel, counts relaxed, at most 2 requests
      - pass
-     - 2,583
+     - 2,584
      - under 1 s
 
 The state count of a run that stops at a counterexample depends on the
-thread schedule. The review case needs exactly four requests in every
-interleaving (a separate run with a limit of three fails).
+thread schedule. These runs were also made by hand on the same commit and are
+not part of the target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - review case with at most 3 requests
+     - fails ``requests within the limit``, so exactly four are needed in
+       every interleaving
+   * - 3 packets, 1 and 2 entries, ``HOLD_ON_PARK`` false
+     - pass, with exactly the states of the runs with the hold (15,422,391
+       and 12,026,915)
+   * - 3 packets, 1 entry, with liveness
+     - timed out after 300 s
+   * - ``loop_release_race`` with the cancel deleted from the model's cycle
+     - fails ``a pending slot has no waiters``, and ``make model`` stops with
+       an error, which shows that a failed property fails the target
 
 Findings
 --------
+
+Model brought up to the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The earlier loop model differed from the RTL in five places: it wrote a plane
+every four cycles instead of five, it made the slot valid and woke its
+packets in the cycle of the last write instead of in the ``fill_done`` cycle
+after it, a woken packet entered L0 one cycle later than ``wk_valid`` allows,
+any woken packet could enter L0 where the RTL takes the lowest entry, and the
+oldest packet parked on a valid slot that it pins and replaces, where
+``lk_can_wait`` sends it round again. With these fixed, every result of the
+earlier model holds: the same runs pass and the same counterexamples are
+found, so the wake cancel is still what closes the race below. Neither model
+finds a violation of the rules as the RTL implements them.
 
 Release wake races a replacement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -375,29 +489,55 @@ with three packets (``loop_three_packets_no_cancel`` and
 can replace the same slot, since the count is still zero and the pin is
 gone. The woken packets then add their count to a slot that is now pending.
 
-The trace of ``loop_release_race_no_cancel`` (one entry) runs like this. A
-wants bx 0, and B and C want bx 4. A parks on slot 0, which it pins, and bx 0
-is filled, which wakes A. C parks on slot 0 while A's pin holds it. A samples
-and exits, which queues a release wake of slot 0. The wake reaches the park
-buffer in the same cycle as B, now the oldest, reaches L5. B sees a count of
-zero and no pin of another packet, and replaces slot 0 with bx 4. In that
-cycle C is woken and its count goes onto the pending slot.
+The shortest trace of ``loop_release_race_no_cancel`` (one entry, one
+thread) runs like this, counting the cycle in which A enters L0 as cycle 1.
+A wants bx 0, and B and C want bx 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 6
+     - A at L5 misses slot 0, replaces it with bx 0, pins it and parks.
+   * - 10
+     - The fabric starts bx 0, one cycle after the request left.
+   * - 45, 50
+     - B and C enter L0.
+   * - 50
+     - B at L5 finds slot 0 pending and the buffer full, and goes round.
+   * - 53
+     - ``fill_done`` of bx 0: slot 0 valid, A woken with a count of 1.
+   * - 54
+     - A enters L0 from the park buffer.
+   * - 55
+     - C at L5 misses slot 0, which A's count and pin hold, and parks on it.
+   * - 56
+     - B at L5 finds no room and goes round.
+   * - 59
+     - A samples and exits, and its count returns to zero.
+   * - 60
+     - The count test finds zero and queues a release wake of slot 0.
+   * - 62
+     - B at L5 is now the oldest and replaces slot 0 with bx 4. The release
+       wake reaches the park buffer in the same cycle and wakes C, whose count
+       lands on the pending slot.
 
 Without the cancel and with the checks of counts relaxed (``STRICT_COUNTS``
-false), every other property holds in the three-packet run and the bench
-case: no stale sample, no lost wake, no deadlock, and every packet can still finish with two
-requests. The cost is a wasted pass of C, which leaves the buffer, misses on
-the pending slot and parks on it again, and a count on a pending slot that
-the specification does not define. If the count is still held when the fill
-completes, the new brick is held for C until its next pass.
+false), every other property holds in the three-packet run and the scenario
+run: no stale sample, no lost wake, no deadlock, and every packet can still
+finish with two requests. The cost is a wasted pass of C, which leaves the
+buffer, misses on the pending slot and parks on it again, and a count on a
+pending slot that the specification does not define. If the count is still
+held when the fill completes, the new brick is held for C until its next
+pass.
 
 The RTL therefore cancels a release wake whose slot is replaced in the same
 cycle (``wake_zero`` also requires that ``replace`` of ``zero_slot`` is
-low). Packets parked on the slot then wait for its fill. ``CANCEL_ON_REPLACE``
-models this, and with it every check passes with three packets at one and at
-two entries. Holding the slot against replacement in the wake cycle instead,
-as is done for a packet that parks in a ``fill_done`` cycle, fails: a packet
-that parks on the slot held only by that wake is never woken.
+low), and the count test is registered, so the wake reaches the park buffer
+three cycles after the pass that returned the count. Packets parked on the
+slot then wait for its fill. ``CANCEL_ON_REPLACE`` models this, and with it
+every check passes with three packets at one and at two entries.
 
 Oldest packet stalled by a woken waiter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -405,11 +545,10 @@ Oldest packet stalled by a woken waiter
 The rules allow a slow hand-over. After A leaves, B is the oldest and
 pins slot 0, while C is woken on it again and again by its own count
 returning to zero. B can replace the slot only in the few cycles between C's
-pass and C's next wake. In the bench case every interleaving still finishes
-(liveness holds in ``loop_release_race`` and
-``loop_release_race_two_entries``), but the full three-packet
-runs do not check liveness, so a longer stall with other timings is not
-excluded.
+pass and C's next wake. In the scenario runs every interleaving still
+finishes (liveness holds in ``loop_release_race`` and
+``loop_release_race_two_entries``), but the full three-packet runs do not
+check liveness, so a longer stall with other timings is not excluded.
 
 Rules that the implementation needs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -425,18 +564,18 @@ counterexample.
 * Without the release wake (``loop_no_release_wake``,
   ``messages_no_release_wake``) a packet parked on a slot held by a pin is
   never woken once the pin goes. In the loop model A wants bx 0 and B wants
-  bx 4. A samples and exits, and B reaches L5 two cycles later, while A's
-  pin still holds slot 0, so B parks on it and waits forever.
+  bx 4. A samples and exits, and B reaches L5 while A's pin still holds
+  slot 0, so B parks on it and waits forever.
 * Without the wake of a packet that parks in a ``fill_done`` cycle
-  (``loop_no_park_wake``) a packet at L5 in the cycle of the last write sees
-  the slot pending, parks on it after the fill wake has gone, and is never
-  woken. Both packets want bx 0, and this needs a free entry, so it appears
-  with two entries.
+  (``loop_no_park_wake``) a packet at L5 in that cycle sees the slot still
+  pending, parks on it after the fill wake has gone, and is never woken. Both
+  packets want bx 0, and this needs a free entry, so it appears with two
+  entries.
 
 Switching off the hold of a slot in the cycle such a packet is written
-(``HOLD_ON_PARK`` false) gave no counterexample in separate runs with three
-packets at one and at two entries, with the wake cancel of the first finding
-added. The models therefore do not show that this hold is needed.
+(``HOLD_ON_PARK`` false) gives no counterexample with three packets at one
+and at two entries, and the runs reach exactly as many states as with the
+hold. The models therefore do not show that this hold is needed.
 
 Order of fills and stale data
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -444,7 +583,7 @@ Order of fills and stale data
 A brick fill is accepted by the state of its slot, and each slot has at most
 one request outstanding, so the residency logic is also correct when the
 fabric returns bricks in another order (``messages_unordered``). With the
-shortest fabric latency the first plane write of a fill comes nine cycles
+shortest fabric latency the first plane write of a fill comes eleven cycles
 after the L5 pass that replaced its slot, and a sample read one cycle after
 its L5 hit, so a read never meets a later fill.
 
@@ -464,71 +603,73 @@ RTL, and they must change if the RTL does.
   parked on it then wait for its fill.
 * A count is tested for zero one cycle after the pass that took it back,
   once the wakes of that cycle have been added.
-* Which woken packet enters L0 first is left free. The models try every
-  choice, where the RTL takes the lowest entry.
-* ``pk_room`` is modelled as a free entry or a woken entry to swap with,
-  counted at the start of the cycle.
+* The woken packet that enters L0 is the one in the lowest entry, and a
+  parking packet takes the lowest free entry. The messages model leaves the
+  choice of woken packet free.
+* ``pk_room`` is registered. It is set when an entry is free or a woken
+  entry waits at the end of the cycle, but not in the cycle after a swap.
 
 What the models leave out
 -------------------------
 
 The models have one active lane a packet, so lane order of requests, the
 lowest lane's pins when other lanes miss, lanes that hold while others
-sample, and voxel bank conflicts are not covered. Passes are all fine
-passes, so the release of pins at a jump pass, distance reads and bank
-arbitration are left out. Output credit is always available, pixels and the
-compositor are not modelled, and lane termination is not. ``req_ready`` is
-always high and fill beats never pause, which a longer fabric latency only
-delays. A new volume starts as soon as the loop is idle, with no occupancy
-beats, and core reset is not modelled. Unexpected fills from a faulty fabric
-are not offered, because the model of the fabric answers only requests. The
-4-bit count never saturates at these sizes. ``LANES`` below four is not
-covered. Sizes stop at three packets, two slots, two tags and two park
-entries. In the messages model the oldest packet changes at once when it
-exits, without the three cycles of the loop model.
+sample, and voxel bank conflicts are not covered. The lock of six-cycle
+planes seen at ``LANES = 2`` needs lanes of one packet on different bricks,
+so the six-cycle runs cannot show it. Passes are all fine passes, so the
+release of pins at a jump pass, distance reads and bank arbitration are left
+out. Output credit is always available, pixels and the compositor are not
+modelled, and lane termination is not. ``req_ready`` is always high, the
+fabric starts a brick one to three cycles after it can, and beats then come
+at full rate, or with one pause a plane in the six-cycle runs. A new volume
+starts as soon as the loop is idle, with no occupancy beats, and core reset
+is not modelled. Unexpected fills from a faulty fabric are not offered,
+because the model of the fabric answers only requests. The 4-bit count never
+saturates at these sizes. ``LANES`` below four is not covered. Sizes stop at
+three packets, two slots, two tags and two park entries. In the messages
+model the oldest packet changes at once when it exits, without the three
+cycles of the loop model.
 
-Bench scenarios
----------------
+Bench cases
+-----------
 
-Each counterexample is a bench case. Every packet has only lane 0 active, at
-y = z = 3.5 with a step of 0.5 voxel along x, and the occupancy marks the
-cells of bricks bx 0, 1, 4 and 5 at by = bz = 0, so every pass is a fine
-pass. The RTL's pipeline offsets differ from the model's by a few cycles, so
-each case sweeps the entry cycle of the later packets over the window given.
-The runs ``loop_review_pinned``, ``loop_wake_case``,
-``loop_release_race_two_entries`` and ``loop_release_race_loose`` check the
-expected request counts in the model, over every timing it allows.
+Each model scenario is meant to be a bench case. Every packet has only lane 0
+active, at y = z = 3.5 with a step of 0.5 voxel along x, and the occupancy
+marks the cells of bricks bx 0, 1, 4 and 5 at by = bz = 0, so every pass is
+a fine pass. The RTL's ray port adds a few cycles before L0, so a case
+sweeps the entry cycle of the later packets over a window. A model cycle
+with fabric latency 1 is a bench run with ``fill_latency`` 0.
 
 .. list-table::
    :header-rows: 1
 
-   * - case
-     - rays and step limit
-     - timing and fills
+   * - scenario
+     - rays and timing
      - expected with the implemented rules
+     - in the bench
    * - pinning (review case)
-     - A at x = 7.5, B at x = 39.5, step limit 1
-     - B enters 0 to 80 cycles after A, with fill latencies of 1 and 3
-       cycles.
+     - A samples between x = 7 and 8 and B between x = 39 and 40.
      - Both pixels leave and match the reference model. There are exactly
        four requests, one each for bricks 0x000, 0x001, 0x004 and 0x005.
+     - ``+test=contend``, render of the ``contend`` case at one timing (4
+       requests in the traced run)
+   * - wake in the ``fill_done`` cycle
+     - The second packet reaches L5 in each cycle around the end of its
+       slot's fill.
+     - Both pixels leave, with one request a slot.
+     - ``+test=contend``, park rounds
    * - release wake
-     - A at x = 3.5, B at x = 35.5, step limit 1
-     - B reaches L5 one to three cycles after A's exit pass, while A's pin
-       still holds slot 0. The window is swept over plus or minus 6 cycles.
+     - A at x = 3.5, B at x = 35.5. B reaches L5 one to three cycles after
+       A's exit pass, while A's pin still holds slot 0.
      - B parks on slot 0, is woken when the pin is released, and requests
        bx 4. There are two requests (0x000, then 0x004), and both pixels
        leave.
-   * - wake in the ``fill_done`` cycle
-     - A and B at x = 3.5, step limit 1
-     - B reaches L5 in the cycle of the last write of bx 0's fill, within
-       plus or minus 8 cycles.
-     - There is one request (0x000), and both pixels leave.
+     - none
    * - release wake against replacement
-     - A at x = 3.5, B and C at x = 35.5, step limit 1
-     - B enters in the cycle after A, and C six to twelve cycles after A, so
-       that C parks on slot 0 while A's pin holds it and B becomes the oldest
-       when A leaves.
+     - A at x = 3.5, B and C at x = 35.5. In the model B enters 44 cycles
+       and C 49 cycles after A, so that C parks on slot 0 while A holds it
+       and B replaces slot 0 three cycles after A's exit pass.
      - There are two requests (0x000, then 0x004), and all three pixels
-       leave. Without the wake cancel, a pending slot holds a count in some
-       entry cycles of the sweep, as in ``loop_release_race_no_cancel``.
+       leave. The release wake of slot 0 in the cycle of B's replacement is
+       dropped.
+     - none

@@ -341,8 +341,9 @@ each other forever.
 
 Parking. A packet whose every active lane missed parks, when a park entry is
 free, and records the slot it waits for: the lowest missed slot that is or
-becomes pending, else the lowest held slot. The oldest packet never parks on
-its own pins. When the buffer is full and a woken packet waits, the two swap:
+becomes pending, else the lowest held slot. The oldest packet does not park
+when its only misses are valid slots that it pins, even when it replaces them
+in that pass. When the buffer is full and a woken packet waits, the two swap:
 the parking packet takes the woken packet's entry and the woken packet enters
 L0 in the next cycle. Otherwise the packet goes round again. A packet that
 parks on a slot in the cycle in which that slot's fill completes is woken as
@@ -379,6 +380,11 @@ New volume. Occupancy is accepted only when no packet is in flight and no
 slot is pending. Its beat 0 makes every slot invalid and clears the pins and
 counts.
 
+The loop model of :doc:`protocol_models` follows these rules cycle by cycle
+as the RTL implements them. ``make model`` on commit 8ed5a5a finds no
+violation with the wake cancel, and without it finds the count on a pending
+slot.
+
 Sampler path
 ------------
 
@@ -400,7 +406,8 @@ with any number of lanes. A plane of six cycles would lock onto the six-cycle
 loop: ``+test=xview`` at ``LANES = 2`` showed the oldest packet blocked at
 every pass while two bricks of lagging lanes evicted each other. A fabric
 that delivers four beats every six cycles gives the same six-cycle plane at
-``LANES = 4``. No model covers that case yet.
+``LANES = 4``. The loop model runs with six-cycle planes, but with one lane a
+packet it cannot show that lock.
 
 Interpolation
 ~~~~~~~~~~~~~
