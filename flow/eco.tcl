@@ -118,8 +118,10 @@ foreach tie $ties {
       continue
     }
     incr split_count
-    set copy [odb::dbInst_create $block $master "[$tie getName]_split$split_count"]
-    set copy_net [odb::dbNet_create $block "[$net getName]_split$split_count"]
+    # Take the divider out of the new names, because OpenSTA did not find nets with a '/' in a name of the flow's own
+    # when it read the hand-off SPEF back (STA-1650)
+    set copy [odb::dbInst_create $block $master [string map {/ _} "[$tie getName]_split$split_count"]]
+    set copy_net [odb::dbNet_create $block [string map {/ _} "[$net getName]_split$split_count"]]
     $load disconnect
     $load connect $copy_net
     [output_iterm $copy] connect $copy_net
