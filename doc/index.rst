@@ -17,3 +17,4 @@ faults found in the plan with their fixes and the runs that cover them.
    interface
    protocol_models
    design_review
+   integration

@@ -41,7 +41,7 @@ if {[info commands mean_clock_arrival] eq ""} {
 }
 foreach clock [all_clocks] {
   set port [lindex [get_property $clock sources] 0]
-  puts "write_views_liberty: [get_name $clock] from [get_full_name $port] reaches its registers after [format %.1f [mean_clock_arrival [get_name $clock]]] ps on average"
+  puts "write_views_liberty: $::env(VIEWS_LIBRARY), [get_name $clock] from [get_full_name $port] reaches its registers after [format %.1f [mean_clock_arrival [get_name $clock]]] ps on average"
 }
 
 # Write the model, whose arcs count from the clock ports and so hold the insertion delay
