@@ -23,11 +23,16 @@ block's do. A third run, ``gcd_reg_x``, reads the same database with
 constraints that add what the block's functional SDC has: propagated clocks,
 5% derates, ``set_driving_cell`` on every input, ``set_load 5`` on every
 output, and a reset bounded by ``set_max_delay -ignore_clock_latency`` with
-``set_false_path -hold``. The wrapper, its configuration and the SDC copies
-live in the scratch folder, not in the repository.
+``set_false_path -hold``. A fourth database, ``gcd_dual``, adds to
+``gcd_reg`` a second clock, ``ring_clk`` at 1 ns, with eight input and eight
+output ports and a two-flop crossing into the core, and has two modes like this
+block. Its constraints take the port delays from ``at_mean_arrival`` and bound
+the crossing and the reset as this block's do (stock flow, 119 s). The
+wrappers, their configurations and constraints live in the scratch folder, not
+in the repository.
 
-Each was then given to ``make views`` from a clone at commit e3b88de with
-``-j4``::
+Each was then given to ``make views`` with ``-j4``, from a clone at commit
+e3b88de (``gcd_dual`` at commit 73a5672, with the same scripts)::
 
    make views VIEWS_DESIGN=gcd_reg VIEWS_DB=<scratch>/6_final.odb VIEWS_CONSTRAINTS=<scratch> \
      VIEWS_MODES=func VIEWS_LIBS_SS="<RVT libraries>" VIEWS_LIBS_TT=... VIEWS_LIBS_FF=... \
@@ -60,6 +65,11 @@ Results
    * - ``gcd_reg_x``
      - no warning
      - 105
+     - 0.00 ps at every corner
+     - PASS
+   * - ``gcd_dual``, modes ``func`` and ``shift``
+     - no warning
+     - 137, of which 32 on ``ring_clk``
      - 0.00 ps at every corner
      - PASS
 
@@ -153,9 +163,9 @@ cause.
 Not run
 -------
 
-- ``make views`` on ``samoa_rce``: no routed database. The SDC of mode
-  ``shift``, two clocks, and the run time at 168,000 cells are therefore
-  untried.
+- ``make views`` on ``samoa_rce``: no routed database. Its own SDC files,
+  scan ports under case analysis, and the run time at 168,000 cells are
+  therefore untried.
 - ``VIEWS_PARASITICS=placement``: the check now fails it on purpose, because
   OpenSTA cannot repeat the placement estimate.
 - Loading the models into a top's clock tree builder.
