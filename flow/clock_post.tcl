@@ -3,17 +3,38 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
 
-# Lay the trunk from the pin to the two taps, then balance the gated branches below them
-source flow/clock_trunk.tcl
-source flow/clock_balance.tcl
+# Put a chain of delay buffers ahead of a clock pin
+set delay_master [$db findMaster BUFx4_ASAP7_75t_SL]
+set step_delay 19.0
+proc delay_branch {pin count master} {
+  set block [ord::get_db_block]
+  set inst [$pin getInst]
+  lassign [$inst getLocation] x y
+  set source [$pin getNet]
+  $pin disconnect
+  for {set step 0} {$step < $count} {incr step} {
+    set name "clkdelay_${::balance_round}_${::balance_count}_$step"
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set source $output
+  }
+  $pin connect $source
+  incr ::balance_count
+}
 
-# Find the clock inputs of the core's clock gates, which the register tree feeds ahead of every gate
+# Find the clock inputs of the core's leaf gates, which the tap trees feed
 set gate_inputs {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set pin [$inst findITerm CLK]
-  if {[[$pin getNet] getName] in {ring_clk}} continue
+  if {"clk" ni [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] {get_full_name $clock}]} continue
   lappend gate_inputs [list $pin {*}[$pin getAvgXY]]
 }
 
@@ -128,10 +149,34 @@ for {set buffer_number 0} {$buffer_number < $number} {incr buffer_number} {
 }
 detailed_placement
 
+# Reorder the chains by leaf gate, now that the gates are placed
+source flow/scan_reorder.tcl
+
+# Fix every clock cell where it stands, so that hold repair and legalisation move only the logic around the tree
+set fixed 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set output [$iterm getNet]
+    }
+  }
+  if {[string match ICG* [$master getName]] || ($output ne "" && [$output getSigType] eq "CLOCK")} {
+    $inst setPlacementStatus FIRM
+    incr fixed
+  }
+}
+utl::info FLW 947 "Fixed $fixed clock cells in place"
+
 # Read the constraints again with the tree built, so that port budgets count from the mean arrival
 set ::clock_tree_built 1
 source $::env(SAMOA_SDC)
 estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
 
 # Repair setup and hold against the built tree
 repair_timing_helper

@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Find the tree's root: follow the port's net through the tool's single-load repeaters
+# Find the tree's root: follow the port's net through the single-load repeaters that placement left
 set port [$block findBTerm clk]
 set net [$port getNet]
 set repeaters {}
@@ -21,24 +21,19 @@ while {1} {
   lappend repeaters $inst
   set net [[$inst findITerm Y] getNet]
 }
+set root_net $net
 set root_loads {}
-foreach iterm [$net getITerms] {
+foreach iterm [$root_net getITerms] {
   if {[$iterm isInputSignal]} {
     lassign [$iterm getAvgXY] found x y
     lappend root_loads [list $iterm $x $y]
   }
 }
 if {[llength $root_loads] < 2} {
-  utl::error FLW 960 "The clock tree's root net [$net getName] has [llength $root_loads] loads, not the two halves of the tree"
+  utl::error FLW 960 "The clock root net [$root_net getName] has [llength $root_loads] loads, not the leaf gates of the core"
 }
 
-# Split the root's loads into a west and an east half, the two taps
-set sorted [lsort -integer -index 1 $root_loads]
-set half [expr {[llength $sorted] / 2}]
-set taps [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
-
-# Take the repeaters and the root off, and keep the port's net for the trunk
-set root_net $net
+# Take the repeaters off, and keep the port's net for the trunk
 foreach inst $repeaters {
   foreach iterm [$inst getITerms] {
     set inner [$iterm getNet]
@@ -51,14 +46,27 @@ foreach inst $repeaters {
 }
 set trunk_net [$port getNet]
 
+# Split the leaf gates into a west and an east half at the middle of their extent, the two taps.
+# Halves of equal area get trees of the same wire lengths, where halves of equal count left the sparser east half 60 ps late.
+set xs [lmap entry $root_loads {lindex $entry 1}]
+set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+set halves [list {} {}]
+foreach entry $root_loads {
+  lset halves [expr {[lindex $entry 1] < $middle ? 0 : 1}] end+1 $entry
+}
+set centres {}
+foreach group $halves {
+  set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group]) / $dbu}]
+  set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double([llength $group]) / $dbu}]
+  lappend centres [list $x $y]
+}
+
 # Place a strong buffer and drive a new net from it
 set ::trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
-set ::trunk_count 0
-proc trunk_buffer {source x y} {
+set ::trunk_nets {}
+proc trunk_buffer {source name x y} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set name "clktrunk_$::trunk_count"
-  incr ::trunk_count
   set buffer [odb::dbInst_create $block $::trunk_master $name]
   set output [odb::dbNet_create $block "${name}_net"]
   $output setSigType CLOCK
@@ -70,56 +78,97 @@ proc trunk_buffer {source x y} {
   return $output
 }
 
-# Lay buffers every 60 um along a path east, then north, from one point to another
-proc trunk_leg {source from to} {
+# Lay repeaters at the trunk pitch along a path north, then east, and return the net that arrives at the far point.
+# The pitch of 100 um is the optimum of a BUFx16f at SS on the M5 estimate, derived in the specification's clocking section.
+set ::trunk_pitch 100.0
+proc trunk_leg {source prefix from to} {
   lassign $from x y
   lassign $to to_x to_y
-  set pitch 60.0
-  while {abs($to_x - $x) > $pitch} {
-    set x [expr {$x + ($to_x > $x ? $pitch : -$pitch)}]
-    set source [trunk_buffer $source $x $y]
+  set length [expr {abs($to_x - $x) + abs($to_y - $y)}]
+  set segments [expr {max(1, int(ceil($length / $::trunk_pitch)))}]
+  set step [expr {$length / $segments}]
+  set rise [expr {abs($to_y - $y)}]
+  for {set number 1} {$number < $segments} {incr number} {
+    set travelled [expr {$number * $step}]
+    if {$travelled <= $rise} {
+      set point_x $x
+      set point_y [expr {$y + ($to_y > $y ? $travelled : -$travelled)}]
+    } else {
+      set point_x [expr {$x + ($to_x > $x ? 1 : -1) * ($travelled - $rise)}]
+      set point_y $to_y
+    }
+    set source [trunk_buffer $source "${prefix}_$number" $point_x $point_y]
   }
-  while {abs($to_y - $y) > $pitch} {
-    set y [expr {$y + ($to_y > $y ? $pitch : -$pitch)}]
-    set source [trunk_buffer $source $x $y]
-  }
-  return [trunk_buffer $source $to_x $to_y]
+  return $source
 }
 
-# Run the trunk from the pin to tap A, and on from there to tap B
-set ::trunk_nets {}
+# Run the trunk from the pin to the branch point midway between the taps, where one buffer for each leg drives its leg in parallel.
+# Each leg's net ends at its tap, where the tree builder puts the root of that half's tree.
 lassign [lindex [$port getBPins] 0] pin
 set pin_box [$pin getBBox]
 set pin_x [expr {double([$pin_box xMax]) / $dbu}]
 set pin_y [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
-set centres {}
-foreach tap $taps {
-  set x [expr {[tcl::mathop::+ {*}[lmap entry $tap {lindex $entry 1}]] / double([llength $tap]) / $dbu}]
-  set y [expr {[tcl::mathop::+ {*}[lmap entry $tap {lindex $entry 2}]] / double([llength $tap]) / $dbu}]
-  lappend centres [list $x $y]
+lassign $centres west east
+set branch [list [expr {([lindex $west 0] + [lindex $east 0]) / 2}] [expr {([lindex $west 1] + [lindex $east 1]) / 2}]]
+set branch_net [trunk_leg $trunk_net clk_trunk [list $pin_x $pin_y] $branch]
+set tap_nets {}
+foreach side {west east} centre [list $west $east] {
+  set leg_net [trunk_buffer $branch_net clk_leg_$side {*}$branch]
+  lappend tap_nets [trunk_leg $leg_net clk_leg_$side $branch $centre]
 }
-set tap_a [trunk_leg $trunk_net [list $pin_x $pin_y] [lindex $centres 0]]
-set tap_b [trunk_leg $tap_a [lindex $centres 0] [lindex $centres 1]]
 
-# Hang each half of the tree on its tap; the branch to tap A is matched by the gate balancing that follows
-foreach tap $taps net [list $tap_a $tap_b] {
-  foreach entry $tap {
-    set iterm [lindex $entry 0]
-    $iterm disconnect
-    $iterm connect $net
+# Build each half's tree below its tap as a structure: a buffer at the tap drives four buffers at the centres of its quarters,
+# each of those four more, down to a level of leaf buffers that drive about ten leaf gates each. Every quarter holds the same
+# number of leaf gates and every path the same number of buffers, so the halves balance without delay buffers.
+proc tree_node {source sinks depth prefix} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x [expr {[tcl::mathop::+ {*}[lmap entry $sinks {lindex $entry 1}]] / double([llength $sinks]) / $dbu}]
+  set y [expr {[tcl::mathop::+ {*}[lmap entry $sinks {lindex $entry 2}]] / double([llength $sinks]) / $dbu}]
+  set net [trunk_buffer $source $prefix $x $y]
+  if {$depth == 0} {
+    foreach entry $sinks {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    return
+  }
+  set number 0
+  foreach half [split_sinks $sinks] {
+    foreach quarter [split_sinks $half] {
+      tree_node $net $quarter [expr {$depth - 1}] ${prefix}_$number
+      incr number
+    }
   }
 }
-if {![llength [$root_net getITerms]] && ![llength [$root_net getBTerms]]} {
+
+proc split_sinks {sinks} {
+  if {[llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set xs [lmap entry $sinks {lindex $entry 1}]
+  set ys [lmap entry $sinks {lindex $entry 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+set leaf_gates_per_buffer 10
+set largest [tcl::mathfunc::max {*}[lmap group $halves {llength $group}]]
+set tree_depth [expr {max(0, int(round(log(double($largest) / $leaf_gates_per_buffer) / log(4.0))))}]
+foreach group $halves net $tap_nets side {west east} {
+  tree_node $net $group $tree_depth clk_tap_$side
+}
+if {$root_net ne $trunk_net && ![llength [$root_net getITerms]] && ![llength [$root_net getBTerms]]} {
   odb::dbNet_destroy $root_net
 }
-utl::info FLW 961 [format "Clock trunk of %d buffers from the pin at (%.1f, %.1f) to tap A at (%.1f, %.1f) and tap B at (%.1f, %.1f), in place of %d repeaters and the root" \
-  $::trunk_count $pin_x $pin_y {*}[lindex $centres 0] {*}[lindex $centres 1] [expr {[llength $repeaters]}]]
+utl::info FLW 961 [format "Clock trunk from the pin at (%.1f, %.1f) to the branch at (%.1f, %.1f), taps at (%.1f, %.1f) and (%.1f, %.1f) with %d and %d leaf gates, %d levels of four below each tap, %d clock buffers in all, in place of %d repeaters" \
+  $pin_x $pin_y {*}$branch {*}$west {*}$east [llength [lindex $halves 0]] [llength [lindex $halves 1]] $tree_depth [llength $::trunk_nets] [llength $repeaters]]
 
-# Give the trunk the tree's own non-default rule, double width and spacing, where the tool made one
-foreach rule [$block getNonDefaultRules] {
-  utl::info FLW 962 "Trunk nets take the non-default rule [$rule getName]"
-  foreach trunk $::trunk_nets {
-    $trunk setNonDefaultRule $rule
-  }
-  break
+# Give every net of the trunk and the tree above the leaf gates double width and spacing from M4 up, to halve their resistance once routed
+create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+foreach trunk $::trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$trunk getName]
 }

@@ -34,9 +34,9 @@ $(FLOW_LIB_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 FLOW_SDC = flow/samoa_rce_flow.sdc constraints/samoa_rce_func.sdc
 FLOW_FLOORPLAN = flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/floorplan_macros.tcl flow/floorplan_pdn.tcl
 FLOW_PLACE = flow/scan_stitch.tcl flow/floorplan_pins.tcl flow/place_post.tcl
-FLOW_CLOCK = flow/clock.tcl flow/clock_post.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/config_late.mk
+FLOW_CLOCK = flow/clock.tcl flow/clock_post.tcl flow/clock_trunk.tcl flow/scan_reorder.tcl flow/config_late.mk
 
-.PHONY: flow-synth flow-floorplan flow-gp flow-place flow-cts flow-grt flow-route flow-eco flow-final flow-count flow-check flow-picture flow-picture-final flow-timing flow-bumps
+.PHONY: flow-trunk-pitch flow-synth flow-floorplan flow-gp flow-place flow-cts flow-grt flow-route flow-eco flow-final flow-count flow-check flow-picture flow-picture-final flow-timing flow-bumps
 
 flow-synth: $(FLOW_SEQ_LIBS)
 	$(STAGE) synth $(FLOW_STAMPS) - $(FLOW_RESULTS)/1_synth.odb $(FLOW_RTL) flow/config.mk flow/synth_names.tcl $(FLOW_SDC) $(FLOW_SEQ_LIBS) -- \
@@ -59,7 +59,7 @@ flow-cts: flow-place
 	  $(ORFS) do-4_1_cts do-4_cts
 
 flow-grt: flow-cts
-	$(STAGE) grt $(FLOW_STAMPS) cts $(FLOW_RESULTS)/5_1_grt.odb flow/config_late.mk -- \
+	$(STAGE) grt $(FLOW_STAMPS) cts $(FLOW_RESULTS)/5_1_grt.odb flow/config_late.mk flow/route_layers.tcl -- \
 	  $(ORFS) do-5_1_grt
 
 flow-route: flow-grt
@@ -125,3 +125,8 @@ flow-timing: flow-place
 	TIMING_DB=$(FLOW_RESULTS)/3_place.odb TIMING_SDC=constraints/samoa_rce_func.sdc \
 	  SLOW_LIBS="$(call flow_corner_libs,SS)" FAST_LIBS="$(call flow_corner_libs,FF)" \
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/timing_report.tcl | tee $(FLOW_WORK)/timing_place.txt
+
+# Measure the clock trunk's stage delay against the repeater pitch at SS, for the derivation in the specification
+flow-trunk-pitch: flow-floorplan
+	PITCH_DB=$(FLOW_RESULTS)/2_floorplan.odb PITCH_LIBS="$(call flow_corner_libs,SS)" \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/trunk_pitch.tcl | grep '^trunk_pitch'
