@@ -75,7 +75,7 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out[*]}]
 # Scan ports, half the core period
 set core_scan_inputs [get_ports scan_en]
 set core_scan_outputs {}
-for {set chain 0} {$chain < 16} {incr chain} {
+for {set chain 0} {$chain < 20} {incr chain} {
   lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
@@ -83,10 +83,10 @@ set_input_delay {*}$core_outside -max 588 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max 588 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
-set_input_delay {*}$ring_outside -max 588 [get_ports {scan_in[16]}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[16]}]
-set_output_delay {*}$ring_outside -max 588 [get_ports {scan_out[16]}]
-set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[16]}]
+set_input_delay {*}$ring_outside -max 588 [get_ports {scan_in[20]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[20]}]
+set_output_delay {*}$ring_outside -max 588 [get_ports {scan_out[20]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[20]}]
 
 # Resets
 # Bound rst_n to its reset synchronizer, because the chip's reset is asynchronous to clk.

@@ -40,7 +40,7 @@ set ring_outside [at_mean_arrival ring_clk]
 # Core ports, 4 ns
 set core_inputs [get_ports {ray_valid ray_data[*] fill_tvalid fill_tdata[*] fill_tuser[*] fill_tlast req_ready pix_ready scan_en}]
 set core_outputs [get_ports {ray_ready fill_tready req_valid req_data[*] pix_valid pix_data[*]}]
-for {set chain 0} {$chain < 16} {incr chain} {
+for {set chain 0} {$chain < 20} {incr chain} {
   lappend core_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_outputs [get_ports "scan_out\[$chain\]"]
 }
@@ -50,8 +50,8 @@ set_output_delay {*}$core_outside -max 4000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # Ring ports and the ring's scan chain, 4 ns
-set ring_inputs [get_ports {ring_ctl[*] ring_in[*] scan_in[16]}]
-set ring_outputs [get_ports {ring_out[*] scan_out[16]}]
+set ring_inputs [get_ports {ring_ctl[*] ring_in[*] scan_in[20]}]
+set ring_outputs [get_ports {ring_out[*] scan_out[20]}]
 set_input_delay {*}$ring_outside -max 4000 $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 4000 $ring_outputs

@@ -111,8 +111,8 @@ define.
      - not reset, held at 0 in ``func``
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 17 each
-     - bit 16 on ``ring_clk``
+     - 21 each
+     - bit 20 on ``ring_clk``
      - 4 ns in ``shift``
      - not reset, unused in ``func``
 
@@ -464,8 +464,8 @@ Scan
 
 In ``func`` ``scan_en`` is 0 and the scan ports are not used. In ``shift``
 ``scan_en`` is 1, ``clk`` and ``ring_clk`` both run at 10 ns, and each
-``scan_in[i]`` shifts through its chain to ``scan_out[i]``. Bits 0 to 15 are
-the chains on ``clk`` and bit 16 is the chain on ``ring_clk``. Each chain holds
+``scan_in[i]`` shifts through its chain to ``scan_out[i]``. Bits 0 to 19 are
+the chains on ``clk`` and bit 20 is the chain on ``ring_clk``. Each chain holds
 fewer than 1,100 flops and inverts at every flop. The scan ports stand in the
 RTL with ``scan_out`` tied low, and they are wired when the chains are
 stitched.

@@ -495,7 +495,7 @@ Minimum reset lengths: ``rst_n`` low for 64 ``clk`` cycles, ``ring_rst_n``
 low for 8 ``ring_clk`` cycles.
 
 Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and
-``scan_en`` is 1. Scan is full: every flip-flop is on one of 16 chains on
+``scan_en`` is 1. Scan is full: every flip-flop is on one of 20 chains on
 ``clk`` or the one chain on ``ring_clk``, stitched by location, each under
 1,100 flops. Every register sits behind exactly one ``samoa_clock_gate``: the
 rarely loaded wide registers behind gates with their load enables, the rest
@@ -575,6 +575,13 @@ each chain. Chains are stitched by location after placement. No chain ends on
 the first stage of a synchronizer. The clock gates take ``scan_en`` as their
 test enable, so in ``shift`` every gated register is clocked.
 
+The number of chains on ``clk`` follows from the flop count and the limit of
+fewer than 1,100 flops a chain. The synthesized netlist holds 21,269 scan
+flops, 420 of them on ``ring_clk``. The 20,849 flops on ``clk`` need at least
+19 chains of 1,099, which leaves no room for growth, so they take 20 chains of
+1,042 or 1,043. Twenty chains hold up to 21,980 flops on ``clk`` before the
+limit binds.
+
 .. list-table::
    :header-rows: 1
 
@@ -582,16 +589,19 @@ test enable, so in ``shift`` every gated register is clocked.
      - clock
      - scan ports
      - flops a chain
-   * - 16
+   * - 20
      - ``clk``
-     - ``scan_in[15:0]`` to ``scan_out[15:0]``
-     - under 1,100, about 875 for 14,000 flops
+     - ``scan_in[19:0]`` to ``scan_out[19:0]``
+     - under 1,100, 1,042 or 1,043
    * - 1
      - ``ring_clk``
-     - ``scan_in[16]`` to ``scan_out[16]``
-     - under 1,100, about 400
+     - ``scan_in[20]`` to ``scan_out[20]``
+     - under 1,100, 420
 
-Loading the longest chain takes 1,100 cycles of 10 ns, or 11 us.
+The flow cuts the ``clk`` flops into 20 strips of equal count from west to
+east and orders each strip by clock gate. Loading the longest chain takes
+1,043 shift cycles of 10 ns, or 10.4 us a pattern, and the next pattern's
+load unloads the previous one.
 
 Unit interfaces
 ---------------
@@ -832,7 +842,7 @@ Signals use M1 to M7. M8 and M9 carry only power.
      - southwest corner
      - M4, M5
    * - ``scan_en``, ``scan_in``, ``scan_out``
-     - 35
+     - 43
      - south, west half
      - M5
 

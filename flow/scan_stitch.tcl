@@ -88,12 +88,13 @@ proc by_gate {flops} {
   return $ordered
 }
 
-# Cut the core flops into 16 strips of equal count from west to east; the ring flops make chain 16
+# Cut the core flops into 20 strips of equal count from west to east; the ring flops make chain 20
+set core_chains 20
 set core_flops [lsort -real -index 1 [dict get $by_clock clk]]
 set chains {}
-for {set chain 0} {$chain < 16} {incr chain} {
-  set first [expr {$chain * [llength $core_flops] / 16}]
-  set last [expr {($chain + 1) * [llength $core_flops] / 16 - 1}]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set first [expr {$chain * [llength $core_flops] / $core_chains}]
+  set last [expr {($chain + 1) * [llength $core_flops] / $core_chains - 1}]
   lappend chains [by_gate [lrange $core_flops $first $last]]
 }
 lappend chains [by_gate [dict get $by_clock ring_clk]]
@@ -104,7 +105,7 @@ proc is_first_stage {inst} {
 }
 
 # Stitch each chain: scan_in to the first SI, each QN to the next SI, the last QN to scan_out
-for {set chain 0} {$chain < 17} {incr chain} {
+for {set chain 0} {$chain <= $core_chains} {incr chain} {
   set flops [lmap entry [lindex $chains $chain] {lindex $entry 0}]
   if {![llength $flops]} {
     utl::error FLW 931 "Scan chain $chain has no flops"
@@ -147,5 +148,5 @@ for {set chain 0} {$chain < 17} {incr chain} {
       odb::dbNet_destroy $tied
     }
   }
-  utl::info FLW 932 "Scan chain $chain: [llength $flops] flops on [expr {$chain < 16 ? "clk" : "ring_clk"}]"
+  utl::info FLW 932 "Scan chain $chain: [llength $flops] flops on [expr {$chain < $core_chains ? "clk" : "ring_clk"}]"
 }

@@ -38,9 +38,9 @@ module samoa_rce #(
   // Scan, with the chains stitched in the netlist
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [16:0]  scan_in,
+  input  logic [20:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [16:0]  scan_out
+  output logic [20:0]  scan_out
 );
 
   // Resets

@@ -374,8 +374,17 @@ foreach inst $cells {
   }
 }
 judge [expr {![llength $other_flops]}] "every flop is a scan flop ([llength $other_flops] others[expr {[llength $other_flops] ? ", e.g. [lindex $other_flops 0]" : ""}])"
+set chain_total 21
+set chain_limit 1100
+set scan_ports 0
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_(in|out)\[\d+\]$} [$bterm getName]]} {
+    incr scan_ports
+  }
+}
+judge [expr {$scan_ports == 2 * $chain_total}] "$scan_ports scan_in and scan_out ports for $chain_total chains"
 set chain_count 0
-for {set chain 0} {$chain < 17} {incr chain} {
+for {set chain 0} {$chain < $chain_total} {incr chain} {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   if {$scan_in eq "NULL"} {
     judge 0 "scan_in\[$chain\] exists"
@@ -413,12 +422,14 @@ for {set chain 0} {$chain < 17} {incr chain} {
     continue
   }
   incr chain_count
-  set expected [expr {$chain < 16 ? "clk" : "ring_clk"}]
+  set expected [expr {$chain < $chain_total - 1 ? "clk" : "ring_clk"}]
   judge [expr {[dict keys $clocks] eq $expected && $length > 0}] "chain $chain: flops on [dict keys $clocks] alone ($expected)"
-  judge [expr {$length < 1100}] "chain $chain: $length flops (under 1,100)" scan_chain_length
-  judge [expr {![regexp {(^|[/.])meta(\\?\[\d+\\?\])?(\$\w+)?$} [$last getName]]}] "chain $chain does not end on a synchronizer's first stage ([$last getName])"
+  judge [expr {$length < $chain_limit}] "chain $chain: $length flops (under $chain_limit)" scan_chain_length
+  if {$last ne ""} {
+    judge [expr {![regexp {(^|[/.])meta(\\?\[\d+\\?\])?(\$\w+)?$} [$last getName]]}] "chain $chain does not end on a synchronizer's first stage ([$last getName])"
+  }
 }
-judge [expr {$chain_count == 17}] "$chain_count of 17 chains traced"
+judge [expr {$chain_count == $chain_total}] "$chain_count of $chain_total chains traced"
 judge [expr {[dict size $on_chain] == $scan_flops}] "[dict size $on_chain] of $scan_flops scan flops lie on a chain"
 
 puts "check_floorplan: $checked checks, $failures failed, $open_items open"

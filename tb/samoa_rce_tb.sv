@@ -130,8 +130,8 @@ module samoa_rce_tb;
   logic [7:0]   ring_in = 8'd0;
   wire  [7:0]   ring_out;
   logic         scan_en = 1'b0;
-  logic [16:0]  scan_in = '0;
-  wire  [16:0]  scan_out;
+  logic [20:0]  scan_in = '0;
+  wire  [20:0]  scan_out;
 
   samoa_rce dut (
     .clk         (clk),

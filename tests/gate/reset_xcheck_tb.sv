@@ -22,7 +22,7 @@ module reset_xcheck_tb;
   logic         pix_valid;
   logic [127:0] pix_data;
   logic [7:0]   ring_out;
-  logic [16:0]  scan_out;
+  logic [20:0]  scan_out;
 
   // Hold every input idle and defined
   samoa_rce dut (

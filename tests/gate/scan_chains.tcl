@@ -5,7 +5,7 @@ if {[llength $argv] != 3} {
   exit 2
 }
 lassign $argv netlist_file table_file order_file
-set chains 17
+set chains 21
 
 # Give the net on a pin, or "open"
 proc pin_net {pins pin} {

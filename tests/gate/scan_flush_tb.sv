@@ -4,12 +4,12 @@
 
 module scan_flush_tb;
 
-  localparam int CHAINS = 17;
+  localparam int CHAINS = 21;
 
   logic         clk = 1'b0;
   logic         ring_clk = 1'b0;
-  logic [16:0]  scan_in = '0;
-  logic [16:0]  scan_out;
+  logic [20:0]  scan_in = '0;
+  logic [20:0]  scan_out;
   logic         ray_ready;
   logic         fill_tready;
   logic         req_valid;
