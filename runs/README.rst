@@ -122,6 +122,16 @@ column.
      - 0 (router and sign-off)
      - 23,036 um2 cells, 55.2%
      - ``full_signoff.rst``
+   * - 20 scan chains on ``clk``
+     - frozen RTL with 21 scan ports, commit d4bbf1e
+     - detailed placement
+     - +24.6 ps
+     - 0 ps
+     - -0.0 ps (1 endpoint, ideal clocks)
+     - not read
+     - not routed
+     - 21,032 um2 cells, 52.03%
+     - ``scan_chains.rst``
 
 The stub has the real port list and twelve macros with a little logic. Its
 figures tested the flow, not the design. ``check_floorplan.rst`` records the
