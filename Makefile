@@ -18,7 +18,7 @@ help:
 	@echo "make flow-grt        global routing; flow-route (stepped detailed routing), flow-eco (the routed ECO and fill) and flow-final go on to GDS"
 	@echo "make signoff         the whole flow to GDS, signoff run on it and every own check, however dirty"
 	@echo "make views           hand-off views from the final database: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode"
-	@echo "make clock-check     insertion delay, skew and macro clock lead at SS, TT and FF; slvt-check, util-check alike"
+	@echo "make clock-check     insertion delay, skew and setup and hold at the macro inputs at SS, TT and FF; slvt-check, util-check alike"
 	@echo "make scan-flush      a pattern through every scan chain of a netlist; reset-xcheck, the four-state reset check"
 	@echo "make power-estimate  power on the workload's register activity at TT, SS and FF, against the 130 mW budget"
 

@@ -1021,56 +1021,66 @@ takes about 130 ps, the tool's tree above the gates five to seven levels, and
 the balancing then lifts every branch to the slowest. The figures of the
 signed-off database are in the README.
 
-Macro clock offset
-~~~~~~~~~~~~~~~~~~
+Macro clocks
+~~~~~~~~~~~~
 
-The macros' inputs need 50 ps of hold at every corner. The macro clock pins
-are therefore taken from the tree ahead of the leaves of the registers that
-drive them. They skip the gate level and one buffer level, which makes them
-65 ps early at SS. This meets hold on all 1,656 macro inputs (128 data bits,
-8 address bits and 2 enables on each of twelve macros) without hold buffers.
-Hold binds at the fast corner, where the register's own clock-to-output is
-shortest.
+Every input of the macro needs 50 ps of hold, and its registers would need
+hold buffers on about 1,600 inputs if the macro were clocked with them. The
+macro clock pins are therefore taken from the tree ahead of the leaves of the
+registers that drive them. Each pair of macros in a channel has its own clock
+buffer. After the balancing pass the flow finds the earliest register that
+drives either macro, and takes the buffer's input from the latest net on the
+way up to the port that puts the macro clock 45 ps at SS ahead of that
+register, padded with delay buffers.
+
+This offset is only how the flow places the macro clock, and no window is
+set on it. The registers that drive one macro (443 to 728 of them) arrive
+over 50 to 180 ps, so no single offset can lead all of them by a fixed
+amount. What must hold is setup and hold at the macro pins. At SS, TT and FF
+in ``func``, with the mode's constraints, every input of every macro (128
+data bits, 8 address bits, ``we_in`` and ``ce_in``, 1,656 pins in all) must
+meet setup and hold with at least 5 ps of slack.
 
 .. list-table::
    :header-rows: 1
 
    * - term
-     - value
-   * - macro input hold, the same at every corner
+     - setup
+     - hold
+   * - macro check in the kit's Liberty, the same at every corner and slew
      - 50 ps
-   * - hold uncertainty
+     - 50 ps
+   * - uncertainty, in the constraints
+     - 35 ps
      - 8 ps
-   * - ``SDFHx1`` clock to ``QN`` at FF, shortest (20 ps clock slew, 1.4 fF), less 5%
-     - 31 ps
-   * - lead that the clock must give at FF, derates included
-     - 50 + 8 - 31 = 27 ps
-   * - 5% derates on the unshared clock paths at FF (about 220 ps together)
-     - 11 ps
-   * - nominal lead at FF
-     - 38 ps
-   * - nominal lead at SS, with clock buffers 1.7 times slower than at FF
-     - 65 ps
-   * - lead at SS with the 5% setup derates on the unshared paths (about 380 ps together)
-     - 84 ps
+   * - 5% derate on every cell and net delay, the shared clock path removed
+     - in the slack
+     - in the slack
+   * - 10% of the macro check, for the typical-only view
+     - 5 ps
+     - 5 ps
+   * - slack required at every macro input
+     - 5 ps
+     - 5 ps
 
-The clock scripts hold each macro to this offset against the registers that
-drive its inputs. With derates, the lead must be at least 27 ps at FF and at
-most 84 ps at SS. The macro's read data reaches its read registers at least 196
-ps after the macro clock (218 ps less 10%), so the lead costs no hold buffer on
-the read side. Skew is measured over the flip-flops only, and the macro clock
-pins are held to their offset instead. The 50 ps hold rests on the typical-only
-view of the macro, so the offset is an estimate.
+The constraints derate the macro's own delays by 10%, because its view is
+typical only. The timer applies that derate to the macro's clock to
+``rd_out`` but not to its setup and hold checks, so the rule asks for 10% of
+each check as slack. The uncertainty and the 5% derates are already in the
+slack. Sign-off times the same pins at zero slack with extracted parasitics,
+in both modes. In ``shift`` the paths into the macros are the same as in
+``func``, because ``scan_en`` reaches only the scan muxes inside the flops
+and the clock gates' test enables.
 
-As built, each pair of macros in a channel has its own clock buffer. After the
-balancing pass the flow finds the earliest register that drives either macro,
-and takes the buffer's input from the latest net on the way up to the port
-that puts the macro clock 45 ps at SS ahead of that register, padded with
-delay buffers. The registers that drive one macro (443 to 728 of them) arrive
-over 40 to 50 ps, so one macro clock cannot be both at least 27 ps ahead of
-the earliest at FF and at most 84 ps ahead of the latest at SS. The flow
-favours hold, and the hold repair and the sign-off hold check cover the rest.
-``make clock-check`` reports both ends for every macro.
+``make clock-check`` prints, for every macro at each corner, its clock
+arrival and the worst setup and hold slack over its inputs with the pin that
+sets each. It uses placement parasitics unless a corner's parasitics are
+given, and ideal clocks on a database without a tree. Hold binds at FF and
+setup at SS. The macro's read data reaches its read registers at least 196
+ps after the macro clock (218 ps less 10%), so the early clock costs no hold
+buffer on the read side. Skew is measured over the flip-flops only. The
+macro's checks and delays rest on its typical-only view, so every figure at
+the macro pins is an estimate.
 
 Timing at the slow corner
 -------------------------
@@ -1221,7 +1231,7 @@ against it. There is one sign-off level, ``samoa_rce``. Its limits are locked in
 with the modes ``func`` and ``shift``. ``signoff`` checks the bench on RTL and
 netlists, coverage and mutants, equivalence, crossings, timing in both modes at
 the slow and fast corners, the layout, the power grid and the static drop. The
-project's own scripts measure insertion delay and skew, the macro clock offset,
+project's own scripts measure insertion delay and skew, timing at the macro pins,
 the SLVT share and utilization, flush every scan chain, run the four-state reset
 check in Icarus, and hold the placed design to the floorplan (outline,
 keep-outs, pin sides, macro orientation, chains and routing layers).

@@ -22,19 +22,30 @@ clock-check:
 	echo "clock-check: $$([[ $$status == 0 ]] && echo PASS || echo FAIL) at $(CHECK_CORNERS) on $(CLOCK_CHECK_DB)"; \
 	exit $$status
 
-# Show the clock check failing on a copy of the tree with one flop behind a chain of buffers, and naming that flop as the latest
+# Show the clock check failing on a copy of the tree with one flop and one macro behind chains of buffers:
+# on skew, naming that flop as the latest, and on that macro's input timing
 clock-check-bad:
 	$(MAKE) --no-print-directory $(CHECK_SEQ_LIBS)
 	mkdir -p $(CHECK_WORK)
 	CHECK_DB=$(CLOCK_CHECK_DB) CHECK_COPY=$(CHECK_WORK)/late_flop.odb $(CHECK_OPENROAD) scripts/clock_check_bad.tcl | tee $(CHECK_WORK)/late_flop.txt
 	@flop=$$(sed -n 's/^clock_check_bad: late flop //p' $(CHECK_WORK)/late_flop.txt); \
+	macro=$$(sed -n 's/^clock_check_bad: late macro //p' $(CHECK_WORK)/late_flop.txt); \
 	CHECK_PENDING=/dev/null $(call clock_check_run,$(CHECK_WORK)/late_flop.odb,SS) | tee $(CHECK_WORK)/late_flop_SS.txt; \
+	status=0; \
 	if grep -q "clk skew .*FAIL" $(CHECK_WORK)/late_flop_SS.txt && grep "clk latest flop" $(CHECK_WORK)/late_flop_SS.txt | grep -qF "$$flop"; then \
-	  echo "clock-check-bad: PASS, the check failed on skew and named $$flop as the latest"; \
+	  echo "clock-check-bad: the check failed on skew and named $$flop as the latest"; \
 	else \
 	  echo "clock-check-bad: FAIL, the check did not fail on skew at $$flop"; \
-	  exit 1; \
-	fi
+	  status=1; \
+	fi; \
+	if [[ -n $$macro ]] && grep -F "  $$macro " $(CHECK_WORK)/late_flop_SS.txt | grep -q "FAIL$$"; then \
+	  echo "clock-check-bad: the check failed on the inputs of $$macro"; \
+	else \
+	  echo "clock-check-bad: FAIL, the check did not fail on the inputs of $$macro"; \
+	  status=1; \
+	fi; \
+	echo "clock-check-bad: $$([[ $$status == 0 ]] && echo PASS || echo FAIL)"; \
+	exit $$status
 
 # Check the SLVT share of the instances
 slvt-check:

@@ -175,24 +175,6 @@ proc arrival {trace name side sink} {
   return $value
 }
 
-# Find the last pin on the shared path of two sinks
-proc common_pin {trace first second} {
-  set ancestors [dict create]
-  set name $first
-  while {[dict exists $trace parent $name]} {
-    set name [dict get $trace parent $name]
-    dict set ancestors $name 1
-  }
-  set name $second
-  while {[dict exists $trace parent $name]} {
-    set name [dict get $trace parent $name]
-    if {[dict exists $ancestors $name]} {
-      return $name
-    }
-  }
-  return ""
-}
-
 # Summarize arrivals at sinks: maximum, minimum, mean, count and the latest sink
 proc arrival_summary {trace sinks} {
   set values {}
@@ -237,36 +219,47 @@ if {[llength [dict get $core_trace others]]} {
   puts "clock_check: clk also reaches [llength [dict get $core_trace others]] other pins, e.g. [lindex [dict get $core_trace others] 0]"
 }
 
-# Measure each macro's lead over the registers that drive its inputs, with the constraints' derates on the side that the corner binds:
-# hold at FF and TT, where the macro's clock is late and the registers' early, and setup at SS.
-# The shared part of each pair of clock paths takes no derate, as in the timer's common path pessimism removal.
-set core_flops [dict create]
-foreach name [dict get $core_trace flops] {
-  dict set core_flops $name 1
+# Time the macros' inputs with ideal clocks when the database has no tree yet, since one clock net to every register means nothing
+if {![dict get $core_trace repeaters]} {
+  unset_propagated_clock [all_clocks]
+  set macro_clocks ideal
+} else {
+  set macro_clocks propagated
 }
-set side [expr {$corner eq "SS" ? "setup" : "hold"}]
-puts "clock_check: measuring macro leads with $side derates"
+
+# Measure the worst setup and hold slack over each macro's inputs, with the constraints' uncertainty and derates.
+# The 10% macro derate scales the macro's delays but not its setup and hold checks, so the margin widens them by the same 10%.
+set macro_margin 5.0
+puts "clock_check: timing the macro inputs with $macro_clocks clocks"
 set macros {}
 foreach macro_pin [lsort [dict get $core_trace macros]] {
-  set macro [get_cells -of_objects [dict get $core_trace node $macro_pin]]
+  set clock_node [dict get $core_trace node $macro_pin]
+  set macro [get_cells -of_objects $clock_node]
   set inputs [get_pins -of_objects $macro -filter "direction == input"]
-  set inputs [lsearch -all -inline -not -exact $inputs [dict get $core_trace node $macro_pin]]
-  set drivers {}
-  set leads {}
-  foreach start [get_fanin -to $inputs -flat -startpoints_only -trace_arcs enabled] {
-    set name [get_full_name $start]
-    if {![dict exists $core_flops $name]} continue
-    set common [common_pin $core_trace $name $macro_pin]
-    if {$common eq ""} continue
-    set pessimism [expr {[arrival $core_trace $common max $name] - [arrival $core_trace $common min $name]}]
-    if {$side eq "hold"} {
-      lappend leads [expr {[arrival $core_trace $name min $name] - [arrival $core_trace $macro_pin max $macro_pin] + $pessimism}]
-    } else {
-      lappend leads [expr {[arrival $core_trace $name max $name] - [arrival $core_trace $macro_pin min $macro_pin] - $pessimism}]
+  set inputs [lsearch -all -inline -not -exact $inputs $clock_node]
+  set timed 0
+  set setup ""
+  set setup_pin ""
+  set hold ""
+  set hold_pin ""
+  foreach pin $inputs {
+    set pin_setup [get_property $pin slack_max]
+    set pin_hold [get_property $pin slack_min]
+    if {$pin_setup eq "" || $pin_hold eq "" || abs($pin_setup) > 1e9 || abs($pin_hold) > 1e9} continue
+    incr timed
+    if {$setup eq "" || $pin_setup < $setup} {
+      set setup $pin_setup
+      set setup_pin [get_name $pin]
     }
-    lappend drivers $name
+    if {$hold eq "" || $pin_hold < $hold} {
+      set hold $pin_hold
+      set hold_pin [get_name $pin]
+    }
   }
-  lappend macros [list $macro_pin $drivers $leads]
+  lappend macros [list $macro_pin [llength $inputs] $timed $setup $setup_pin $hold $hold_pin]
+}
+if {$macro_clocks eq "ideal"} {
+  set_propagated_clock [all_clocks]
 }
 
 # Measure the nominal arrivals without derates
@@ -299,32 +292,21 @@ if {[llength $ring_summary]} {
 set macro_total [llength [get_cells -hierarchical -filter "is_memory"]]
 judge [expr {$macro_count == $macro_total}] "macros on clk" "$macro_count of $macro_total" "all"
 
-# Report the macros: nominal arrivals, then the leads with derates from the earliest to the latest register
-puts "clock_check: macros at $corner, arrivals nominal, leads with $side derates"
-puts [format "  %-48s %8s %9s %20s %20s %-12s %s" macro arrival registers "their arrivals" "leads" limit result]
+# Report the macros: nominal clock arrival, then the worst setup and hold slack over the inputs against the margin
+puts "clock_check: macro inputs at $corner, arrivals nominal, slack with $macro_clocks clocks, uncertainty and derates"
+puts [format "  %-48s %8s %9s %-30s %-30s %-12s %s" macro arrival "pins" "setup slack, worst pin" "hold slack, worst pin" limit result]
 foreach row $macros {
-  lassign $row macro_pin drivers leads
+  lassign $row macro_pin inputs timed setup setup_pin hold hold_pin
   set macro_name [get_full_name [get_cells -of_objects [dict get $core_trace node $macro_pin]]]
-  set macro_arrival [format "%.1f" [arrival $core_trace $macro_pin max $macro_pin]]
-  if {![llength $drivers]} {
-    puts [format "  %-48s %8s %9s %20s %20s %-12s %s" $macro_name $macro_arrival 0 - - "registers" [verdict 0]]
+  set macro_arrival [arrival $core_trace $macro_pin max $macro_pin]
+  set arrival_text [expr {$macro_arrival eq "" || $macro_clocks eq "ideal" ? "-" : [format "%.1f" $macro_arrival]}]
+  if {!$timed} {
+    puts [format "  %-48s %8s %9s %-30s %-30s %-12s %s" $macro_name $arrival_text "0 of $inputs" - - "timed pins" [verdict 0]]
     continue
   }
-  lassign [arrival_summary $core_trace $drivers] latest earliest
-  set lead [tcl::mathfunc::max {*}$leads]
-  if {$corner eq "FF"} {
-    # Hold at the macro's inputs: the clock must lead every driving register, the earliest too
-    set limit "27 ps least"
-    set result [verdict [expr {[tcl::mathfunc::min {*}$leads] >= 27}] macro_clock_lead]
-  } elseif {$corner eq "SS"} {
-    set limit "84 ps most"
-    set result [verdict [expr {$lead <= 84}] macro_clock_lead]
-  } else {
-    set limit "-"
-    set result ""
-  }
-  puts [format "  %-48s %8s %9d %20s %20s %-12s %s" $macro_name $macro_arrival [llength $drivers] [format "%.1f to %.1f" $earliest $latest] \
-    [format "%.1f to %.1f" [tcl::mathfunc::min {*}$leads] $lead] $limit $result]
+  set result [verdict [expr {$setup >= $macro_margin && $hold >= $macro_margin}] macro_clock_lead]
+  puts [format "  %-48s %8s %9s %-30s %-30s %-12s %s" $macro_name $arrival_text "$timed of $inputs" \
+    [format "%.1f ps %s" $setup $setup_pin] [format "%.1f ps %s" $hold $hold_pin] [format "%.0f ps least" $macro_margin] $result]
 }
 
 if {$failures} {

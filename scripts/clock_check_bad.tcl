@@ -55,25 +55,48 @@ if {$flop eq ""} {
   exit 1
 }
 
-# Put a chain of twenty small buffers, placed on the flop, between its clock pin and its clock net
-set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set clock_pin [$flop findITerm CLK]
-set net [$clock_pin getNet]
-$clock_pin disconnect
-lassign [$flop getLocation] x y
-for {set number 0} {$number < 20} {incr number} {
-  set buffer [odb::dbInst_create $block $master "late_clock_buffer_$number"]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  set net [odb::dbNet_create $block "late_clock_net_$number"]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
+# Find the first macro on clk
+set macro ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [on_core_clock [$inst findITerm clk]]} {
+    set macro $inst
+    break
+  }
 }
-$clock_pin connect $net
-global_connect
+if {$macro eq ""} {
+  puts "clock_check_bad: cannot run: no macro on clk"
+  exit 1
+}
+
+# Put a chain of twenty small buffers, placed on the cell, between a clock pin and its clock net
+proc delay_clock {block inst pin_name prefix} {
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set clock_pin [$inst findITerm $pin_name]
+  set net [$clock_pin getNet]
+  $clock_pin disconnect
+  lassign [$inst getLocation] x y
+  for {set number 0} {$number < 20} {incr number} {
+    set buffer [odb::dbInst_create $block $master "${prefix}_buffer_$number"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "${prefix}_net_$number"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
+  $clock_pin connect $net
+}
+
+# Delay the flop's clock, which must fail skew
+delay_clock $block $flop CLK late_clock
 puts "clock_check_bad: [$flop getName] now takes its clock through 20 BUFx2 buffers"
 puts "clock_check_bad: late flop [string map {\\ ""} [$flop getName]]/CLK"
+
+# Delay the macro's clock, which must fail hold at its inputs
+delay_clock $block $macro clk late_macro_clock
+puts "clock_check_bad: [$macro getName] now takes its clock through 20 BUFx2 buffers"
+puts "clock_check_bad: late macro [string map {\\ ""} [$macro getName]]"
+global_connect
 
 write_db $::env(CHECK_COPY)
 puts "clock_check_bad: wrote $::env(CHECK_COPY)"
