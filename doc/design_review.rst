@@ -6,7 +6,6 @@ through it, and only faults that could be shown with a failing case were
 kept. A second review of the plan found four more.
 Every finding has been fixed in the plan and the specification. The table gives
 each failing case, its severity, the fix and the test or run that covers it.
-A run marked planned does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +50,7 @@ A run marked planned does not exist yet.
      - With ``LANES = 2`` the second half of a fine pass composites a cycle after the exit delay forms the pixel, and reads after a fill write announced for the next cycle has taken its bank.
      - serious for ``LANES`` below 4
      - The exit delay and the fill-write announcement grow by ``ceil(4/LANES) - 1`` cycles.
-     - bench run at ``LANES = 2``, planned
+     - ``make bench-lanes2`` on commit d4bbf1e: 12 of 12 runs pass at ``LANES = 2``, ``FIGURE samples_per_kcycle 1995``
    * - R8
      - A core reset after 100 occupancy beats, and beats 100 to 255 are taken as a new occupancy. The field shifts by 12.5 cell planes, so rays skip through tissue.
      - serious
@@ -66,27 +65,27 @@ A run marked planned does not exist yet.
      - At 100 to 200 mW on 0.048 mm2, one source point a bump on a grid shared by both rails gives 4.5 to 9% of static drop against 3%.
      - serious
      - Each rail on its own 40 um bump grid, offset 20 um. The sources are the pads' footprints on wide M8 and M9 straps. Power is taken at the first synthesis, and above about 130 mW the grid returns to review.
-     - ``make power-estimate`` on the first full run's database with the workload's register activity: 97.7 mW at TT, under the 130 mW budget, about 1.9% of drop by the specification's estimate (``runs/power_estimate.rst``); the ``signoff`` ir check on a routed database is still to run
+     - ``make power-estimate`` on the first full run's database with the workload's register activity: 97.7 mW at TT, under the 130 mW budget, about 1.9% of drop by the specification's estimate (``runs/power_estimate.rst``); on the routed frozen RTL the ``signoff`` power and ir checks gave 107.8 mW and 2.04% (``runs/full_signoff.rst``)
    * - R11
      - Clock gates take 29 to 101 ps at SS, which does not fit the 20 ps left under the 350 ps cap, and an unbalanced gated tree measured 84 ps of skew. A single trunk tap was as far from the west flops as the clock pin.
      - serious
      - Two trunk taps, under the distance pairs and under the voxel row. One gate level in every leaf path, with free branches through always-enabled gates. Budget 110 + 40 + 180 ps, the tree estimated at the resistance of M5.
-     - ``make clock-check`` at SS, TT and FF on the first full run's tree (``runs/clock_tree.rst``): skew 83, 68 and 64 ps, insertion 495, 394 and 347 ps; on the frozen RTL's tree skew 99, 80 and 73 ps, insertion 498, 395 and 346 ps. The cap of 350 ps at SS and TT and the 80 ps at SS are not met (open in ``signoff/pending``)
+     - ``make clock-check`` at SS, TT and FF on the first full run's tree (``runs/clock_tree.rst``): skew 83, 68 and 64 ps, insertion 495, 394 and 347 ps; on the frozen RTL's tree skew 99, 80 and 73 ps, insertion 498, 395 and 346 ps; routed, skew 255.7, 231.7 and 218.2 ps, insertion 626.8, 526.3 and 474.0 ps (``runs/full_signoff.rst``). The cap of 350 ps and the 80 ps of skew are not met at any corner after routing (open in ``signoff/pending``)
    * - R12
      - Naming SLVT first puts every flip-flop, about 14,000 of 52,000 instances, in SLVT, which is 27% against 25%.
      - moderate
      - LVT is named first. SLVT clock buffers are chosen by name and counted.
-     - ``make slvt-check``: 13.8% of instances at placement and 14.8% after the tree (``runs/clock_tree.rst``)
+     - ``make slvt-check``: 13.8% of instances at placement and 14.8% after the tree (``runs/clock_tree.rst``); 12.81% on the placed frozen RTL (``runs/full_signoff.rst``)
    * - R13
      - With 80 ps of skew, scan flops, uncertainty and derate, a stage has about 900 ps of logic and L0 into the macros about 870 ps, not 1,000.
      - moderate
      - Stages are budgeted at 900 ps and L0 at 870 ps, derived in the specification.
-     - placed timing at SS with scan, gating, OCV and uncertainty: WNS +30.8 ps (``runs/ci_run.rst``); after the tree +6.0 ps (``runs/clock_tree.rst``)
+     - placed timing at SS with scan, gating, OCV and uncertainty: WNS +30.8 ps (``runs/ci_run.rst``); after the tree +6.0 ps (``runs/clock_tree.rst``); in sign-off on the routed frozen RTL -34.3 ps at SS, 75 endpoints, open in ``signoff/pending`` (``runs/full_signoff.rst``)
    * - R14
      - Twelve runs that each build a volume at one cell a cycle spend 840,000 cycles before any traffic, repeated on two netlists from four starts and by every mutant.
      - moderate
      - The sweeps handle a 32-cell row in a cycle or two, about 5,000 cycles a build.
-     - bench run time in CI, under 40 s for all runs
+     - bench run time in CI, under 40 s for all runs; ``make bench`` on commit d4bbf1e ran all 12 in 11.5 s
    * - R15
      - Two packets each need the same two slots for different bricks. Each one's miss evicts the brick that the other has just received, and they evict each other forever.
      - serious
@@ -108,10 +107,10 @@ A run marked planned does not exist yet.
      - The core holds an update as pending and makes it active when occupancy beat 0 is accepted.
      - ``+test=volumes``, update while the first volume renders
 
-The ``+test=volumes`` run fails, because it offers the second occupancy while
-packets that still need bricks are in flight, so R6, R16 and R18 are not yet
-shown by a passing run. The Murphi loop model of the rules as built finds a
-further case at three packets: a release wake that lands in the cycle in
-which its slot is replaced leaves a waiter count on a pending slot. It causes
-no stale sample and no deadlock in the model. The RTL now cancels such a
-wake, and the model with the cancel passes (``doc/protocol_models.rst``).
+The ``+test=volumes`` run, which covers R6, R16 and R18, passes in ``make
+bench`` on commit d4bbf1e, as every other run does. The Murphi loop model of
+the rules as built finds a further case at three packets: a release wake that
+lands in the cycle in which its slot is replaced leaves a waiter count on a
+pending slot. It causes no stale sample and no deadlock in the model. The RTL
+now cancels such a wake, and the model with the cancel passes
+(``doc/protocol_models.rst``).
