@@ -117,9 +117,9 @@ foreach side {west east} centre [list $west $east] {
   lappend tap_nets [trunk_leg $leg_net clk_leg_$side $branch $centre]
 }
 
-# Build each half's tree below its tap as a structure: a buffer at the tap drives four buffers at the centres of its quarters,
-# each of those four more, down to a level of leaf buffers that drive about ten leaf gates each. Every quarter holds the same
-# number of leaf gates and every path the same number of buffers, so the halves balance without delay buffers.
+# Build each half's tree below its tap as an H-tree: a buffer at the centre of the leaf gates drives one buffer in each half of them,
+# split across the longer side at the middle of their extent, down to leaf buffers that drive about ten leaf gates each.
+# Every path holds the same number of buffers and sibling branches have mirrored lengths, so the halves balance without delay buffers.
 proc tree_node {source sinks depth prefix} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set x [expr {[tcl::mathop::+ {*}[lmap entry $sinks {lindex $entry 1}]] / double([llength $sinks]) / $dbu}]
@@ -135,10 +135,8 @@ proc tree_node {source sinks depth prefix} {
   }
   set number 0
   foreach half [split_sinks $sinks] {
-    foreach quarter [split_sinks $half] {
-      tree_node $net $quarter [expr {$depth - 1}] ${prefix}_$number
-      incr number
-    }
+    tree_node $net $half [expr {$depth - 1}] ${prefix}_$number
+    incr number
   }
 }
 
@@ -150,21 +148,32 @@ proc split_sinks {sinks} {
   set ys [lmap entry $sinks {lindex $entry 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set values [lmap entry $sinks {lindex $entry $index}]
+  set middle [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+  set low {}
+  set high {}
+  foreach entry $sinks {
+    if {[lindex $entry $index] < $middle} { lappend low $entry } else { lappend high $entry }
+  }
+  if {![llength $low] || ![llength $high]} {
+    set sorted [lsort -integer -index $index $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  }
+  return [list $low $high]
 }
 
 set leaf_gates_per_buffer 10
 set largest [tcl::mathfunc::max {*}[lmap group $halves {llength $group}]]
-set tree_depth [expr {max(0, int(round(log(double($largest) / $leaf_gates_per_buffer) / log(4.0))))}]
+set tree_depth [expr {max(0, int(round(log(double($largest) / $leaf_gates_per_buffer) / log(2.0))))}]
 foreach group $halves net $tap_nets side {west east} {
   tree_node $net $group $tree_depth clk_tap_$side
 }
 if {$root_net ne $trunk_net && ![llength [$root_net getITerms]] && ![llength [$root_net getBTerms]]} {
   odb::dbNet_destroy $root_net
 }
-utl::info FLW 961 [format "Clock trunk from the pin at (%.1f, %.1f) to the branch at (%.1f, %.1f), taps at (%.1f, %.1f) and (%.1f, %.1f) with %d and %d leaf gates, %d levels of four below each tap, %d clock buffers in all, in place of %d repeaters" \
+utl::info FLW 961 [format "Clock trunk from the pin at (%.1f, %.1f) to the branch at (%.1f, %.1f), taps at (%.1f, %.1f) and (%.1f, %.1f) with %d and %d leaf gates, %d levels of two below each tap, %d clock buffers in all, in place of %d repeaters" \
   $pin_x $pin_y {*}$branch {*}$west {*}$east [llength [lindex $halves 0]] [llength [lindex $halves 1]] $tree_depth [llength $::trunk_nets] [llength $repeaters]]
 
 # Give every net of the trunk and the tree above the leaf gates double width and spacing from M4 up, to halve their resistance once routed

@@ -7,8 +7,9 @@ CLOCK_CHECK_DB ?= $(FLOW_RESULTS)/4_cts.odb
 PLACED_CHECK_DB ?= $(FLOW_RESULTS)/3_place.odb
 CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads 3
 
-# Give a corner's parasitics as CHECK_SPEF_SS, CHECK_SPEF_TT or CHECK_SPEF_FF; without one they are estimated from the placement
-clock_check_run = CHECK_DB=$(1) CHECK_CORNER=$(2) CHECK_LIBS="$(call flow_corner_libs,$(2))" CHECK_SPEF="$(CHECK_SPEF_$(2))" \
+# Give a corner's parasitics as CHECK_SPEF_SS, CHECK_SPEF_TT or CHECK_SPEF_FF, or CHECK_PARASITICS=global_route on a globally routed database;
+# without either they are estimated from the placement
+clock_check_run = CHECK_DB=$(1) CHECK_CORNER=$(2) CHECK_LIBS="$(call flow_corner_libs,$(2))" CHECK_SPEF="$(CHECK_SPEF_$(2))" CHECK_PARASITICS=$(CHECK_PARASITICS) \
   CHECK_SDC=constraints/samoa_rce_func.sdc $(CHECK_OPENROAD) scripts/clock_check.tcl
 
 .PHONY: clock-check clock-check-bad slvt-check util-check

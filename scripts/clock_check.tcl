@@ -36,7 +36,11 @@ set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 
-# Read the corner's parasitics, or estimate them from the placement
+# Read the corner's parasitics, or estimate them from the global routes or the placement
+set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
+if {[info exists ::env(CHECK_PARASITICS)] && $::env(CHECK_PARASITICS) ni {"" placement global_route}} {
+  stop "parasitics '$::env(CHECK_PARASITICS)' are neither placement nor global_route"
+}
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   if {![file exists $::env(CHECK_SPEF)]} {
     stop "no parasitics $::env(CHECK_SPEF)"
@@ -44,8 +48,14 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   puts "clock_check: reading $::env(CHECK_SPEF)"
   read_spef $::env(CHECK_SPEF)
   set parasitics "from $::env(CHECK_SPEF)"
+} elseif {[info exists ::env(CHECK_PARASITICS)] && $::env(CHECK_PARASITICS) eq "global_route"} {
+  if {![grt::have_routes]} {
+    stop "the database holds no global routes"
+  }
+  source flow/setup.tcl
+  estimate_parasitics -global_routing
+  set parasitics "estimated from the global routes"
 } else {
-  set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
   source flow/setup.tcl
   estimate_parasitics -placement
   set parasitics "estimated from placement"
