@@ -48,6 +48,12 @@ module samoa_rce_tb;
   // Cycles from the first beat of a park trial's fill to the offer of the packet that parks, in the first trial
   localparam int PARK_OFFSET_FIRST = 26;
 
+  // Paced fills of the xview run: four beats every six cycles give a plane write every six cycles, the period of
+  // the loop. The latencies step through the six phases of the loop.
+  localparam int PACED_FILL_CYCLES = 6;
+  localparam int PACED_FILL_LATENCY = 4;
+  localparam int PACED_RENDER_CYCLES = 40000;
+
   localparam int ERROR_LIMIT = 8;
   localparam int QUIET_LIMIT = 60000;
 
@@ -202,6 +208,7 @@ module samoa_rce_tb;
   bit    fill_any_order = 1'b0;
   int    late_brick = -1;
   int    late_cycles = 0;
+  int    fill_pace = 0;
 
   // Agent state
   ray_ref_t ray_queue [$];
@@ -227,6 +234,12 @@ module samoa_rce_tb;
   bit       reset_done = 1'b0;
   int       quiet_cycles = 0;
   realtime  ring_edge_time = -1.0;
+  int       brick_beats_offered = 0;
+  longint   plane_offered_cycle = 0;
+  int       brick_beats_taken = 0;
+  longint   plane_taken_cycle = 0;
+  int       planes_taken = 0;
+  int       planes_on_pace = 0;
   event     agents_done;
 
   // Expected state of the design
@@ -313,6 +326,8 @@ module samoa_rce_tb;
   function automatic void report_state();
     note($sformatf("%0d packets queued, %0d in flight, %0d requests at the fabric, %0d fill beats queued",
                    ray_queue.size(), in_flight.size(), fabric_queue.size(), fill_queue.size()));
+    note($sformatf("%0d requests taken and %0d filled since the last core reset, %0d pixels out", requests_seen,
+                   fills_done, pixels_received));
     note($sformatf("ray_valid %b ray_ready %b fill_tvalid %b fill_tready %b req_valid %b pix_valid %b",
                    ray_valid, ray_ready, fill_tvalid, fill_tready, req_valid, pix_valid));
     foreach (slot_brick[slot]) begin
@@ -502,6 +517,18 @@ module samoa_rce_tb;
 
   task automatic fill_accepted();
     logic [11:0] brick = fill_beat.user[11:0];
+
+    // Time the first beat of each brick plane taken
+    if (fill_beat.kind inside {BRICK_FILL, BRICK_STRAY}) begin
+      if (brick_beats_taken % 4 == 0) begin
+        planes_taken++;
+        if (cycle - plane_taken_cycle == longint'(fill_pace)) begin
+          planes_on_pace++;
+        end
+        plane_taken_cycle = cycle;
+      end
+      brick_beats_taken++;
+    end
     case (fill_beat.kind)
       OCC_BEAT: begin
         if (fill_beat.user[7:0] == 8'd0) begin
@@ -696,6 +723,15 @@ module samoa_rce_tb;
     end
   endtask
 
+  // Tell whether the head of the fill queue may go out, holding the first beat of a brick plane until fill_pace
+  // cycles after the first beat of the plane before
+  function automatic bit plane_open();
+    if (fill_pace == 0 || fill_queue[0].kind inside {OCC_BEAT, OCC_STRAY} || brick_beats_offered % 4 != 0) begin
+      return 1'b1;
+    end
+    return cycle >= plane_offered_cycle + longint'(fill_pace);
+  endfunction
+
   // Offer the next fill beat
   task automatic drive_fill();
     int pick;
@@ -728,8 +764,15 @@ module samoa_rce_tb;
       end
     end
 
-    if (!fill_tvalid && fill_queue.size() > 0 && fill_idle > fill_spacing && ($urandom_range(99, 0) >= fill_gap)) begin
+    if (!fill_tvalid && fill_queue.size() > 0 && fill_idle > fill_spacing && ($urandom_range(99, 0) >= fill_gap) &&
+        plane_open()) begin
       fill_beat = fill_queue.pop_front();
+      if (fill_beat.kind inside {BRICK_FILL, BRICK_STRAY}) begin
+        if (brick_beats_offered % 4 == 0) begin
+          plane_offered_cycle = cycle;
+        end
+        brick_beats_offered++;
+      end
       fill_tvalid = 1'b1;
       fill_tdata = fill_beat.data;
       fill_tuser = fill_beat.user;
@@ -1498,6 +1541,34 @@ module samoa_rce_tb;
     measured_wave(0, rate);
     $display("FIGURE xview_samples_per_kcycle %0d", rate);
     repeat_alone(0);
+    paced_fills(0);
+  endtask
+
+  // Render a case again with fills paced at four beats every six cycles, once in each phase of the loop
+  task automatic paced_fills(int volume);
+    int requests = requests_seen;
+    int on_pace = planes_on_pace;
+    int pace_before = fill_pace;
+    start_phase({case_name[volume], " paced fills"});
+    fill_pace = PACED_FILL_CYCLES;
+    check_status("", 1'b1, 1'b0);
+    for (int offset = 0; offset < LOOP_STAGES; offset++) begin
+      logic [31:0] passes_before = status_passes;
+      int planes_before = planes_taken;
+      int on_pace_before = planes_on_pace;
+      fill_latency = PACED_FILL_LATENCY + offset;
+      render(volume, $sformatf("fill latency %0d", fill_latency), 0, -1, PACED_RENDER_CYCLES);
+      check_status("", 1'b1, 1'b0);
+      note($sformatf("%0d passes, %0d of %0d planes began %0d cycles after the plane before",
+                     status_passes - passes_before, planes_on_pace - on_pace_before, planes_taken - planes_before,
+                     fill_pace));
+    end
+    if (requests_seen == requests || planes_on_pace == on_pace) begin
+      fail($sformatf("the paced renders made %0d requests and %0d planes at a %0d-cycle pitch",
+                     requests_seen - requests, planes_on_pace - on_pace, fill_pace));
+    end
+    fill_pace = pace_before;
+    check_status("after the paced fills");
   endtask
 
   // One case rendered twice under the current port settings
@@ -2016,6 +2087,7 @@ module samoa_rce_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("lanes=%d", lanes));
+    void'($value$plusargs("fill_pace=%d", fill_pace));
     void'($value$plusargs("cases=%s", case_root));
     void'($urandom(seed));
     foreach (slot_brick[i]) begin
