@@ -404,10 +404,16 @@ The longer announcement starts as the fourth beat of a plane enters the fill
 port's beat register, so a plane still takes five cycles at full fill rate
 with any number of lanes. A plane of six cycles would lock onto the six-cycle
 loop: ``+test=xview`` at ``LANES = 2`` showed the oldest packet blocked at
-every pass while two bricks of lagging lanes evicted each other. A fabric
-that delivers four beats every six cycles gives the same six-cycle plane at
-``LANES = 4``. The loop model runs with six-cycle planes, but with one lane a
-packet it cannot show that lock.
+every pass while two bricks of lagging lanes evicted each other.
+
+A fabric that delivers four beats every six cycles gives a six-cycle plane
+with any number of lanes. ``+test=xview`` ends with such paced fills, at six
+fill latencies so that the plane writes meet every stage of the loop. At
+``LANES = 4`` every render finishes with the model's pixels. At ``LANES = 2``
+the render at a fill latency of 5 cycles does not finish: the block locks up
+as before, and the case is open (``runs/paced_fills.rst``). The loop model
+runs with six-cycle planes, but with one lane a packet it cannot show that
+lock.
 
 Interpolation
 ~~~~~~~~~~~~~
@@ -1203,7 +1209,7 @@ ring. Together the twelve runs stay under 40 s.
    * - ``+test=workload``
      - Five packets offered alone give the loop latency, then 48 packets of 32 fine passes along z through a tissue-filled cube of 64 resident bricks give the near-tissue rate. Prints ``FIGURE loop_cycles`` (at most 6) and ``FIGURE samples_per_kcycle`` (at least 3,960), and gives the activity for power.
    * - ``+test=xview``
-     - Packets view 64 voxels of tissue along x at a pitch of 1. Prints its rate for the record.
+     - Packets view 64 voxels of tissue along x at a pitch of 1. Prints its rate for the record. The case is then rendered six more times with fills paced at four beats every six cycles, at fill latencies of 4 to 9 cycles.
    * - ``+test=misses``
      - Eight pairs of bricks that share a slot, slow and jittered fills and a full park buffer.
    * - ``+test=contend``
@@ -1225,8 +1231,10 @@ ring. Together the twelve runs stay under 40 s.
    * - ``+test=jumps``
      - 256 single-lane packets jump through the empty space of the random case's volume with a step limit of 4,095. The bench predicts each packet's pass count from the distance field by the jump rules and expects empty pixels and no samples.
 
-A run of its own builds the block with ``LANES = 2`` and runs the bench
-against it. There is one sign-off level, ``samoa_rce``. Its limits are locked in
+``make bench-lanes2`` builds the block with ``LANES = 2`` and runs every run
+of the bench against it. ``signoff`` builds the bench only with the default
+``LANES = 4``, so its mutants check cannot see logic that only fewer lanes
+use (``runs/mutants.rst``). There is one sign-off level, ``samoa_rce``. Its limits are locked in
 ``signoff/samoa_rce.limits.toml``, and ``signoff/samoa_rce.toml`` includes them
 with the modes ``func`` and ``shift``. ``signoff`` checks the bench on RTL and
 netlists, coverage and mutants, equivalence, crossings, timing in both modes at

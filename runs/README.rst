@@ -145,3 +145,7 @@ The frozen RTL's run (flow of commit d3391f9) reached detailed routing with
 no violation (``detailed_routing.rst``); its ECO stage stopped before fill.
 The whole sign-off run (``full_signoff.rst``) went to GDS without the ECO,
 whose detailed routing was killed for memory beside it.
+
+``paced_fills.rst`` records the bench with fills paced at four beats every
+six cycles, which locks up at ``LANES = 2``, and ``mutants.rst`` the fate of
+every mutant that has survived the bench.
