@@ -50,7 +50,7 @@ each failing case, its severity, the fix and the test or run that covers it.
      - With ``LANES = 2`` the second half of a fine pass composites a cycle after the exit delay forms the pixel, and reads after a fill write announced for the next cycle has taken its bank.
      - serious for ``LANES`` below 4
      - The exit delay and the fill-write announcement grow by ``ceil(4/LANES) - 1`` cycles.
-     - ``make bench-lanes2`` on commit d4bbf1e: 12 of 12 runs pass at ``LANES = 2``, ``FIGURE samples_per_kcycle 1995``; its ``+test=xview`` now ends with fills paced at four beats every six cycles and locks up there (``runs/paced_fills.rst``)
+     - ``make bench-lanes2`` on commit fdc7de3: 12 of 12 runs pass at ``LANES = 2``, ``FIGURE samples_per_kcycle 1995``; its ``+test=xview`` now ends with fills paced at four beats every six cycles and locks up there (``runs/paced_fills.rst``)
    * - R8
      - A core reset after 100 occupancy beats, and beats 100 to 255 are taken as a new occupancy. The field shifts by 12.5 cell planes, so rays skip through tissue.
      - serious
@@ -85,7 +85,7 @@ each failing case, its severity, the fix and the test or run that covers it.
      - Twelve runs that each build a volume at one cell a cycle spend 840,000 cycles before any traffic, repeated on two netlists from four starts and by every mutant.
      - moderate
      - The sweeps handle a 32-cell row in a cycle or two, about 5,000 cycles a build.
-     - bench run time in CI, under 40 s for all runs; ``make bench`` on commit d4bbf1e ran all 12 in 11.5 s
+     - bench run time in CI, under 40 s for all runs; ``make bench`` on commit fdc7de3 ran all 12 in 11.5 s
    * - R15
      - Two packets each need the same two slots for different bricks. Each one's miss evicts the brick that the other has just received, and they evict each other forever.
      - serious
@@ -107,7 +107,7 @@ each failing case, its severity, the fix and the test or run that covers it.
      - The core holds an update as pending and makes it active when occupancy beat 0 is accepted.
      - ``+test=volumes``, update while the first volume renders
 
-The ``+test=volumes`` run passes (``make bench``, commit 245144f), so R6,
+The ``+test=volumes`` run passes (``make bench``, commit 3af8e40), so R6,
 R16 and R18 are shown by a passing run. The Murphi loop model of the rules as
 built finds a further case at three packets: a release wake that lands in the cycle in
 which its slot is replaced leaves a waiter count on a pending slot. It causes

@@ -229,7 +229,7 @@ would.
 
 These offsets were read from the RTL and checked against a signal trace of
 ``+test=contend`` on the RTL and bench of commit 1d01413 (unchanged at
-8ed5a5a), from a copy of the bench with a monitor module added (the monitor
+ef2681f), from a copy of the bench with a monitor module added (the monitor
 is not kept). The lines of the first brick show the
 request, the first beat, the first plane, the last plane and the wake of the
 packets parked on slot 0:
@@ -311,7 +311,7 @@ and keep liveness.
 Results
 -------
 
-These are the results of ``make model`` on commit 8ed5a5a, with four threads
+These are the results of ``make model`` on commit ef2681f, with four threads
 on this machine, 10 minutes in all. A run with an error name is expected to
 find that counterexample. The runs ``loop_three_packets_no_cancel`` and
 ``loop_release_race_no_cancel`` remove the wake cancel and show the race that

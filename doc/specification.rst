@@ -381,7 +381,7 @@ slot is pending. Its beat 0 makes every slot invalid and clears the pins and
 counts.
 
 The loop model of :doc:`protocol_models` follows these rules cycle by cycle
-as the RTL implements them. ``make model`` on commit 8ed5a5a finds no
+as the RTL implements them. ``make model`` on commit ef2681f finds no
 violation with the wake cancel, and without it finds the count on a pending
 slot.
 
@@ -971,61 +971,116 @@ Clock tree
 ----------
 
 ``clk`` enters at the southwest corner, far from the macros and from most
-flip-flops. The flow builds the tree in four steps, in ``flow/clock.tcl``,
-``flow/clock_trunk.tcl``, ``flow/clock_balance.tcl`` and
-``flow/clock_post.tcl``.
+flip-flops, and must reach every register within 350 ps at SS with at most
+80 ps of skew. The tree is built by the flow's own scripts
+(``flow/clock.tcl``, ``flow/clock_trunk.tcl`` and ``flow/clock_post.tcl``),
+and the tool builds only the small tree of ``ring_clk``.
 
-1. Before the tree, every clock gate with more than 100 registers is split by
-   location into clones of at most 100, each placed at the centre of its
-   registers. The step loop's free gate alone drove 4,700 registers, and the
-   tree below it set the insertion delay of every other branch. The split
-   leaves 361 gates on ``clk``. Every leaf path still holds exactly one gate.
-   The macros' clock pins are taken off the net, so that the tool does not
-   build them a tree of their own.
-2. The tool builds the tree from the port, with SLVT buffers of sizes 8, 12
-   and 16 chosen by name, leaves of up to 20 registers within 60 um, and
-   wires estimated at the resistance of M5.
-3. A hand-placed trunk of ``BUFx16f`` buffers replaces the tool's repeaters
-   and root. It runs east and then north from the pin in legs of at most 60
-   um to tap A, and on from tap A to tap B. Each tap drives one half of the
-   tree, split east and west at the middle of the root's loads. The trunk
-   nets carry the tree's non-default rule of double width and spacing. The
-   router chooses their layers.
-4. A balancing pass measures the latest register below each gate at SS and
-   pads every earlier gate with ``BUFx4`` delay buffers up to the latest one,
-   in up to three rounds. The tool balances gated branches only on an
-   estimate of the tree below each gate, which left them up to 160 ps apart.
-   The pass also absorbs the difference between the two trunk branches.
+Structure
+~~~~~~~~~
 
-Registers on port paths hang on the same gates and the same balanced tree as
-the core. After the tree the flow reads the constraints again, so that port
-budgets count from the mean arrival, and repairs setup and hold.
+The tree has five parts, in the order in which the clock passes them.
 
-The planned figures were 110 ps of trunk, 40 ps of gate and 180 ps of tree
-below the taps, 330 ps in all. The trial tree of the first full flow run
-(``runs/clock_tree.rst``) measured as follows, with parasitics estimated from
-the placement.
+1. A trunk of ``BUFx16f`` repeaters runs north and then east from the pin to
+   a branch point midway between the two taps.
+2. At the branch point one ``BUFx16f`` for each tap drives its leg, so both
+   taps are fed in parallel. The taps stand at the centres of the west and
+   east halves of the leaf gates, split at the middle of their extent.
+3. Below each tap an H-tree of ``BUFx16f`` splits the leaf gates in two at
+   every level, across the longer side at the middle of their extent, until
+   a leaf buffer drives about ten leaf gates. Every path holds the same number
+   of buffers, and no delay buffer is added anywhere.
+4. Every register sits behind exactly one clock gate. Before the tree, each
+   gate of the RTL is split by location into leaf gates that drive their
+   registers directly, each placed at the centre of its registers. A group is
+   halved until its estimated load (pins and wire) is at most 26 fF, which an
+   ``ICGx5`` drives at about 40 ps of slew at TT. Each leaf gate is sized
+   from ``ICGx2`` to ``ICGx5`` by its load, so that the gate delays match.
+   These masters have a 2.4 fF clock pin, a third of the ``DC`` variants',
+   which keeps the H-tree's leaves light. A gate whose enable is tied gets a
+   tie cell of its own, and its test enable comes from the scan enable net of
+   its own registers.
+5. Each leaf net runs from its gate to at most 32 registers.
+
+Every net of the trunk and the H-trees carries a non-default rule of double
+width and spacing, and every clock net is routed on M4 to M7. The tree is
+estimated with M5's resistance (19.3 ohm/um) and capacitance (0.17 fF/um).
+After the tree the clock cells are fixed in place, the scan chains are
+reordered by leaf gate, the constraints are read again so that port budgets
+count from the mean arrival, and setup and hold are repaired.
+
+Trunk pitch
+~~~~~~~~~~~
+
+The trunk's repeater pitch is the one that moves the edge fastest. A chain of
+``BUFx16f`` on the M5 estimate at SS gives the following stage delays
+(``make flow-trunk-pitch``):
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
-     - insertion delay, largest
-     - skew over all flip-flops
-   * - SS
-     - 495 ps, against the cap of 350 ps
-     - 83 ps, against 80 ps
-   * - TT
-     - 394 ps
-     - 68 ps
-   * - FF
-     - 347 ps
-     - 64 ps
+   * - pitch
+     - stage delay
+     - delay per um
+     - slew
+   * - 60 um
+     - 29.7 ps
+     - 0.495 ps
+     - 29 ps
+   * - 100 um
+     - 43.7 ps
+     - 0.437 ps
+     - 58 ps
+   * - 120 um
+     - 52.1 ps
+     - 0.434 ps
+     - 77 ps
+   * - 160 um
+     - 70.9 ps
+     - 0.443 ps
+     - 123 ps
 
-The cap of 350 ps is not met at SS. The trunk from the corner to the taps
-takes about 130 ps, the tool's tree above the gates five to seven levels, and
-the balancing then lifts every branch to the slowest. The figures of the
-signed-off database are in the README.
+The fastest pitch lies between 100 and 140 um, where the delay per um
+changes by less than 1%. The trunk uses 100 um, which keeps the slew under
+60 ps. A wire from the pin to the farthest register (about 510 um) therefore
+takes at least 223 ps at SS, before any fanout, gate or leaf wire.
+
+Budget at SS
+~~~~~~~~~~~~
+
+The budget below gives each part its share of the 350 ps cap, against the
+late arrivals at the latest register of the tree stage, with the 5% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - budget
+     - measured at the tree stage, placement parasitics
+   * - port driver and trunk, pin to branch point (220 um)
+     - 100 ps
+     - 103 ps
+   * - leg, branch point to tap (80 um)
+     - 40 ps
+     - 40 ps
+   * - H-tree below the tap, six levels and the leaf buffer
+     - 150 ps
+     - 212 ps
+   * - leaf gate
+     - 50 ps
+     - 50 ps
+   * - leaf wire
+     - 10 ps
+     - 2 ps
+   * - total
+     - 350 ps
+     - 408 ps on this path, 441.5 ps at the latest register
+
+The H-tree takes the excess. Its top levels cross up to 80 um each, and its
+lower levels drive short wires, where each buffer costs its own 21 to 27 ps.
+The registers on ``clk`` arrived between 359.7 and 441.5 ps (81.8 ps of
+skew) at SS on the tree of ``runs/clock_tree.rst``, so the cap is not met.
+Its best figures and their cause stand in the project's open items.
 
 Macro clocks
 ~~~~~~~~~~~~
@@ -1034,7 +1089,7 @@ Every input of the macro needs 50 ps of hold, and its registers would need
 hold buffers on about 1,600 inputs if the macro were clocked with them. The
 macro clock pins are therefore taken from the tree ahead of the leaves of the
 registers that drive them. Each pair of macros in a channel has its own clock
-buffer. After the balancing pass the flow finds the earliest register that
+buffer. After the tree is built the flow finds the earliest register that
 drives either macro, and takes the buffer's input from the latest net on the
 way up to the port that puts the macro clock 45 ps at SS ahead of that
 register, padded with delay buffers.

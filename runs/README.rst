@@ -123,7 +123,7 @@ column.
      - 23,036 um2 cells, 55.2%
      - ``full_signoff.rst``
    * - 20 scan chains on ``clk``
-     - frozen RTL with 21 scan ports, commit d4bbf1e
+     - frozen RTL with 21 scan ports, commit fdc7de3
      - detailed placement
      - +24.6 ps
      - 0 ps

@@ -118,3 +118,86 @@ with 923 buffers; setup at global routing then stood at -40.1 ps on 463
 endpoints (worst at ``u_step_loop/credits``), against -1,012 ps in the first
 full run without that repair. The setup and hold repair was still running
 when the session ended, so the stage has no result.
+
+Structured tree
+---------------
+
+The routed run of commit a083b0c measured 626.8 ps of insertion and 255.7 ps
+of skew at SS, against 497.5 and 99.4 ps on its tree with placement
+parasitics. Its trunk reached tap A in about 130 ps and tap B after it, the
+tool stood 6 to 12 buffer levels above each gate, and about 1,250 delay
+buffers lifted every branch to the slowest. The trials below replace that
+tree with a structure. Each started from the same placed database (commit
+1d01413, renaming synthesis, 17 chains), ran the clock tree stage without
+the repair that follows it, and was read at SS with placement parasitics
+(late arrivals, 5% derate) over the 20,849 registers on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - structure
+     - ``clk`` arrivals at SS
+     - what limited it
+   * - 1
+     - every gate split into leaf gates that drive their registers
+       directly (up to 40 fF, ``ICGx*DC``, 1,074 leaf gates), the trunk to a
+       branch point with a buffered leg to each tap, the tool's tree on each
+       tap
+     - 355.8 to 455.3 ps, 99.5 ps apart
+     - the tool's leaves drove ten ``DC`` gates of 6.4 fF each (70 fF, 71 ps
+       a stage), and the tap buffer drove only the tool's root buffer
+   * - 2
+     - leaf gates of 26 fF at most on ``ICGx2`` to ``ICGx5`` (2.4 fF clock
+       pin, 1,350 leaf gates), leg buffers at the branch point, the tool's
+       tree with 14 gates a leaf
+     - 302.4 to 442.3 ps, 139.9 ps
+     - the tool's repair of clock nets put a ``BUFx12f`` into the branch net
+       (61 ps), the east tree had one level more than the west, and the
+       tool again put its root buffer right after the leg buffer
+   * - 3
+     - own tree below each tap, four buffers a level at the centres of
+       equal-count quarters, three levels, halves of equal count
+     - 302.9 to 488.5 ps, 185.7 ps
+     - the east half of equal count was the sparser and wider one: its first
+       level drove 94.5 fF and took 126.7 ps, so its registers came 60 ps
+       after the west's
+   * - 4
+     - the same, halves split at the middle of the leaf gates' extent
+     - 325.7 to 437.0 ps, 111.4 ps
+     - a level of four long branches took 78 ps at the top, and
+       equal-count quarters of unequal size spread the arrivals
+   * - 5
+     - H-tree below each tap: two buffers a level, split across the longer
+       side at the middle of the extent, six levels, about ten gates a leaf
+     - 359.7 to 441.5 ps, 81.8 ps
+     - the lower levels drive short wires at 21 to 27 ps a buffer; the
+       pin to the farthest register is about 510 um, at least 223 ps at the
+       trunk's best speed
+
+Trial 5 is the flow's tree (commit aca609b). Its path to the latest
+register of the west half, from ``report_checks -format full_clock_expanded`` at SS:
+
+.. code-block:: text
+
+     1   15.0   67.7   37.8   37.8 ^ clk (in)
+     1   14.8   19.2   29.2   67.0 ^ clk_trunk_1/Y (BUFx16f_ASAP7_75t_SL)
+     2   17.2   17.4   36.3  103.3 ^ clk_trunk_2/Y (BUFx16f_ASAP7_75t_SL)
+     1   16.2   17.6   39.7  143.1 ^ clk_leg_west/Y (BUFx16f_ASAP7_75t_SL)
+     2   17.4   20.5   39.8  182.9 ^ clk_tap_west/Y (BUFx16f_ASAP7_75t_SL)
+     2   21.3   23.4   26.9  209.8 ^ clk_tap_west_0/Y (BUFx16f_ASAP7_75t_SL)
+     2   16.7   20.3   33.1  243.0 ^ clk_tap_west_0_1/Y (BUFx16f_ASAP7_75t_SL)
+     2   13.7   17.5   26.5  269.5 ^ clk_tap_west_0_1_0/Y (BUFx16f_ASAP7_75t_SL)
+     2   10.1   14.4   25.4  294.9 ^ clk_tap_west_0_1_0_1/Y (BUFx16f_ASAP7_75t_SL)
+     2   10.2   14.4   21.4  316.3 ^ clk_tap_west_0_1_0_1_0/Y (BUFx16f_ASAP7_75t_SL)
+    29   70.4   61.4   38.9  355.3 ^ clk_tap_west_0_1_0_1_0_1/Y (BUFx16f_ASAP7_75t_SL)
+    18   16.4   42.4   50.2  405.5 ^ u_compositor_u_gate_free_u_icg_clone15/GCLK (ICGx5_ASAP7_75t_SL)
+                42.8    2.3  407.8 ^ u_compositor/update_hit[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+The ring clock's tree, built by the tool on 23 leaf gates, put its 420
+registers between 126.7 and 152.1 ps in every trial.
+
+The full clock tree stage of trial 1, with repair, inserted 6,190 hold
+buffers and ended at -0.39 ps of setup and +9.88 ps of hold; that of trial
+4 inserted 7,017. The scan reorder after the tree cut the joins between leaf
+nets from 7,888 to 3,002 and the scan wire from 116 to 64 mm.

@@ -3,9 +3,9 @@ Timing at the macro inputs
 
 Run: ``make clock-check`` and ``make clock-check-bad`` with
 ``CLOCK_CHECK_DB`` set to a copy of the clock-tree database of commit
-1d01413 (``make flow-cts``), checked with the scripts of commit 68ed03a;
+1d01413 (``make flow-cts``), checked with the scripts of commit c69d93f;
 ``scripts/clock_check.tcl`` at FF also on the placed database of commit
-d4bbf1e (``runs/scan_chains.rst``), which has no tree. Parasitics are
+fdc7de3 (``runs/scan_chains.rst``), which has no tree. Parasitics are
 estimated from the placement in every run.
 
 Cause
@@ -97,5 +97,5 @@ Not run
 
 The new rule has not been measured on a routed database with extracted
 parasitics. The clock tree of this record carries the 17 scan chains of the
-frozen RTL, not the 20 of commit d4bbf1e. Every figure at a macro pin rests
+frozen RTL, not the 20 of commit fdc7de3. Every figure at a macro pin rests
 on the typical-only ``fakeram_256x128`` view and is an estimate.

@@ -36,7 +36,7 @@ Results
      - 30 of 30 (100%, bar 85%), 1 set aside
      - 18 of 20 (90%, bar 70%)
      - 93, 106
-   * - 245144f, xview run with paced fills
+   * - 3af8e40, xview run with paced fills
      - 30 of 30 (100%), 1 set aside
      - 18 of 20 (90%)
      - 93, 106
@@ -131,7 +131,7 @@ default parameters only, so no run of the mutants check can catch it.
 
 At ``LANES = 2`` two lanes share a sampler copy, and the compare picks the
 accumulator. Applied by hand to a scratch copy of the RTL and built with
-``make bench-lanes2`` (bench of commit 245144f), the mutant writes both
+``make bench-lanes2`` (bench of commit 3af8e40), the mutant writes both
 lanes of a copy and fails ``+test=backpressure`` and ``+test=slotshare``::
 
    [5878] small render: ERROR pixel mismatch for packet 0 of small at address 0000

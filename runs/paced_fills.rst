@@ -19,7 +19,7 @@ the paced renders made no request or no such plane. You run it with
 Results
 -------
 
-Bench of commit 245144f.
+Bench of commit 3af8e40.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +74,7 @@ At ``LANES = 2`` the render at a fill latency of 5 cycles did not finish:
    [80046] xview paced fills: 1026 requests taken and 1025 filled since the last core reset, 41 pixels out
 
 Two scratch copies of the bench, which run cycle for cycle as the bench of
-commit 245144f up to that render, show that it locks up. A probe in the first,
+commit 3af8e40 up to that render, show that it locks up. A probe in the first,
 which reads signals inside the design as the committed bench never does,
 counted cycles 50,000 to 79,990 of that render. ``fill_write_next`` was high
 in 9,996 of the 29,989 cycles, two in every six-cycle plane at ``LANES = 2``.
@@ -90,7 +90,7 @@ packets were still in flight at the end and the fills still arriving.
 ``signoff/pending`` as ``bench_lanes2``. The RTL is frozen, so it is open.
 
 The plusarg ``+fill_pace=6`` paces the fills of a whole run. With the binaries
-of ``make bench`` and ``make bench-lanes2`` on commit 245144f, every other run
+of ``make bench`` and ``make bench-lanes2`` on commit 3af8e40, every other run
 that fills bricks passed with it at both ``LANES = 4`` and ``LANES = 2``:
 ``misses``, ``contend``, ``slotshare``, ``faces``, ``volumes``, ``errors``,
 ``backpressure``, ``resets``, ``workload`` and ``random`` with seeds 1 to 3.
@@ -101,7 +101,7 @@ with a rate of 1,154 samples per kilocycle against 1,187. So far only the
 xview case at ``LANES = 2`` locks up.
 
 The figures without pacing come from a scratch copy of the bench of commit
-245144f in which ``plane_open`` always returns 1. That copy also shows the
+3af8e40 in which ``plane_open`` always returns 1. That copy also shows the
 check of the pacing failing once, as it must when the beats come at full rate:
 
 .. code-block:: text

@@ -5,7 +5,7 @@ Run: ``make flow-place NUM_CORES=4``, then ``make flow-check``, ``make
 scan-flush``, ``make scan-flush-bad``, ``make flow-timing NUM_CORES=4``,
 ``make bench`` and ``signoff run signoff/samoa_rce.toml --early
 build/flow/results/asap7/samoa_rce/base/3_place.odb -j 4``, all on commit
-d4bbf1e.
+fdc7de3.
 
 Cause
 -----
@@ -40,7 +40,7 @@ inside its west half.
 
    * - placed database
      - 16 chains (commit b8f6d05, ``runs/rtl_names.rst``)
-     - 20 chains (commit d4bbf1e)
+     - 20 chains (commit fdc7de3)
    * - flops a chain on ``clk``
      - 1,303 or 1,304
      - 1,042 or 1,043

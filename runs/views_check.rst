@@ -32,7 +32,7 @@ wrappers, their configurations and constraints live in the scratch folder, not
 in the repository.
 
 Each was then given to ``make views`` with ``-j4``, from a clone at commit
-e3b88de (``gcd_dual`` at commit 73a5672, with the same scripts)::
+8c69d12 (``gcd_dual`` at commit 927dd42, with the same scripts)::
 
    make views VIEWS_DESIGN=gcd_reg VIEWS_DB=<scratch>/6_final.odb VIEWS_CONSTRAINTS=<scratch> \
      VIEWS_MODES=func VIEWS_LIBS_SS="<RVT libraries>" VIEWS_LIBS_TT=... VIEWS_LIBS_FF=... \
