@@ -19,6 +19,9 @@ utl::info FLW 940 "Took [llength $::samoa_macro_clocks] macro clock pins off the
 # so every register sits one gate below the tap trees and the leaf level is balanced by structure, not by delay buffers.
 set ::leaf_cap_limit 26.0
 set ::leaf_count_limit 32
+# Keep each leaf net within 30 um of half perimeter, since a few sparse groups under the load limit spread over 100 um,
+# and their routed leaf nets reached 600 ps of slew at SS
+set ::leaf_extent_limit 30.0
 set ::wire_cap_per_um 0.172
 set ::register_pin_cap 0.63
 
@@ -35,13 +38,14 @@ proc leaf_load {group} {
 }
 
 proc register_groups {pins} {
-  if {[llength $pins] <= 1 || ([llength $pins] <= $::leaf_count_limit && [leaf_load $pins] <= $::leaf_cap_limit)} {
-    return [list $pins]
-  }
   set xs [lmap entry $pins {lindex $entry 1}]
   set ys [lmap entry $pins {lindex $entry 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set extent [expr {double($width + $height) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  if {[llength $pins] <= 1 || ([llength $pins] <= $::leaf_count_limit && [leaf_load $pins] <= $::leaf_cap_limit && $extent <= $::leaf_extent_limit)} {
+    return [list $pins]
+  }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $pins]
   set half [expr {[llength $sorted] / 2}]
   return [concat [register_groups [lrange $sorted 0 [expr {$half - 1}]]] [register_groups [lrange $sorted $half end]]]
