@@ -118,7 +118,7 @@ foreach side {west east} centre [list $west $east] {
 }
 
 # Build each half's tree below its tap as an H-tree: a buffer at the centre of the leaf gates drives one buffer in each half of them,
-# split across the longer side at the middle of their extent, down to leaf buffers that drive about ten leaf gates each.
+# split across the longer side at the middle of their extent, down to leaf buffers that drive about fourteen leaf gates each.
 # Every path holds the same number of buffers and sibling branches have mirrored lengths, so the halves balance without delay buffers.
 proc tree_node {source sinks depth prefix} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -164,7 +164,7 @@ proc split_sinks {sinks} {
   return [list $low $high]
 }
 
-set leaf_gates_per_buffer 10
+set leaf_gates_per_buffer 14
 set largest [tcl::mathfunc::max {*}[lmap group $halves {llength $group}]]
 set tree_depth [expr {max(0, int(round(log(double($largest) / $leaf_gates_per_buffer) / log(2.0))))}]
 foreach group $halves net $tap_nets side {west east} {
