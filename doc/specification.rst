@@ -988,19 +988,20 @@ The tree has five parts, in the order in which the clock passes them.
    east halves of the leaf gates, split at the middle of their extent.
 3. Below each tap an H-tree of ``BUFx16f`` splits the leaf gates in two at
    every level, across the longer side at the middle of their extent, until
-   a leaf buffer drives about ten leaf gates. Every path holds the same number
-   of buffers, and no delay buffer is added anywhere.
+   a leaf buffer drives about fourteen leaf gates. Every path holds the same
+   number of buffers, and no delay buffer is added anywhere.
 4. Every register sits behind exactly one clock gate. Before the tree, each
    gate of the RTL is split by location into leaf gates that drive their
    registers directly, each placed at the centre of its registers. A group is
    halved until its estimated load (pins and wire) is at most 26 fF, which an
-   ``ICGx5`` drives at about 40 ps of slew at TT. Each leaf gate is sized
+   ``ICGx5`` drives at about 40 ps of slew at TT, and its registers lie
+   within 30 um of half perimeter. Each leaf gate is sized
    from ``ICGx2`` to ``ICGx5`` by its load, so that the gate delays match.
    These masters have a 2.4 fF clock pin, a third of the ``DC`` variants',
    which keeps the H-tree's leaves light. A gate whose enable is tied gets a
    tie cell of its own, and its test enable comes from the scan enable net of
    its own registers.
-5. Each leaf net runs from its gate to at most 32 registers.
+5. Each leaf net runs from its gate to at most 32 registers within 30 um.
 
 Every net of the trunk and the H-trees carries a non-default rule of double
 width and spacing, and every clock net is routed on M4 to M7. The tree is

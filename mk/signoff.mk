@@ -5,7 +5,7 @@
 # Rebuild to GDS and run sign-off and the own checks however dirty the design is; any miss fails the run at the end
 SIGNOFF_OUT = build/signoff/full
 FINAL_DB = $(FLOW_RESULTS)/6_final.odb
-SIGNOFF_CHECKS = flow-check util-check slvt-check views clock-check scan-flush reset-xcheck
+SIGNOFF_CHECKS = flow-check util-check slvt-check views views-check clock-check scan-flush reset-xcheck
 
 signoff:
 	@status=0; failed=""; \
