@@ -137,8 +137,8 @@ position.
      - 22
      - west, within 24 um of the southwest corner
      - M4, M6
-   * - ``scan_en``, ``scan_in[16:0]``, ``scan_out[16:0]``
-     - 35
+   * - ``scan_en``, ``scan_in[20:0]``, ``scan_out[20:0]``
+     - 43
      - south, west half
      - M5
 
@@ -372,20 +372,19 @@ Scan
 ----
 
 Scan is full. Every flip-flop is an ``SDFH`` scan cell, whose only output is
-``QN``, so each chain inverts at every flop. The constraints define 16 chains
-on ``clk`` (``scan_in[15:0]`` to ``scan_out[15:0]``) and one on ``ring_clk``
-(``scan_in[16]`` to ``scan_out[16]``). On the run of commit a083b0c each
-``clk`` chain held 1,303 or 1,304 flops and the ``ring_clk`` chain 420, over
-the specification's 1,100. The number of chains, and with it the width of
-``scan_in`` and ``scan_out``, is being raised to bring each chain under the
-limit. Take the width from the netlist and the abstract that you receive.
+``QN``, so each chain inverts at every flop. The constraints define 20 chains
+on ``clk`` (``scan_in[19:0]`` to ``scan_out[19:0]``) and one on ``ring_clk``
+(``scan_in[20]`` to ``scan_out[20]``). On the placed database of commit
+fdc7de3 each ``clk`` chain holds 1,042 or 1,043 flops and the ``ring_clk``
+chain 420, under the specification's 1,100. After the clock tree the flow
+reorders each chain by leaf clock gate, so that its links are short.
 
 To shift, run both clocks at 10 ns (100 MHz), hold ``scan_en`` at 1 and time
 the block with ``samoa_rce_shift.sdc``. In ``func`` hold ``scan_en`` at 0 and
-use ``samoa_rce_func.sdc``. Loading the longest chain takes about 1,304
-cycles, 13 us. ``make scan-flush`` shifts a pattern through every chain of a
-netlist in simulation. It passed on the run of commit a083b0c, all 17 chains
-without an error.
+use ``samoa_rce_func.sdc``. Loading the longest chain takes 1,043 cycles,
+10.4 us. ``make scan-flush`` shifts a pattern through every chain of a
+netlist in simulation. It passed on the placed database of commit fdc7de3,
+all 21 chains without an error.
 
 Power
 -----
@@ -499,7 +498,7 @@ What was run
    * - power on the workload, static drop
      - ``signoff`` in the same run
    * - scan chain lengths, scan flush
-     - ``make flow-check`` and ``make scan-flush`` in the same run
+     - ``make flow-check`` and ``make scan-flush`` on the placed database of commit fdc7de3
    * - latest insertion in the models
      - ``make views`` in the same run, with the view scripts of that commit
    * - the view check and the hold model
