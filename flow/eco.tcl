@@ -232,6 +232,7 @@ note "nets rerouted: [llength $touched]"
 # Route the unwired nets globally (the router leaves wired nets alone); flow/eco_route.tcl
 # routes them in detail in a session of its own, since the router needs most of the memory
 source $platform/fastroute.tcl
+source flow/route_layers.tcl
 global_route -congestion_iterations 30 -verbose
 write_db $::env(ECO_OUT)
 close $report
