@@ -118,8 +118,9 @@ foreach side {west east} centre [list $west $east] {
 }
 
 # Build each half's tree below its tap as an H-tree: a buffer at the centre of the leaf gates drives one buffer in each half of them,
-# split across the longer side at the middle of their extent, down to leaf buffers that drive about fourteen leaf gates each.
-# Every path holds the same number of buffers and sibling branches have mirrored lengths, so the halves balance without delay buffers.
+# down to leaf buffers that drive about fourteen leaf gates each. The upper levels split across the longer side at the middle
+# of the extent, so that sibling branches have mirrored lengths; the three lowest split at the median, so that every leaf buffer
+# drives the same number of gates. Every path holds the same number of buffers, and no delay buffer is added.
 proc tree_node {source sinks depth prefix} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set x [expr {[tcl::mathop::+ {*}[lmap entry $sinks {lindex $entry 1}]] / double([llength $sinks]) / $dbu}]
@@ -134,13 +135,13 @@ proc tree_node {source sinks depth prefix} {
     return
   }
   set number 0
-  foreach half [split_sinks $sinks] {
+  foreach half [split_sinks $sinks [expr {$depth <= 3}]] {
     tree_node $net $half [expr {$depth - 1}] ${prefix}_$number
     incr number
   }
 }
 
-proc split_sinks {sinks} {
+proc split_sinks {sinks {by_count 0}} {
   if {[llength $sinks] < 2} {
     return [list $sinks]
   }
@@ -149,6 +150,11 @@ proc split_sinks {sinks} {
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set index [expr {$width >= $height ? 1 : 2}]
+  if {$by_count} {
+    set sorted [lsort -integer -index $index $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  }
   set values [lmap entry $sinks {lindex $entry $index}]
   set middle [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
   set low {}

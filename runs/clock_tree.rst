@@ -201,3 +201,91 @@ The full clock tree stage of trial 1, with repair, inserted 6,190 hold
 buffers and ended at -0.39 ps of setup and +9.88 ps of hold; that of trial
 4 inserted 7,017. The scan reorder after the tree cut the joins between leaf
 nets from 7,888 to 3,002 and the scan wire from 116 to 64 mm.
+
+Global routing of the structured tree
+-------------------------------------
+
+The tree of trial 4, with its repair, went through global routing without
+the repair that follows it (``SKIP_INCREMENTAL_REPAIR = 1``): no overflow,
+27.7% of the tracks, 1,800,806 um of wire, 16.7 min of routing at 4 threads
+with 20 extra iterations. ``make clock-check`` with the global routes'
+parasitics (``CHECK_PARASITICS=global_route``, nominal):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` insertion, mean
+     - largest
+     - skew
+   * - SS
+     - 335.0 ps
+     - 582.0 ps
+     - 287.6 ps
+   * - TT
+     - 261.3 ps
+     - 495.5 ps
+     - 267.6 ps
+   * - FF
+     - 223.6 ps
+     - 451.4 ps
+     - 257.2 ps
+
+The routes bring the bulk of the registers earlier than the M5 estimate (the
+mean at SS falls from about 382 to 335 ps), but a few leaf nets run late. The
+latest registers hang on leaf gates whose registers spread over 80 to 140 um,
+under the 26 fF load limit, and on the fill staging rows between the macros.
+Their leaf nets reached 400 to 660 ps of slew at SS. 250 of the 1,350 leaf
+nets of that tree spanned more than 30 um of half perimeter:
+
+.. code-block:: text
+
+   extent 30: 97      extent 70: 13     extent 110: 1
+   extent 40: 59      extent 80: 6      extent 130: 1
+   extent 50: 43      extent 90: 5      extent 140: 1
+   extent 60: 12      extent 100: 10
+
+The flow now splits every leaf group until its registers lie within 30 um of
+half perimeter (commit 045516e). That gives 1,795 leaf gates, so each H-tree
+leaf buffer takes about fourteen of them to keep six levels below each tap
+(commit 2e9a047).
+
+The tree of commit 2e9a047
+--------------------------
+
+The full clock tree stage on the design with 20 chains (commit 2e9a047,
+8 threads, 493 s): 258 trunk and H-tree buffers, 1,795 leaf gates, 496 tie
+cells of the leaf gates' own; setup -55 ps before repair and +4.4 ps after,
+hold +9.3 ps after 6,414 hold buffers (9,145 on the tree of the frozen RTL's
+run to global routing, commit 814ea66). The scan reorder cut the joins between leaf nets from 8,050 to
+3,257. ``make clock-check``, placement parasitics, nominal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` insertion, least to largest
+     - skew
+     - ``ring_clk`` insertion and skew
+     - worst macro input slack
+   * - SS
+     - 341.0 to 429.3 ps, OPEN against 350
+     - 88.3 ps, OPEN against 80
+     - 139.1 and 23.3 ps
+     - setup +29.1 ps
+   * - TT
+     - 270.8 to 337.5 ps, PASS
+     - 66.7 ps, PASS
+     - 103.4 and 17.7 ps
+     - PASS
+   * - FF
+     - 235.2 to 292.7 ps, PASS
+     - 57.5 ps, PASS
+     - 85.3 and 14.7 ps
+     - hold +10.4 ps
+
+With derates, the west half's registers arrive between 358.0 and 450.8 ps at
+SS (median 412.2) and the east's between 364.8 and 430.8 ps (median 394.5).
+The west half holds 1,176 leaf gates to the east's 597 on the same area, so
+its leaf buffers drive 18 leaf gates on average to the east's 9, and the
+geometric split leaves some leaves much heavier than others.
