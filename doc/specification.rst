@@ -1093,7 +1093,10 @@ registers that drive them. Each pair of macros in a channel has its own clock
 buffer. After the tree is built the flow finds the earliest register that
 drives either macro, and takes the buffer's input from the latest net on the
 way up to the port that puts the macro clock 45 ps at SS ahead of that
-register, padded with delay buffers.
+register, padded with delay buffers. It taps that net through a ``BUFx8``
+placed beside the net's driver, so that the wire to the macro row loads the
+H-tree with one small pin only. Without the tap, the long wire slowed one
+H-tree buffer by 30 ps and made its registers the latest of the tree.
 
 This offset is only how the flow places the macro clock, and no window is
 set on it. The registers that drive one macro (443 to 728 of them) arrive

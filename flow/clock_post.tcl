@@ -92,6 +92,7 @@ detailed_placement
 # Clock each macro pair 45 ps at SS ahead of the earliest register that drives it, the lead that its inputs' 50 ps hold needs at FF.
 # Take the macro buffer's input from the latest net on the way up to the port that is early enough, then pad it with delay buffers.
 set macro_lead 45.0
+set tap_delay 20.0
 set ::balance_round macro
 set ::balance_count 0
 proc pin_arrival {iterm} {
@@ -128,7 +129,7 @@ for {set buffer_number 0} {$buffer_number < $number} {incr buffer_number} {
   set buffer_delay [expr {[pin_arrival [lindex $macro_pins 0]] - [pin_arrival [$buffer findITerm A]]}]
   set wanted [expr {$earliest - $macro_lead - $buffer_delay}]
   set source [[$buffer findITerm A] getNet]
-  while {[net_arrival $source] > $wanted} {
+  while {[net_arrival $source] + $tap_delay > $wanted} {
     set driver ""
     foreach iterm [$source getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -138,13 +139,30 @@ for {set buffer_number 0} {$buffer_number < $number} {incr buffer_number} {
     if {$driver eq ""} break
     set source [[[$driver getInst] findITerm A] getNet]
   }
+
+  # Tap the source through a buffer beside its driver, so that the wire to the macro row loads the H-tree with one pin only
+  set driver ""
+  foreach iterm [$source getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set tap [odb::dbInst_create $block $buffer_master "clkbuf_macro_tap_$buffer_number"]
+  set tap_net [odb::dbNet_create $block "clknet_macro_tap_$buffer_number"]
+  $tap_net setSigType CLOCK
+  [$tap findITerm A] connect $source
+  [$tap findITerm Y] connect $tap_net
+  lassign [$driver getLocation] x y
+  $tap setLocation $x $y
+  $tap setPlacementStatus PLACED
   [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $source
-  set count [expr {int(floor(($wanted - [net_arrival $source]) / $step_delay))}]
+  [$buffer findITerm A] connect $tap_net
+  estimate_parasitics -placement
+  set count [expr {int(floor(($wanted - [net_arrival $tap_net]) / $step_delay))}]
   if {$count > 0} {
     delay_branch [$buffer findITerm A] $count $delay_master
   }
-  utl::info FLW 944 [format "Macro clock buffer %d: earliest driving register at %.1f ps, source %s at %.1f ps, %d delay buffers" \
+  utl::info FLW 944 [format "Macro clock buffer %d: earliest driving register at %.1f ps, tapped from %s at %.1f ps, %d delay buffers" \
     $buffer_number $earliest [$source getName] [net_arrival $source] [expr {max($count, 0)}]]
 }
 detailed_placement
