@@ -1049,39 +1049,44 @@ takes at least 223 ps at SS, before any fanout, gate or leaf wire.
 Budget at SS
 ~~~~~~~~~~~~
 
-The budget below gives each part its share of the 350 ps cap, against the
-late arrivals at the latest register of the tree stage, with the 5% derate.
+The budget below gives each part its share of the 350 ps cap. The measured
+column is the late arrival (5% derate) at the latest register of the tree
+stage of commit 2a52390, with placement parasitics and before repair.
 
 .. list-table::
    :header-rows: 1
 
    * - part
      - budget
-     - measured at the tree stage, placement parasitics
+     - measured
    * - port driver and trunk, pin to branch point (220 um)
      - 100 ps
-     - 103 ps
+     - 104 ps
    * - leg, branch point to tap (80 um)
      - 40 ps
      - 40 ps
    * - H-tree below the tap, six levels and the leaf buffer
      - 150 ps
-     - 212 ps
+     - 219 ps
    * - leaf gate
      - 50 ps
-     - 50 ps
+     - 61 ps
    * - leaf wire
      - 10 ps
      - 2 ps
    * - total
      - 350 ps
-     - 408 ps on this path, 441.5 ps at the latest register
+     - 426 ps
 
-The H-tree takes the excess. Its top levels cross up to 80 um each, and its
-lower levels drive short wires, where each buffer costs its own 21 to 27 ps.
-The registers on ``clk`` arrived between 359.7 and 441.5 ps (81.8 ps of
-skew) at SS on the tree of ``runs/clock_tree.rst``, so the cap is not met.
-Its best figures and their cause stand in the project's open items.
+The H-tree takes the excess. Its top levels cross up to 80 um each, its
+lower levels drive short wires at 22 to 24 ps a buffer, and this path's leaf
+buffer drives 44 leaf gates (122 fF), because the upper levels split the
+dense west half by extent and leave some quarters far fuller than others.
+``make clock-check`` on the same tree puts the registers on ``clk`` between
+342.6 and 406.0 ps at SS (63.4 ps of skew), 271.8 and 319.3 ps at TT and
+235.6 and 276.2 ps at FF, nominal. Skew is within 80 ps at every corner and
+insertion within 350 ps at TT and FF, but not at SS. The best figures and
+their cause stand in the project's open items (``runs/clock_tree.rst``).
 
 Macro clocks
 ~~~~~~~~~~~~

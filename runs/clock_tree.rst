@@ -289,3 +289,35 @@ SS (median 412.2) and the east's between 364.8 and 430.8 ps (median 394.5).
 The west half holds 1,176 leaf gates to the east's 597 on the same area, so
 its leaf buffers drive 18 leaf gates on average to the east's 9, and the
 geometric split leaves some leaves much heavier than others.
+
+Two more changes were judged on the same placed database (20 chains), at the
+tree stage without repair, with ``make clock-check`` (nominal, placement
+parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - SS, least to largest and skew
+     - TT
+     - FF
+   * - the three lowest H-tree levels split at the median, the upper ones at
+       the middle of the extent (commit 27e042f)
+     - 342.6 to 412.5 ps, 69.9 ps
+     - 271.8 to 332.5 ps, 60.7 ps
+     - 235.6 to 291.2 ps, 55.6 ps
+   * - each macro clock buffer's source net tapped through a ``BUFx8``
+       beside its driver (commit 2a52390)
+     - 342.6 to 406.0 ps, 63.4 ps
+     - 271.8 to 319.3 ps, 47.5 ps
+     - 235.6 to 276.2 ps, 40.6 ps
+
+The median split equalizes the leaf buffers' loads within each quarter of a
+half. Before the tap, the long wire from an H-tree node to a macro clock
+buffer slowed that node by about 30 ps (62.1 ps for the stage against about
+32 ps for its siblings) and made its registers the latest of the tree. On the
+tree of commit 2a52390 the latest register still sits under a leaf buffer that
+drives 44 leaf gates (122 fF, 104 ps of slew), where the upper levels split
+the dense west half by extent. Without repair, one macro (``g_bank[4]``) had
+4.8 ps of hold at FF against 5 ps; the tree stage's hold repair covers the
+macro inputs.
