@@ -70,7 +70,7 @@ each failing case, its severity, the fix and the test or run that covers it.
      - Clock gates take 29 to 101 ps at SS, which does not fit the 20 ps left under the 350 ps cap, and an unbalanced gated tree measured 84 ps of skew. A single trunk tap was as far from the west flops as the clock pin.
      - serious
      - Two trunk taps, under the distance pairs and under the voxel row. One gate level in every leaf path, with free branches through always-enabled gates. Budget 110 + 40 + 180 ps, the tree estimated at the resistance of M5.
-     - ``make clock-check`` at SS, TT and FF on the first full run's tree (``runs/clock_tree.rst``): skew 83, 68 and 64 ps, insertion 495, 394 and 347 ps; on the frozen RTL's tree skew 99, 80 and 73 ps, insertion 498, 395 and 346 ps; routed, skew 255.7, 231.7 and 218.2 ps, insertion 626.8, 526.3 and 474.0 ps (``runs/full_signoff.rst``). The cap of 350 ps and the 80 ps of skew are not met at any corner after routing (open in ``signoff/pending``)
+     - ``make clock-check`` at SS, TT and FF on the tree of commit 2a52390 (``runs/clock_tree.rst``), placement parasitics: skew 63.4, 47.5 and 40.6 ps, insertion 406.0, 319.3 and 276.2 ps; on the global routes of the tree of commit 2e9a047 skew 98.9, 79.8 and 75.4 ps and insertion 431.1, 338.7 and 297.4 ps; routed on commit a083b0c, skew 255.7, 231.7 and 218.2 ps and insertion 626.8, 526.3 and 474.0 ps (``runs/full_signoff.rst``). The cap of 350 ps is open at SS, and no routed run of the new tree exists yet (``signoff/pending``)
    * - R12
      - Naming SLVT first puts every flip-flop, about 14,000 of 52,000 instances, in SLVT, which is 27% against 25%.
      - moderate
@@ -80,7 +80,7 @@ each failing case, its severity, the fix and the test or run that covers it.
      - With 80 ps of skew, scan flops, uncertainty and derate, a stage has about 900 ps of logic and L0 into the macros about 870 ps, not 1,000.
      - moderate
      - Stages are budgeted at 900 ps and L0 at 870 ps, derived in the specification.
-     - placed timing at SS with scan, gating, OCV and uncertainty: WNS +30.8 ps (``runs/ci_run.rst``); after the tree +6.0 ps (``runs/clock_tree.rst``); in sign-off on the routed frozen RTL -34.3 ps at SS, 75 endpoints, open in ``signoff/pending`` (``runs/full_signoff.rst``)
+     - placed timing at SS with scan, gating, OCV and uncertainty: WNS +24.6 ps on 20 chains (commit fdc7de3, ``runs/scan_chains.rst``); after the tree of commit 2a52390 +2.3 ps, and on the global routes of commit 2e9a047's tree 0.0 ps at SS and +7.5 ps of hold at FF after repair (``runs/clock_tree.rst``); in sign-off on the routed frozen RTL of commit a083b0c -34.3 ps at SS, 75 endpoints, open in ``signoff/pending`` (``runs/full_signoff.rst``)
    * - R14
      - Twelve runs that each build a volume at one cell a cycle spend 840,000 cycles before any traffic, repeated on two netlists from four starts and by every mutant.
      - moderate

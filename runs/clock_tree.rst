@@ -321,3 +321,43 @@ drives 44 leaf gates (122 fF, 104 ps of slew), where the upper levels split
 the dense west half by extent. Without repair, one macro (``g_bank[4]``) had
 4.8 ps of hold at FF against 5 ps; the tree stage's hold repair covers the
 macro inputs.
+
+Global routing of the tree of commit 2e9a047
+--------------------------------------------
+
+The stage (``make flow-grt``, 8 threads) took 2,859 s: no overflow, 26.8% of
+the tracks, 1,743,509 um of wire; repair_design inserted 991 buffers on 426
+nets; setup repair took the worst slack from -166.5 ps (a voxel macro's
+``wd_in``) to +0.03 ps, and hold repair inserted 970 buffers. With the
+global routes' parasitics (both corners in one session), setup at SS and hold
+at FF are met: worst +0.03 ps and +7.5 ps, no violating endpoint.
+
+``make clock-check CHECK_PARASITICS=global_route`` (nominal):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` insertion, least to largest
+     - skew
+     - ``ring_clk`` insertion and skew
+   * - SS
+     - 332.3 to 431.1 ps, OPEN
+     - 98.9 ps, FAIL
+     - 148.0 and 25.7 ps
+   * - TT
+     - 259.0 to 338.7 ps, PASS
+     - 79.8 ps, PASS
+     - 110.6 and 20.0 ps
+   * - FF
+     - 221.9 to 297.4 ps, PASS
+     - 75.4 ps, PASS
+     - 92.2 and 17.5 ps
+
+Routing moved the largest insertion at SS by 2 ps (429.3 to 431.1) and the
+skew by 11 ps (88.3 to 98.9), where it had added 130 and 156 ps to the tree
+of commit a083b0c. No leaf net ran late. Two macros missed the rule's 5 ps of
+setup at SS (``g_dist_bank[1]`` +0.4 ps, ``g_bank[0]`` +2.6 ps), because the
+flow repaired setup to zero slack: the flow's constraints now derate the
+macro's checks by 10% (commit 0232a19), which moves that slack by exactly
+5.0 ps (+0.4 to -4.6 ps on ``addr_in[4]``).
