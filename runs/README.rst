@@ -132,6 +132,26 @@ column.
      - not routed
      - 21,032 um2 cells, 52.03%
      - ``scan_chains.rst``
+   * - structured clock tree trials
+     - frozen RTL, placement of commit 1d01413 and of commit fdc7de3
+     - clock tree, without repair
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - as the placements
+     - ``clock_tree.rst``
+   * - structured tree, commit 2e9a047
+     - frozen RTL with 21 scan ports
+     - global routing
+     - +0.03 ps (flow, global routes)
+     - 0 ps
+     - +7.5 ps at FF (flow, global routes)
+     - none, 26.8% of the tracks
+     - not routed
+     - 6,414 hold buffers at the tree, 970 at global routing
+     - ``clock_tree.rst``
 
 The stub has the real port list and twelve macros with a little logic. Its
 figures tested the flow, not the design. ``check_floorplan.rst`` records the
