@@ -312,6 +312,10 @@ parasitics):
      - 271.8 to 319.3 ps, 47.5 ps
      - 235.6 to 276.2 ps, 40.6 ps
 
+Splitting every level at the median instead (all six, same tap and macro
+tap) gave 336.5 to 414.5 ps and 78.0 ps of skew at SS, 64.1 ps at TT and
+58.1 ps at FF, so the upper levels stay at the middle of the extent.
+
 The median split equalizes the leaf buffers' loads within each quarter of a
 half. Before the tap, the long wire from an H-tree node to a macro clock
 buffer slowed that node by about 30 ps (62.1 ps for the stage against about
