@@ -365,3 +365,49 @@ setup at SS (``g_dist_bank[1]`` +0.4 ps, ``g_bank[0]`` +2.6 ps), because the
 flow repaired setup to zero slack: the flow's constraints now derate the
 macro's checks by 10% (commit 0232a19), which moves that slack by exactly
 5.0 ps (+0.4 to -4.6 ps on ``addr_in[4]``).
+
+Moving each macro tap up the tree until the macro clock leads its earliest
+driving register by 45 ps at SS (a trial on the same placement, not
+committed) gave every macro at least 41 ps of hold at FF, but took one tap up
+to the trunk's branch net, spread the registers over 74.8 ps at SS (from
+63.4), and left the distance macros' inputs at -11.9 to -4.9 ps of setup at
+SS before repair. The flow keeps the tap of commit 2a52390, whose shorter
+lead the hold repair covers.
+
+Global routing of the tree of commit 2a52390
+--------------------------------------------
+
+The stage took 3,270 s at 8 threads (the tree stage 662 s, 5,918 hold
+buffers): repair_design inserted 1,065 buffers on 464 nets and hold repair
+757 buffers. ``make clock-check CHECK_PARASITICS=global_route`` (nominal):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` insertion, least to largest
+     - skew
+     - macro inputs, worst
+   * - SS
+     - 331.9 to 405.2 ps, OPEN against 350
+     - 73.3 ps, PASS
+     - setup -342.3 ps (``g_bank[3]/wd_in[58]``), -212.3 ps (``g_bank[2]``),
+       +3.7 ps (``g_dist_bank[1]``), FAIL
+   * - TT
+     - 259.7 to 317.9 ps, PASS
+     - 58.2 ps, PASS
+     - setup -137.1 ps on the same pin, FAIL
+   * - FF
+     - 222.9 to 276.3 ps, PASS
+     - 53.4 ps, PASS
+     - hold +1.4 ps (``g_bank[6]``), FAIL against 5
+
+The routes leave the tree within 1 ps of its tree-stage insertion and within
+10 ps of its skew at every corner. With the global routes' parasitics the
+flow's timing holds hold at FF (+1.4 ps worst) and setup at SS everywhere but
+two endpoints: ``wd_in[58]`` of two voxel macros, behind one ``AND2x2``
+(``u_voxel_cache/_17838_``) whose net carries 118.2 fF at 498 ps of slew and
+costs 893 ps in the next gate. That net left the stage's repair unbuffered.
+It is the first thing to read in the next run; the routed ECO repairs slew
+and capacitance on the extracted database. The setup of +3.7 ps on
+``g_dist_bank[1]`` predates the macro check derate of commit 0232a19.
