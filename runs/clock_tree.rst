@@ -408,6 +408,9 @@ flow's timing holds hold at FF (+1.4 ps worst) and setup at SS everywhere but
 two endpoints: ``wd_in[58]`` of two voxel macros, behind one ``AND2x2``
 (``u_voxel_cache/_17838_``) whose net carries 118.2 fF at 498 ps of slew and
 costs 893 ps in the next gate. That net left the stage's repair unbuffered.
-It is the first thing to read in the next run; the routed ECO repairs slew
+Its driver stands at (149.3, 198.9) um and its two loads at (186.9, 196.7)
+and (232.0, 194.3), in the macro row, so its 85 um of Manhattan distance runs
+across the macros, which block M1 to M4, and its global route spans all of
+M1 to M7. It is the first thing to read in the next run; the routed ECO repairs slew
 and capacitance on the extracted database. The setup of +3.7 ps on
 ``g_dist_bank[1]`` predates the macro check derate of commit 0232a19.
