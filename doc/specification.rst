@@ -1085,7 +1085,9 @@ dense west half by extent and leave some quarters far fuller than others.
 ``make clock-check`` on the same tree puts the registers on ``clk`` between
 342.6 and 406.0 ps at SS (63.4 ps of skew), 271.8 and 319.3 ps at TT and
 235.6 and 276.2 ps at FF, nominal. Skew is within 80 ps at every corner and
-insertion within 350 ps at TT and FF, but not at SS. The best figures and
+insertion within 350 ps at TT and FF, but not at SS. With the global routes'
+parasitics the same tree gives 331.9 to 405.2 ps at SS (73.3 ps of skew), so
+routing on M4 to M7 adds little to the estimate. The best figures and
 their cause stand in the project's open items (``runs/clock_tree.rst``).
 
 Macro clocks

@@ -152,6 +152,17 @@ column.
      - not routed
      - 6,414 hold buffers at the tree, 970 at global routing
      - ``clock_tree.rst``
+   * - structured tree, commit 2a52390
+     - frozen RTL with 21 scan ports
+     - global routing
+     - -342.3 ps on two macro inputs behind one unbuffered net (flow, global
+       routes)
+     - -554.5 ps
+     - +1.4 ps at FF (flow, global routes)
+     - none
+     - not routed
+     - 5,918 hold buffers at the tree, 757 at global routing
+     - ``clock_tree.rst``
 
 The stub has the real port list and twelve macros with a little logic. Its
 figures tested the flow, not the design. ``check_floorplan.rst`` records the
