@@ -987,8 +987,10 @@ The tree has five parts, in the order in which the clock passes them.
    taps are fed in parallel. The taps stand at the centres of the west and
    east halves of the leaf gates, split at the middle of their extent.
 3. Below each tap an H-tree of ``BUFx16f`` splits the leaf gates in two at
-   every level, across the longer side at the middle of their extent, until
-   a leaf buffer drives about fourteen leaf gates. Every path holds the same
+   every level, across the longer side at the middle of their extent for the
+   upper levels and at the median for the lowest, until a leaf buffer drives
+   about fourteen leaf gates. The last two splits form one level of four,
+   because their wires are short and a buffer there costs only its own delay. Every path holds the same
    number of buffers, and no delay buffer is added anywhere.
 4. Every register sits behind exactly one clock gate. Before the tree, each
    gate of the RTL is split by location into leaf gates that drive their

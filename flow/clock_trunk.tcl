@@ -120,7 +120,8 @@ foreach side {west east} centre [list $west $east] {
 # Build each half's tree below its tap as an H-tree: a buffer at the centre of the leaf gates drives one buffer in each half of them,
 # down to leaf buffers that drive about fourteen leaf gates each. The upper levels split across the longer side at the middle
 # of the extent, so that sibling branches have mirrored lengths; the three lowest split at the median, so that every leaf buffer
-# drives the same number of gates. Every path holds the same number of buffers, and no delay buffer is added.
+# drives the same number of gates, and the last two of those make one level of four, since their wires are short and a buffer
+# there costs its own delay. Every path holds the same number of buffers, and no delay buffer is added.
 proc tree_node {source sinks depth prefix} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set x [expr {[tcl::mathop::+ {*}[lmap entry $sinks {lindex $entry 1}]] / double([llength $sinks]) / $dbu}]
@@ -135,6 +136,15 @@ proc tree_node {source sinks depth prefix} {
     return
   }
   set number 0
+  if {$depth == 2} {
+    foreach half [split_sinks $sinks 1] {
+      foreach quarter [split_sinks $half 1] {
+        tree_node $net $quarter 0 ${prefix}_$number
+        incr number
+      }
+    }
+    return
+  }
   foreach half [split_sinks $sinks [expr {$depth <= 3}]] {
     tree_node $net $half [expr {$depth - 1}] ${prefix}_$number
     incr number
@@ -179,7 +189,7 @@ foreach group $halves net $tap_nets side {west east} {
 if {$root_net ne $trunk_net && ![llength [$root_net getITerms]] && ![llength [$root_net getBTerms]]} {
   odb::dbNet_destroy $root_net
 }
-utl::info FLW 961 [format "Clock trunk from the pin at (%.1f, %.1f) to the branch at (%.1f, %.1f), taps at (%.1f, %.1f) and (%.1f, %.1f) with %d and %d leaf gates, %d levels of two below each tap, %d clock buffers in all, in place of %d repeaters" \
+utl::info FLW 961 [format "Clock trunk from the pin at (%.1f, %.1f) to the branch at (%.1f, %.1f), taps at (%.1f, %.1f) and (%.1f, %.1f) with %d and %d leaf gates, an H-tree %d splits deep below each tap (the last two as one level of four), %d clock buffers in all, in place of %d repeaters" \
   $pin_x $pin_y {*}$branch {*}$west {*}$east [llength [lindex $halves 0]] [llength [lindex $halves 1]] $tree_depth [llength $::trunk_nets] [llength $repeaters]]
 
 # Give every net of the trunk and the tree above the leaf gates double width and spacing from M4 up, to halve their resistance once routed

@@ -414,3 +414,27 @@ across the macros, which block M1 to M4, and its global route spans all of
 M1 to M7. It is the first thing to read in the next run; the routed ECO repairs slew
 and capacitance on the extracted database. The setup of +3.7 ps on
 ``g_dist_bank[1]`` predates the macro check derate of commit 0232a19.
+
+The last two levels of each H-tree drive wires of a few um, so each of their
+buffers costs only its own 21 to 24 ps. Making them one level of four (194
+buffers in place of 258, same placement, tree stage without repair) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` insertion, least to largest
+     - skew
+   * - SS
+     - 329.3 to 393.0 ps (406.0 before)
+     - 63.7 ps
+   * - TT
+     - 261.0 to 309.0 ps
+     - 47.9 ps
+   * - FF
+     - 226.0 to 267.2 ps
+     - 41.2 ps
+
+The flow takes it (the commit after 2a52390's records). Before repair, six
+macro inputs missed the rule's hold at FF on that tree; the tree stage's hold
+repair works to 10 ps on them.
