@@ -435,6 +435,6 @@ buffers in place of 258, same placement, tree stage without repair) gave:
      - 226.0 to 267.2 ps
      - 41.2 ps
 
-The flow takes it (the commit after 2a52390's records). Before repair, six
+The flow takes it (commit f6eb327). Before repair, six
 macro inputs missed the rule's hold at FF on that tree; the tree stage's hold
 repair works to 10 ps on them.
