@@ -438,3 +438,11 @@ buffers in place of 258, same placement, tree stage without repair) gave:
 The flow takes it (commit f6eb327). Before repair, six
 macro inputs missed the rule's hold at FF on that tree; the tree stage's hold
 repair works to 10 ps on them.
+
+On the placement of commit f6eb327 (the flow's constraints with the macro
+check derate), the full tree stage took 570 s: 1,835 leaf gates, 6,086 hold
+buffers, setup +1.25 ps and hold +9.25 ps after repair (flow estimate).
+``make clock-check``, placement parasitics, nominal: 330.9 to 396.3 ps and
+65.4 ps of skew at SS, 262.0 to 311.9 ps and 49.9 ps at TT, 226.9 to 270.8 ps
+and 44.0 ps at FF; every macro input passes the rule (worst setup +6.2 ps at
+SS, worst hold +9.6 ps at FF).
