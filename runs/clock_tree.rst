@@ -446,3 +446,11 @@ buffers, setup +1.25 ps and hold +9.25 ps after repair (flow estimate).
 65.4 ps of skew at SS, 262.0 to 311.9 ps and 49.9 ps at TT, 226.9 to 270.8 ps
 and 44.0 ps at FF; every macro input passes the rule (worst setup +6.2 ps at
 SS, worst hold +9.6 ps at FF).
+
+Its global routing took 3,262 s (769 hold buffers, no overflow, 27.1% of the
+tracks, 1,761,806 um). ``make clock-check CHECK_PARASITICS=global_route`` at
+SS and FF (TT not run): 311.0 to 401.4 ps and 90.4 ps of skew at SS, against
+73.3 ps on the routes of commit 2a52390's tree, and 208.4 to 279.0 ps and
+70.6 ps at FF. Every macro input meets the rule's setup at SS; at FF two
+voxel macros have 2.7 and 4.8 ps of hold (``g_bank[2]``, ``g_bank[6]``),
+against 5 ps. Why the skew rose on these routes has not been read.
