@@ -17,6 +17,7 @@ help:
 	@echo "make flow-picture    runs/samoa_rce_placed.png from the placed database"
 	@echo "make flow-grt        global routing; flow-route (stepped detailed routing), flow-eco (the routed ECO and fill) and flow-final go on to GDS"
 	@echo "make signoff         the whole flow to GDS, signoff run on it and every own check, however dirty"
+	@echo "make release         signoff run --release on the final database that make signoff left"
 	@echo "make views           hand-off views from the final database: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode"
 	@echo "make clock-check     insertion delay, skew and setup and hold at the macro inputs at SS, TT and FF; slvt-check, util-check alike"
 	@echo "make scan-flush      a pattern through every scan chain of a netlist; reset-xcheck, the four-state reset check"
