@@ -988,10 +988,14 @@ The tree has five parts, in the order in which the clock passes them.
    east halves of the leaf gates, split at the middle of their extent.
 3. Below each tap an H-tree of ``BUFx16f`` splits the leaf gates in two at
    every level, across the longer side at the middle of their extent for the
-   upper levels and at the median for the lowest, until a leaf buffer drives
-   about fourteen leaf gates. The last two splits form one level of four,
-   because their wires are short and a buffer there costs only its own delay. Every path holds the same
-   number of buffers, and no delay buffer is added anywhere.
+   upper levels and at the median for the lowest, six levels deep, for
+   about fourteen leaf gates a leaf buffer on average. The last two splits
+   form one level of four, because their wires are short and a buffer there
+   costs only its own delay. At that level each quarter is cut further at
+   the median into parts of about fourteen leaf gates and at most 30 um of
+   half perimeter, each with a leaf buffer of its own, since the splits by
+   extent above leave dense quarters fuller than others. Every path holds the same number of buffers, and no delay
+   buffer is added anywhere.
 4. Every register sits behind exactly one clock gate. Before the tree, each
    gate of the RTL is split by location into leaf gates that drive their
    registers directly, each placed at the centre of its registers. A group is
@@ -1006,7 +1010,10 @@ The tree has five parts, in the order in which the clock passes them.
 5. Each leaf net runs from its gate to at most 32 registers within 30 um.
 
 Every net of the trunk and the H-trees carries a non-default rule of double
-width and spacing, and every clock net is routed on M4 to M7. The tree is
+spacing, and every clock net is routed on M4 to M7. The rule keeps the
+layers' own width: M4 and M5 allow only 0.024 um, 0.12 um and wider steps,
+and a doubled width of 0.048 um left violations at the vias that the router
+could not repair (``runs/detailed_routing.rst``). The tree is
 estimated with M5's resistance (19.3 ohm/um) and capacitance (0.17 fF/um).
 After the tree the clock cells are fixed in place, the scan chains are
 reordered by leaf gate, the constraints are read again so that port budgets

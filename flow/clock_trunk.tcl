@@ -121,7 +121,10 @@ foreach side {west east} centre [list $west $east] {
 # down to leaf buffers that drive about fourteen leaf gates each. The upper levels split across the longer side at the middle
 # of the extent, so that sibling branches have mirrored lengths; the three lowest split at the median, so that every leaf buffer
 # drives the same number of gates, and the last two of those make one level of four, since their wires are short and a buffer
-# there costs its own delay. Every path holds the same number of buffers, and no delay buffer is added.
+# there costs its own delay. At that level each quarter is cut further, at the median, into parts of about fourteen leaf gates
+# and at most 30 um of half perimeter, each with a leaf buffer of its own: the upper splits by extent left dense quarters of the
+# west half with 45 leaf gates on one leaf buffer, whose gates then arrived over 40 ps on the global routes, and a quarter of
+# the fill staging gates spread across 50 um around a macro. Every path holds the same number of buffers, and no delay buffer is added.
 proc tree_node {source sinks depth prefix} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set x [expr {[tcl::mathop::+ {*}[lmap entry $sinks {lindex $entry 1}]] / double([llength $sinks]) / $dbu}]
@@ -139,8 +142,11 @@ proc tree_node {source sinks depth prefix} {
   if {$depth == 2} {
     foreach half [split_sinks $sinks 1] {
       foreach quarter [split_sinks $half 1] {
-        tree_node $net $quarter 0 ${prefix}_$number
-        incr number
+        set parts [expr {min([llength $quarter], max(1, int(round([llength $quarter] / double($::leaf_gates_per_buffer))), int(ceil([half_perimeter $quarter] / $::leaf_span))))}]
+        foreach part [split_parts $quarter $parts] {
+          tree_node $net $part 0 ${prefix}_$number
+          incr number
+        }
       }
     }
     return
@@ -149,6 +155,28 @@ proc tree_node {source sinks depth prefix} {
     tree_node $net $half [expr {$depth - 1}] ${prefix}_$number
     incr number
   }
+}
+
+# Half-perimeter of a group's bounding box, in um
+proc half_perimeter {sinks} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs [lmap entry $sinks {lindex $entry 1}]
+  set ys [lmap entry $sinks {lindex $entry 2}]
+  return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+}
+
+# Cut a group into a number of parts of equal count, halving across the longer side
+proc split_parts {sinks parts} {
+  if {$parts <= 1 || [llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set xs [lmap entry $sinks {lindex $entry 1}]
+  set ys [lmap entry $sinks {lindex $entry 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set low_parts [expr {$parts / 2}]
+  set cut [expr {int(round([llength $sorted] * double($low_parts) / $parts))}]
+  return [concat [split_parts [lrange $sorted 0 [expr {$cut - 1}]] $low_parts] [split_parts [lrange $sorted $cut end] [expr {$parts - $low_parts}]]]
 }
 
 proc split_sinks {sinks {by_count 0}} {
@@ -180,20 +208,23 @@ proc split_sinks {sinks {by_count 0}} {
   return [list $low $high]
 }
 
-set leaf_gates_per_buffer 14
+set ::leaf_gates_per_buffer 14
+set ::leaf_span 30.0
 set largest [tcl::mathfunc::max {*}[lmap group $halves {llength $group}]]
-set tree_depth [expr {max(0, int(round(log(double($largest) / $leaf_gates_per_buffer) / log(2.0))))}]
+set tree_depth [expr {max(0, int(round(log(double($largest) / $::leaf_gates_per_buffer) / log(2.0))))}]
 foreach group $halves net $tap_nets side {west east} {
   tree_node $net $group $tree_depth clk_tap_$side
 }
 if {$root_net ne $trunk_net && ![llength [$root_net getITerms]] && ![llength [$root_net getBTerms]]} {
   odb::dbNet_destroy $root_net
 }
-utl::info FLW 961 [format "Clock trunk from the pin at (%.1f, %.1f) to the branch at (%.1f, %.1f), taps at (%.1f, %.1f) and (%.1f, %.1f) with %d and %d leaf gates, an H-tree %d splits deep below each tap (the last two as one level of four), %d clock buffers in all, in place of %d repeaters" \
+utl::info FLW 961 [format "Clock trunk from the pin at (%.1f, %.1f) to the branch at (%.1f, %.1f), taps at (%.1f, %.1f) and (%.1f, %.1f) with %d and %d leaf gates, an H-tree %d splits deep below each tap (the last two as one level of four or more), %d clock buffers in all, in place of %d repeaters" \
   $pin_x $pin_y {*}$branch {*}$west {*}$east [llength [lindex $halves 0]] [llength [lindex $halves 1]] $tree_depth [llength $::trunk_nets] [llength $repeaters]]
 
-# Give every net of the trunk and the tree above the leaf gates double width and spacing from M4 up, to halve their resistance once routed
-create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+# Give every net of the trunk and the tree above the leaf gates double spacing from M4 up, against coupling. The width stays the
+# layers' own: M4 and M5 allow only 0.024, 0.12 um and wider steps (their width tables), and the doubled 0.048 um wires of the earlier
+# rule left 342 rect-only violations on the tree's nets at M4 to M6 that detailed routing could not repair (runs/detailed_routing.rst)
+create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *1}
 foreach trunk $::trunk_nets {
   assign_ndr -ndr clock_trunk -net [$trunk getName]
 }
