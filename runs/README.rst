@@ -163,6 +163,28 @@ column.
      - not routed
      - 5,918 hold buffers at the tree, 757 at global routing
      - ``clock_tree.rst``
+   * - structured tree, commit f6eb327
+     - frozen RTL with 21 scan ports
+     - detailed routing, stopped in pass 17
+     - +0.67 ps (flow, global routes)
+     - 0 ps
+     - +10.0 ps (flow, global routes); +2.7 ps on a voxel macro input at FF
+       in ``make clock-check``
+     - none, 27.1% of the tracks
+     - 340 router violations left, 342 rect-only on the H-tree's doubled
+       width at pass 15
+     - 6,086 hold buffers at the tree, 769 at global routing
+     - ``clock_tree.rst``, ``detailed_routing.rst``
+   * - leaf buffers by count and span, tree stage without repair
+     - frozen RTL with 21 scan ports
+     - global routing, no repair
+     - not read (no repair)
+     - not read
+     - not read
+     - not read
+     - not routed
+     - 286 clock buffers; skew 70.9 ps at SS on the global routes
+     - ``clock_tree.rst``
 
 The stub has the real port list and twelve macros with a little logic. Its
 figures tested the flow, not the design. ``check_floorplan.rst`` records the

@@ -453,4 +453,77 @@ SS and FF (TT not run): 311.0 to 401.4 ps and 90.4 ps of skew at SS, against
 73.3 ps on the routes of commit 2a52390's tree, and 208.4 to 279.0 ps and
 70.6 ps at FF. Every macro input meets the rule's setup at SS; at FF two
 voxel macros have 2.7 and 4.8 ps of hold (``g_bank[2]``, ``g_bank[6]``),
-against 5 ps. Why the skew rose on these routes has not been read.
+against 5 ps. Why the skew rose on these routes is read in the next section.
+
+Leaf buffers by count and span
+------------------------------
+
+On the global routes of commit f6eb327's tree, the skew at SS rose from the
+tree stage's 65.4 ps to 90.4 ps. A report of every leaf gate's clock
+arrival at SS on that database (func SDC with its 5% late derate, global
+routes' parasitics; a scratch script, not in the project) showed where: the
+leaf buffers of the dense west half drive 40 to 45 leaf gates each, those of
+the east half 8 to 14, and the gates on one such net arrive over a wide
+range. The widest, ``clk_tap_west_0_0_1_1_3``, drives 45 leaf gates that
+arrive between 331.6 and 371.8 ps, and its gates' registers are the latest
+of the tree (421.4 ps with the derate). Across the tree the gates arrive a
+median 13.9 ps earlier on the routes than on the estimate, while these long
+leaf-buffer nets grow slower.
+
+Two changes to the lowest H-tree level were tried on the placed database of
+the same run, each at the tree stage without repair (ORFS ``do-4_1_cts`` with
+the flow's scripts, its repair left out, four threads) and then globally
+routed with the platform's settings and ``flow/route_layers.tcl``, without
+repair:
+
+1. Count: each quarter of the level of four is cut at the median into parts
+   of about fourteen leaf gates, each with its own leaf buffer. 241 clock
+   buffers in place of 194.
+2. Count and span: as 1, and a part is also cut until its leaf gates lie
+   within 30 um of half perimeter. 286 clock buffers. In the first trial
+   the latest registers hung on one leaf buffer whose eight gates spread
+   from x = 190 to 231 um around a macro of the north row.
+
+Arrivals on ``clk`` at SS from the same arrival report (with the derate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - tree stage, placement parasitics
+     - global routes
+   * - commit f6eb327 (tree stage with repair)
+     - 347.5 to 416.1 ps, 68.6 ps
+     - 326.5 to 421.4 ps, 94.9 ps
+   * - 1, count
+     - 347.5 to 397.0 ps, 49.5 ps
+     - 329.4 to 409.5 ps, 80.1 ps
+   * - 2, count and span
+     - 347.5 to 396.1 ps, 48.6 ps
+     - 329.4 to 403.8 ps, 74.5 ps
+
+``make clock-check CHECK_PARASITICS=global_route`` (nominal) on the global
+routes of change 2, against those of commit f6eb327:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - change 2
+     - commit f6eb327
+   * - SS
+     - 313.7 to 384.6 ps, skew 70.9 ps
+     - 311.0 to 401.4 ps, skew 90.4 ps
+   * - TT
+     - 245.0 to 305.1 ps, skew 60.2 ps
+     - not run
+   * - FF
+     - 210.0 to 264.4 ps, skew 54.4 ps
+     - 208.4 to 279.0 ps, skew 70.6 ps
+
+Skew passes at every corner and the latest register at SS comes 16.8 ps
+earlier; insertion at SS still misses 350 ps. The macro inputs fail in this
+trial (setup down to -525.7 ps on ``g_bank[4]``), since it ran no repair at
+all; the flow's tree stage repairs them. The flow takes change 2 (commit
+a8fd78f), with the non-default rule of double spacing only
+(``runs/detailed_routing.rst``). No detailed route of it has run yet.

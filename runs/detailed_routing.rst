@@ -118,3 +118,43 @@ the detailed router had already wired. There is no filled database, no GDS
 and no sign-off report from this run yet. The next step is to repair on the
 extracted parasitics without the incremental global routing, then drop the
 touched wires and route them again.
+
+Tree of commit f6eb327, stopped
+-------------------------------
+
+``make signoff NUM_CORES=12`` (commit 4d9d25d, the flow of commit f6eb327)
+took the cached global-routing database to detailed routing. The stepped
+schedule left these violations, from the router's log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - window
+     - violations left
+   * - 0 to 2, all nets
+     - 14
+     - 54,142, 14,062, 12,686
+   * - 3, repair
+     - 14
+     - 1,534
+   * - 4 to 16, repair
+     - 7
+     - 844, 642, 568, 527, 468, 424, 398, 379, 370, 358, 352, 343, 340
+
+The router's report after pass 15 (``5_route_drc.rpt-15.rpt``) held 342
+rect-only violations and one metal spacing. Every rect-only violation lies
+on a net of the H-trees (``clk_tap_*``): 219 on M4, 120 on M5 and 3 on M6,
+each a sliver of about 0.024 x 0.03 um at a via. Those nets carried the
+flow's non-default rule of double width and spacing. The technology LEF
+gives M4 and M5 a width table of 0.024, 0.12, 0.216 um and on, and a
+rect-only rule, so a 0.048 um wire is no legal width there, and its joins
+with the vias' 0.024 um enclosures are not rectangles. The count fell by
+about ten a pass and would not reach zero within the 65 passes, so the run
+was stopped after 2 h 19 min (peak 34.9 GB) in pass 17, with no routed
+database.
+
+The rule now doubles the spacing only and keeps the layers' own width
+(``flow/clock_trunk.tcl``). The same change reruns the tree stage, which
+also takes the leaf-buffer split of ``runs/clock_tree.rst`` (Leaf buffers
+by count and span).
