@@ -185,6 +185,16 @@ column.
      - not routed
      - 286 clock buffers; skew 70.9 ps at SS on the global routes
      - ``clock_tree.rst``
+   * - tree of commit a8fd78f
+     - frozen RTL with 21 scan ports
+     - detailed routing, no violation after 8 passes
+     - +0.17 ps (flow, global routes)
+     - 0 ps
+     - +10.0 ps (flow, global routes)
+     - none, 27.19% of the tracks
+     - 0 router violations
+     - 5,136 hold buffers at the tree, 487 at global routing
+     - ``clock_tree.rst``
 
 The stub has the real port list and twelve macros with a little logic. Its
 figures tested the flow, not the design. ``check_floorplan.rst`` records the

@@ -527,3 +527,41 @@ trial (setup down to -525.7 ps on ``g_bank[4]``), since it ran no repair at
 all; the flow's tree stage repairs them. The flow takes change 2 (commit
 a8fd78f), with the non-default rule of double spacing only
 (``runs/detailed_routing.rst``). No detailed route of it has run yet.
+
+The tree of commit a8fd78f
+--------------------------
+
+``make flow-grt NUM_CORES=12`` on commit a8fd78f (the placement of commit
+f6eb327 is unchanged): the tree stage took 590 s, 286 clock buffers, 5,136
+hold buffers (6,086 before), setup +3.73 ps and hold +9.94 ps after repair
+(flow estimate). Global routing took 2,584 s: no overflow, 27.19% of the
+tracks, 1,764,319 um, 487 hold buffers (769 before), setup +0.17 ps and hold
++10.0 ps (flow). ``make clock-check CHECK_PARASITICS=global_route``, nominal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` insertion, least to largest
+     - skew
+   * - SS
+     - 353.2 to 417.4 ps, OPEN against 350
+     - 64.1 ps
+   * - TT
+     - 283.7 to 339.6 ps
+     - 55.9 ps
+   * - FF
+     - 248.5 to 301.0 ps
+     - 52.5 ps
+
+Every macro input meets the rule at SS, TT and FF (least setup 12.5 ps at
+SS, least hold 10.1 ps at FF). Skew improves on the trial, but every
+arrival is about 35 ps later than in change 2 above, whose tree nets had
+the doubled width: the single width doubles the tree wires' resistance in
+the estimate. Insertion at SS therefore rises from 384.6 to 417.4 ps, and
+TT is 10 ps inside the cap. A legal wider rule (0.12 um on M4 and M5, or
+the trunk and upper levels on M6 and M7 only) is not yet tried.
+
+Detailed routing of this database (``make flow-route NUM_CORES=12``)
+ended after 8 passes with no violation, in 5,633 s at a peak of 34.2 GB.
+The ECO, fill, GDS and sign-off have not run on it.
