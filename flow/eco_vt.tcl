@@ -1,21 +1,22 @@
 # Samoa-RCE engineering change by threshold voltage on the routed database
 #
 # Mends the last slew, capacitance, setup and hold misses without moving a cell
-# or a wire. In the
-# kit's cell LEFs each of the 212 cells of both flavours has the same outline,
-# pins and obstructions in LVT and SLVT but for the threshold-voltage layers,
-# so a swap between the flavours needs no placement or routing, only a new
-# GDS. The drivers of pins over the slew or capacitance limit take SLVT
+# or a wire. In the kit's cell LEFs each of the 212 cells has the same outline,
+# pins and obstructions in LVT, SLVT and RVT but for the threshold-voltage
+# layers, so a swap between the flavours needs no placement or routing, only a
+# new GDS. The drivers of pins over the slew or capacitance limit take SLVT
 # first. Setup misses at SS take SLVT cells on their data paths, a round at a
 # time; a swap of the round that pushes a hold path at SS or FF below where it
 # stood is undone. Hold misses at FF and SS then give SLVT cells on their data
-# paths back to LVT where the setup slack through the cell leaves room. Clock
+# paths back to LVT where the setup slack through the cell leaves room, and
+# hold misses left after that make the cells on their paths one flavour
+# slower, down to the kit's RVT, which has the same footprints again. Clock
 # cells, clock gates and macros are left alone.
 #
 # Inputs (environment): ECO_IN, ECO_OUT, ECO_SDC, ECO_SLOW_LIBS, ECO_FAST_LIBS,
 # ECO_REPORTS, FLOW_HOME, ECO_SPEF (the routed database's parasitics, from
 # flow/eco_extract.tcl, read for both corners); ECO_SETUP_MARGIN
-# and ECO_HOLD_MARGIN in ps (default 2 and 2).
+# and ECO_HOLD_MARGIN in ps (default 2 and 2), ECO_RVT_HOLD_MARGIN in ps (default 7).
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set ::env(PLATFORM_DIR) $platform
@@ -31,6 +32,10 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 2.0}]
 
 read_db $::env(ECO_IN)
+# The kit's RVT cells for the hold rounds, whose LEF the flow's stages before this one do not read
+if {[[ord::get_db] findMaster INVx1_ASAP7_75t_R] eq "NULL"} {
+  read_lef -library $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+}
 define_corners SS FF
 foreach lib $::env(ECO_SLOW_LIBS) { read_liberty -corner SS $lib }
 foreach lib $::env(ECO_FAST_LIBS) { read_liberty -corner FF $lib }
@@ -56,16 +61,12 @@ slack_summary before
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# The other flavour of a master, or "" where the kit has none in the database
+# The master of another flavour (SL, L or R) with the same cell, or "" where the kit has none in the database
 proc twin {master_name to} {
-  if {$to eq "SL" && [regexp {^(.*)_ASAP7_75t_L$} $master_name -> base]} {
-    set name ${base}_ASAP7_75t_SL
-  } elseif {$to eq "L" && [regexp {^(.*)_ASAP7_75t_SL$} $master_name -> base]} {
-    set name ${base}_ASAP7_75t_L
-  } else {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master_name -> base from] || $from eq $to} {
     return ""
   }
-  set master [[ord::get_db] findMaster $name]
+  set master [[ord::get_db] findMaster ${base}_ASAP7_75t_$to]
   if {$master eq "NULL"} {
     return ""
   }
@@ -189,6 +190,7 @@ for {set round 1} {$round <= 12} {incr round} {
       }
     }
   }
+  sta::delays_invalid
   note "setup round $round: [llength $paths] endpoints under $setup_margin ps at SS, $count cells to SLVT, setup WNS at SS now [format %.1f [worst max SS]] ps"
   if {!$count} break
   # Undo the round's swaps on any hold path that they pushed under its floor
@@ -203,6 +205,7 @@ for {set round 1} {$round <= 12} {incr round} {
       }
     }
     if {$undone} {
+      sta::delays_invalid
       note "  $undone of the round's swaps undone for hold at $corner"
     }
   }
@@ -232,20 +235,115 @@ foreach corner {FF SS} {
     foreach inst [lsort -unique $candidates] {
       incr count [swap $inst L]
     }
+    sta::delays_invalid
     note "hold round $round at $corner: [llength $paths] endpoints under $hold_margin ps, $count cells to LVT, hold WNS at $corner now [format %.1f [worst min $corner]] ps"
     if {!$count} break
   }
 }
 
+# Hold still under its margin at FF or SS: the cells on the failing paths take the next slower flavour, SLVT cells
+# LVT and LVT cells the kit's RVT, whose cells have the same outline, pins and obstructions as LVT's but for the
+# threshold-voltage layers. Launching flip-flops count, since their clock-to-output grows; clock gates and latches
+# do not. A swap stands only where the setup slack through the cell at SS stays over the setup margin and the
+# cell's output keeps within its slew and capacitance limits. The margin here is the own macro rule's 5 ps at the
+# macro inputs with 2 ps for the difference between this session's timing and sign-off's.
+set rvt_margin [expr {[info exists ::env(ECO_RVT_HOLD_MARGIN)] ? $::env(ECO_RVT_HOLD_MARGIN) : 7.0}]
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return ""
+}
+set limits_before [llength [limit_violators]]
+set kept_back [dict create]
+foreach corner {FF SS} {
+  for {set round 1} {$round <= 6} {incr round} {
+    set paths [endpoints_below min $corner $rvt_margin 400]
+    if {![llength $paths]} break
+    set candidates {}
+    foreach cells [cells_of_paths $paths] {
+      foreach inst $cells {
+        set master_name [[$inst getMaster] getName]
+        if {([[$inst getMaster] isSequential] && ![regexp {^(SDF|DFF)} $master_name]) || [string match *_R $master_name] || [dict exists $kept_back [$inst getName]]} continue
+        lappend candidates $inst
+      }
+    }
+    set swapped {}
+    foreach inst [lsort -unique $candidates] {
+      set from [expr {[string match *_SL [[$inst getMaster] getName]] ? "SL" : "L"}]
+      if {[output_pin $inst] ne "" && [swap $inst [expr {$from eq "SL" ? "L" : "R"}]]} {
+        lappend swapped [list $inst $from]
+      }
+    }
+    if {![llength $swapped]} {
+      note "RVT round $round at $corner: [llength $paths] endpoints under $rvt_margin ps, no SLVT or LVT logic cell left on them"
+      break
+    }
+    # Swap the round as a whole and recompute every delay before reading the slack through the cells: in this OpenROAD,
+    # reading a pin's slack between single swaps left the timing graph stale (setup at SS read -1,183.3 ps after the
+    # round, where a fresh session and a full recomputation read +3.5 ps)
+    sta::delays_invalid
+    set refused 0
+    foreach entry $swapped {
+      lassign $entry inst from
+      set room [get_property [output_pin $inst] slack_max]
+      if {$room eq "" || $room < $setup_margin} {
+        swap $inst $from
+        dict set kept_back [$inst getName] 1
+        incr refused
+      }
+    }
+    sta::delays_invalid
+    set count [expr {[llength $swapped] - $refused}]
+    set round_from [dict create]
+    foreach entry $swapped {
+      lassign $entry inst from
+      if {![string match *_$from [[$inst getMaster] getName]]} {
+        dict set round_from [$inst getName] $from
+      }
+    }
+    # Give back any swap whose output now breaks a slew or capacitance limit
+    set undone 0
+    foreach name [limit_violators] {
+      set pin [get_pins -quiet [string map {"\[" "\\\[" "\]" "\\\]"} $name]]
+      if {![llength $pin]} continue
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if {$inst ne "NULL" && [dict exists $round_from [$inst getName]]} {
+          swap $inst [dict get $round_from [$inst getName]]
+          dict unset round_from [$inst getName]
+          dict set kept_back [$inst getName] 1
+          incr undone
+          incr count -1
+        }
+      }
+    }
+    sta::delays_invalid
+    note "RVT round $round at $corner: [llength $paths] endpoints under $rvt_margin ps, $count cells one flavour slower, $refused refused for setup, $undone given back for slew or capacitance, hold WNS at $corner now [format %.1f [worst min $corner]] ps"
+    if {$count <= 0} break
+  }
+}
+note "limits: $limits_before pins over the slew or capacitance limit before the RVT rounds, [llength [limit_violators]] after"
+
+sta::delays_invalid
 slack_summary after
 set to_slvt 0
 set to_lvt 0
+set to_rvt 0
 dict for {name from} $original {
   set now [[[$block findInst $name] getMaster] getName]
   if {$now eq $from} continue
-  if {[string match *_SL $now]} { incr to_slvt } else { incr to_lvt }
+  if {[string match *_SL $now]} {
+    incr to_slvt
+  } elseif {[string match *_R $now]} {
+    incr to_rvt
+  } else {
+    incr to_lvt
+  }
 }
-note "cells changed: $to_slvt to SLVT, $to_lvt to LVT"
+note "cells changed: $to_slvt to SLVT, $to_lvt to LVT, $to_rvt to RVT"
 foreach corner {SS FF} {
   foreach kind {max min} {
     foreach path [endpoints_below $kind $corner 0 20] {

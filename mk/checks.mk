@@ -2,7 +2,7 @@
 
 CHECK_WORK = build/checks
 CHECK_CORNERS = SS TT FF
-CHECK_SEQ_LIBS = $(foreach flavour,LVT SLVT,$(foreach corner,$(CHECK_CORNERS),$(FLOW_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
+CHECK_SEQ_LIBS = $(foreach flavour,LVT SLVT RVT,$(foreach corner,$(CHECK_CORNERS),$(FLOW_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
 CLOCK_CHECK_DB ?= $(FLOW_RESULTS)/4_cts.odb
 PLACED_CHECK_DB ?= $(FLOW_RESULTS)/3_place.odb
 SLVT_CHECK_DB ?= $(PLACED_CHECK_DB)

@@ -19,12 +19,16 @@ orfs_with = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 ORFS = $(call orfs_with,flow/config.mk)
 # The route and final stages read the routing settings on top
 ORFS_ROUTE = $(call orfs_with,flow/config_route.mk)
+# The ECO and the finishing stages read the RVT cells' views on top (flow/config_final.mk)
+ORFS_FINAL = $(call orfs_with,flow/config_final.mk)
 STAGE = scripts/flow_stage.sh
 
 # Mend the kit's flop libraries as sign-off does: the clock gate's falling-only arc carries a condition that, with the enable tied high,
 # disables the rising arc too, and every register behind an always-enabled gate would go untimed in the flow
 FLOW_LIB_DIR = $(FLOW_WORK)/lib
 FLOW_SEQ_LIBS = $(foreach flavour,LVT SLVT,$(foreach corner,SS FF,$(FLOW_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
+# The RVT flop libraries, for the registers that the threshold-voltage ECO's hold rounds slow, mended alike
+FLOW_RVT_SEQ_LIBS = $(foreach corner,SS TT FF,$(FLOW_LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(corner)_nldm_220123.lib)
 
 $(FLOW_LIB_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 	mkdir -p $(@D)
@@ -77,13 +81,13 @@ ECO_ENV = ECO_SDC=$(FLOW_RESULTS)/5_1_grt.sdc ECO_SLOW_LIBS="$(call flow_corner_
   ECO_REPORTS=$(FLOW_WORK)/eco
 FLOW_ECO ?= vt
 ifeq ($(FLOW_ECO),vt)
-flow-eco: flow-route
-	$(STAGE) eco $(FLOW_STAMPS) route $(FLOW_RESULTS)/5_route.odb flow/eco_extract.tcl flow/eco_vt.tcl flow/setup.tcl flow/config_route.mk -- \
+flow-eco: flow-route $(FLOW_RVT_SEQ_LIBS)
+	$(STAGE) eco $(FLOW_STAMPS) route $(FLOW_RESULTS)/5_route.odb flow/eco_extract.tcl flow/eco_vt.tcl flow/setup.tcl flow/config_final.mk -- \
 	  sh -c 'mkdir -p $(FLOW_WORK)/eco && ECO_IN=$(FLOW_RESULTS)/5_2_route_drt.odb ECO_SPEF=$(FLOW_WORK)/eco/eco_vt.spef \
 	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco_extract.tcl && \
 	    ECO_IN=$(FLOW_RESULTS)/5_2_route_drt.odb ECO_OUT=$(FLOW_RESULTS)/5_2_route.odb ECO_SPEF=$(FLOW_WORK)/eco/eco_vt.spef $(ECO_ENV) \
 	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco_vt.tcl && \
-	    $(ORFS_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc'
+	    $(ORFS_FINAL) do-5_3_fillcell do-5_route do-5_route.sdc'
 else ifeq ($(FLOW_ECO),route)
 flow-eco: flow-route
 	$(STAGE) eco $(FLOW_STAMPS) route $(FLOW_RESULTS)/5_route.odb flow/eco.tcl flow/eco_route.tcl flow/route_steps.tcl flow/config_route.mk -- \
@@ -100,9 +104,9 @@ flow-eco: flow-route
 	  sh -c 'cp $(FLOW_RESULTS)/5_2_route_drt.odb $(FLOW_RESULTS)/5_2_route.odb && $(ORFS_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc'
 endif
 
-flow-final: flow-eco
-	$(STAGE) final $(FLOW_STAMPS) eco $(FLOW_RESULTS)/6_final.gds -- \
-	  $(ORFS_ROUTE) do-finish do-gds
+flow-final: flow-eco $(FLOW_RVT_SEQ_LIBS)
+	$(STAGE) final $(FLOW_STAMPS) eco $(FLOW_RESULTS)/6_final.gds flow/config_final.mk -- \
+	  $(ORFS_FINAL) do-finish do-gds
 
 # Count synthesized cells in total and per unit
 flow-count: flow-synth
@@ -129,11 +133,14 @@ flow-picture-final: flow-final
 	  openroad -no_init -no_splash -exit -threads 1 scripts/layout_picture.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_WORK)/final.shapes runs/samoa_rce_final.png
 
-# Report placed timing at both corners
+# A corner's cell libraries, LVT, SLVT and RVT with the mended flop libraries: the SDC's port driver and the
+# threshold-voltage ECO's hold rounds use RVT cells
 FLOW_KIT_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-flow_corner_libs = $(foreach flavour,LVT SLVT,$(foreach part,AO_$(flavour)_$(1)_nldm_211120.lib.gz INVBUF_$(flavour)_$(1)_nldm_220122.lib.gz OA_$(flavour)_$(1)_nldm_211120.lib.gz SIMPLE_$(flavour)_$(1)_nldm_211120.lib.gz,$(FLOW_KIT_LIBS)/asap7sc7p5t_$(part)) $(FLOW_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(1)_nldm_220123.lib) \
-  $(FLOW_KIT_LIBS)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz $(FLOW_KIT_LIBS)/fakeram_256x128.lib
+flow_logic_libs = $(foreach part,AO_$(1)_$(2)_nldm_211120.lib.gz INVBUF_$(1)_$(2)_nldm_220122.lib.gz OA_$(1)_$(2)_nldm_211120.lib.gz SIMPLE_$(1)_$(2)_nldm_211120.lib.gz,$(FLOW_KIT_LIBS)/asap7sc7p5t_$(part))
+flow_corner_libs = $(foreach flavour,LVT SLVT RVT,$(call flow_logic_libs,$(flavour),$(1)) $(FLOW_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(1)_nldm_220123.lib) \
+  $(FLOW_KIT_LIBS)/fakeram_256x128.lib
 
+# Report placed timing at both corners
 flow-timing: flow-place
 	TIMING_DB=$(FLOW_RESULTS)/3_place.odb TIMING_SDC=constraints/samoa_rce_func.sdc \
 	  SLOW_LIBS="$(call flow_corner_libs,SS)" FAST_LIBS="$(call flow_corner_libs,FF)" \

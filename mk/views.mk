@@ -24,7 +24,7 @@ VIEWS_TOLERANCE ?= 1.0
 VIEWS_LIBS_SS ?= $(call flow_corner_libs,SS)
 VIEWS_LIBS_TT ?= $(call flow_corner_libs,TT)
 VIEWS_LIBS_FF ?= $(call flow_corner_libs,FF)
-VIEWS_SEQ_LIBS ?= $(foreach flavour,LVT SLVT,$(foreach corner,$(VIEWS_CORNERS),$(FLOW_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
+VIEWS_SEQ_LIBS ?= $(foreach flavour,LVT SLVT RVT,$(foreach corner,$(VIEWS_CORNERS),$(FLOW_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
 
 # Take the timing models' parasitics from the extracted SPEF, or with VIEWS_PARASITICS=placement estimate them on a database without routing
 VIEWS_PARASITICS ?= spef
