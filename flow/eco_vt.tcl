@@ -244,9 +244,9 @@ foreach corner {FF SS} {
 # Hold still under its margin at FF or SS: the cells on the failing paths take the next slower flavour, SLVT cells
 # LVT and LVT cells the kit's RVT, whose cells have the same outline, pins and obstructions as LVT's but for the
 # threshold-voltage layers. Launching flip-flops count, since their clock-to-output grows; clock gates and latches
-# do not. A swap stands only where the setup slack through the cell at SS stays over the setup margin and the
-# cell's output keeps within its slew and capacitance limits. The margin here is the own macro rule's 5 ps at the
-# macro inputs with 2 ps for the difference between this session's timing and sign-off's.
+# do not. A swap stands only where the setup slack through the cell at SS stays at least the round's margin and
+# the cell's output keeps within its slew and capacitance limits. That margin, for hold and setup alike, is the own
+# macro rule's 5 ps at the macro inputs with 2 ps for the difference between this session's timing and sign-off's.
 set rvt_margin [expr {[info exists ::env(ECO_RVT_HOLD_MARGIN)] ? $::env(ECO_RVT_HOLD_MARGIN) : 7.0}]
 proc output_pin {inst} {
   foreach iterm [$inst getITerms] {
@@ -289,7 +289,7 @@ foreach corner {FF SS} {
     foreach entry $swapped {
       lassign $entry inst from
       set room [get_property [output_pin $inst] slack_max]
-      if {$room eq "" || $room < $setup_margin} {
+      if {$room eq "" || $room < $rvt_margin} {
         swap $inst $from
         dict set kept_back [$inst getName] 1
         incr refused
