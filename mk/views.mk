@@ -114,10 +114,11 @@ $(VIEWS_OUT)/$(VIEWS_DESIGN)_%.lib: $(VIEWS_DB) $(VIEWS_MODEL_SDC) $(VIEWS_SEQ_L
 	test -s $@.part
 	mv $@.part $@
 
-# Give each corner's cell libraries their least pin capacitance, which OpenSTA uses for the earliest arrivals.
+# Give each corner's cell libraries their least pin capacitance, which OpenSTA uses for the earliest arrivals. The copies
+# follow the library lists, which mk/flow.mk holds (flow_corner_libs).
 # write_timing_model keeps one delay for each arc, the latest, so the hold model takes its output arcs from a session
 # on these copies and everything else from the corner's model.
-$(VIEWS_WORK)/hold_libs_%.stamp: $(VIEWS_SEQ_LIBS) mk/views.mk
+$(VIEWS_WORK)/hold_libs_%.stamp: $(VIEWS_SEQ_LIBS) mk/views.mk mk/flow.mk
 	rm -rf $(VIEWS_WORK)/hold_libs/$*
 	mkdir -p $(VIEWS_WORK)/hold_libs/$*
 	for lib in $(VIEWS_LIBS_$*); do \
