@@ -12,8 +12,10 @@ document, and the floorplan, power grid and clock tree are derived in the
 specification.
 
 The block is not signed off. Figures below marked with the run of commit
-655be3f come from the whole sign-off run of that commit, which included the
-threshold-voltage ECO (``runs/second_full_signoff.rst``).
+51e3910 come from the whole sign-off run of that commit, which included the
+threshold-voltage ECO with its RVT hold rounds
+(``runs/third_full_signoff.rst``); it gave ``SIGNOFF OPEN`` with slew and
+one capacitance pin open.
 
 Views
 -----
@@ -171,7 +173,7 @@ The block's tree starts at the ``clk`` pin, runs through a hand-placed trunk
 to two taps, and passes exactly one clock gate on every leaf path. The macro
 clock pins are taken from the tree ahead of the gates, early by an offset that
 the specification derives. The insertion delay is measured from the ``clk``
-pin to the flip-flops, extracted after routing, on the run of commit 655be3f
+pin to the flip-flops, extracted after routing, on the run of commit 51e3910
 (``make clock-check``).
 
 .. list-table::
@@ -186,21 +188,21 @@ pin to the flip-flops, extracted after routing, on the run of commit 655be3f
    * - SS
      - 305.6 to 358.9 ps
      - 336.6 ps
-     - 53.2 ps
+     - 53.3 ps
      - 24.8 ps
-     - 366.5 ps
+     - 339.1 ps
    * - TT
-     - 247.0 to 292.8 ps
+     - 246.9 to 292.8 ps
      - 269.5 ps
      - 45.9 ps
      - 19.5 ps
-     - 308.1 ps
+     - 282.4 ps
    * - FF
      - 217.2 to 259.9 ps
      - 235.6 ps
      - 42.7 ps
      - 16.6 ps
-     - 274.9 ps
+     - 252.1 ps
 
 The specification caps the insertion delay at 350 ps and the skew at 80 ps at
 every corner. On that run skew is met at every corner and insertion at TT
@@ -211,7 +213,7 @@ each corner's model of the same run.
 Port budgets count from the mean arrival of the clock at the block's
 registers, not from the ``clk`` pin. The registers on port paths lie within
 the port-skew window of that mean, 58.8 ps (5% of the period) at every corner.
-On the run of commit 655be3f every port register was inside it (sign-off's
+On the run of commit 51e3910 every port register was inside it (sign-off's
 port skew 26.2 ps). To match the budgets, clock the ray generator's
 and the compositor's registers at the block's mean register arrival: give
 them the insertion delay of your tree to the ``clk`` pin plus the block's
@@ -265,9 +267,11 @@ block was timed with every input driven by a ``BUFx4_ASAP7_75t_R`` and with
 5 fF on every output. With the top's own drivers and loads, time the block
 with the models or flat with the netlist and SPEF.
 
-On the run of commit 655be3f setup is met at every corner, and hold misses by
-up to 8.7 ps at FF on 28 inputs of four voxel macros, inside the block;
-every port path meets its budget.
+On the run of commit 51e3910 setup and hold are met at every corner in both
+modes (least setup +3.5 ps at SS, least hold +7.1 ps at FF, on a voxel
+macro input), and every port path meets its budget. The ECO gives 537 cells
+on hold paths the kit's RVT flavour, so the netlist and GDS hold LVT, SLVT
+and RVT cells; time the block with all three flavours' libraries.
 
 Resets
 ------
@@ -423,14 +427,14 @@ supply on each rail is this block's share.
      - value
      - run
    * - power on the workload at TT
-     - 95.8 mW, of which 66.3 mW macros, 9.8 mW clock, 2.0 mW leakage
-     - run of commit 3c32e99 (before the threshold-voltage ECO)
+     - 95.9 mW, of which 66.3 mW macros, 9.8 mW clock, 2.0 mW leakage
+     - run of commit 51e3910
    * - power budget
      - 130 mW at TT
      - specification
    * - static drop, worse rail
      - 1.59% (11.1 mV), against 3%
-     - run of commit 3c32e99, with 3 mW for each macro
+     - run of commit 51e3910, with 3 mW for each macro
 
 Memory release and estimates
 ----------------------------
@@ -478,7 +482,7 @@ The port timing is measured with the functional constraints less what the
 model writer sets aside (port delays, driving cell, output load and derates)
 and less the reset bounds. The check was run on the stock flow's ``gcd``
 design (``runs/views_check.rst``) and on this block's final database in the
-runs of commits 3c32e99 and 655be3f: every view read back at SS, TT and FF
+runs of commits 3c32e99, 655be3f and 51e3910: every view read back at SS, TT and FF
 in both modes, and each corner's model gave the block's 1,608 port slacks
 within 0.00 ps.
 
@@ -491,18 +495,19 @@ What was run
    * - figure
      - run and commit
    * - insertion delay, skew, ``ring_clk`` skew
-     - ``make clock-check`` in the whole sign-off run of commit 655be3f
+     - ``make clock-check`` in the whole sign-off run of commit 51e3910
    * - port skew, setup and hold
      - ``signoff`` in the same run
    * - power on the workload, static drop
-     - ``signoff`` in the run of commit 3c32e99 (the same routed database before the ECO's 430 flavour swaps)
+     - ``signoff`` in the same run
    * - scan chain lengths, scan flush
      - ``make flow-check`` on the placed database and ``make scan-flush`` on the final one, same run
    * - latest insertion in the models, the view check
      - ``make views`` and ``make views-check`` in the same run
 
 Not run: any timing with slow or fast macro views, and a routed repair of the
-hold and slew misses. The GDS of the run of commit 655be3f misses 6 wires
-on M2 that its database has (sign-off ``lvs`` and ``drc``), which the run
-before the ECO did not; its cause is not yet found, so take the GDS of that
-run as not yet usable.
+slew and capacitance misses. The GDS of the run of commit 655be3f missed 6
+wires on M2 that its database had, because the ECO's session wrote a
+database that it had extracted; the runs of commits 2f89d23 and 51e3910,
+whose ECO extracts in a session of its own, pass ``drc`` and ``lvs``, so
+take the views of the run of commit 51e3910.

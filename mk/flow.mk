@@ -70,7 +70,7 @@ flow-route: flow-grt
 	$(STAGE) route $(FLOW_STAMPS) grt $(FLOW_RESULTS)/5_2_route_drt.odb flow/config_route.mk flow/route_steps.tcl -- \
 	  sh -c '$(ORFS_ROUTE) do-5_2_route && cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb'
 
-# Mend the last timing misses on the routed database. FLOW_ECO=vt, the default, swaps cells between the LVT and SLVT
+# Mend the last timing misses on the routed database. FLOW_ECO=vt, the default, swaps cells among the LVT, SLVT and RVT
 # flavours, which share footprints and pins, so that no cell or wire moves (flow/eco_vt.tcl), then fills and finishes.
 # FLOW_ECO=route repairs slew, setup and hold with new and resized cells (flow/eco.tcl), legalises them and routes the
 # changed nets with the stepped schedule (flow/eco_route.tcl): on the database of commit a8fd78f its detailed route

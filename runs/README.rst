@@ -248,6 +248,38 @@ column.
        session wrote an extracted database
      - 430 cells to SLVT; 150 slew misses at SS; views pass
      - ``second_full_signoff.rst``
+   * - the same ECO extracting in a session of its own, whole sign-off, commit 2f89d23
+     - frozen RTL with 21 scan ports
+     - GDS and sign-off, ``SIGNOFF OPEN``
+     - +3.5 ps (sign-off)
+     - 0 ps
+     - -8.7 ps at FF on 28 voxel macro inputs (sign-off)
+     - none
+     - 0 router and 0 DRC violations, LVS clean
+     - 150 slew misses at SS, 1 capacitance pin; own views check stale
+     - ``third_full_signoff.rst``
+   * - RVT hold rounds in the ECO, whole sign-off, commit 51e3910
+     - frozen RTL with 21 scan ports
+     - GDS and sign-off, ``SIGNOFF OPEN``
+     - +3.5 ps (sign-off)
+     - 0 ps
+     - +7.1 ps at FF (sign-off)
+     - none
+     - 0 router and 0 DRC violations, LVS clean
+     - 537 cells to RVT; 150 slew misses at SS, 1 capacitance pin; every
+       own check passes but insertion at SS (358.9 ps)
+     - ``third_full_signoff.rst``
+   * - wide rule on the tree's top and a limit repair on the final global routes, branch of commit 51e3910
+     - frozen RTL with 21 scan ports
+     - global routing
+     - not read
+     - not read
+     - -7.3 ps at FF at the voxel macros (own clock check, global routes)
+     - none, 27.18% of the tracks
+     - not routed
+     - insertion 359.6 ps and skew 74.7 ps at SS on the global routes;
+       0 slew misses after two repair rounds (97 before)
+     - ``clock_tree.rst``
 
 The stub has the real port list and twelve macros with a little logic. Its
 figures tested the flow, not the design. ``check_floorplan.rst`` records the

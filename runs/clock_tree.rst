@@ -618,3 +618,71 @@ M4 and 14 on M6, at 28.68% of the tracks and 1,837,653 um (GRT-0116,
 overflow, but it had no hold buffers. Not tried yet: the wide rule on the
 trunk and the upper H-tree levels only, whose nets are long, with the
 layers' own width on the short lower levels.
+
+The wide rule on the long nets at the top, and a limit repair on the final global routes
+----------------------------------------------------------------------------------------
+
+Branch ``grt-limits`` (commit c481bbe, on top of commit 51e3910), run as
+``make flow-grt NUM_CORES=3`` in a separate build folder that kept the
+stages through placement of commit a8fd78f (keyed by content). Two
+changes, both judged at global routing:
+
+1. The port's net, the trunk, the legs and the two H-tree levels below
+   each tap, 19 nets, take five times the layers' width (0.12 um on M4 and
+   M5, 0.16 um on M6 and M7) with the 0.072 um spacing that the layers'
+   spacing tables ask beside wide metal (``flow/clock_trunk.tcl``). On the
+   routes of commit a8fd78f the 18 of them below the port's net were 51 to
+   123 um long, 1,557 um of the tree's 11,100 um; the lower levels, short
+   and many, keep the single width with double spacing.
+2. After the stage's own repairs, slew and capacitance are repaired again
+   on the final global routes with a 20% margin, then legalised and
+   routed incrementally, until nothing is over (``flow/route_post.tcl``).
+   The routed design of commit a8fd78f showed why: the stage's repair adds
+   buffers, their nets are routed by its incremental route after the
+   repair has judged them, and some detour (``u_dist_build/net17454``, 124
+   um between its pins, 301 um routed; ``runs/third_full_signoff.rst``).
+
+Tree stage: 853 s, 286 clock buffers, 5,136 hold buffers, as on commit
+a8fd78f (the placement estimate does not see the rule). Global routing:
+4,602 s at three threads, no overflow after 14 extra iterations (as
+before), 27.18% of the tracks, 1,764,210 um; the stage's repair of setup
+and hold found 193 setup and 801 hold endpoints and inserted 1,011 hold
+buffers (487 on commit a8fd78f). The new repair then read 97 slew and 0
+capacitance misses on the final global routes; round 1 (272 slew and 2
+capacitance violations against the 20% margin, 479 buffers in 273 nets)
+left 27, round 2 (30 violations, 46 buffers) left 0.
+
+``make clock-check CHECK_PARASITICS=global_route`` on its database,
+nominal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` insertion, least to largest
+     - skew
+     - macro inputs, least hold
+   * - SS
+     - 284.9 to 359.6 ps, OPEN against 350
+     - 74.7 ps
+     - every macro passes
+   * - TT
+     - 218.4 to 286.0 ps
+     - 67.6 ps
+     - every macro passes (14.6 ps on ``g_bank[7]``)
+   * - FF
+     - 183.2 to 247.7 ps
+     - 64.5 ps
+     - -7.3 ps on ``g_bank[7]``, -6.1, -5.2 and -0.1 ps on ``g_bank[4]``,
+       ``[3]`` and ``[0]``
+
+Against the tree of commit a8fd78f on its global routes (353.2 to 417.4
+ps at SS, skew 64.1 ps) every arrival at SS is about 60 ps earlier: the
+latest by 57.8 ps, the earliest by 68.3 ps, so skew rose by 10.6 ps. That
+tree's latest register came 58.5 ps earlier again once routed and
+extracted (358.9 ps); whether this one gains as much is not known until
+it is routed. The hold misses at the voxel macros at FF are of the kind
+that the threshold-voltage ECO's RVT rounds mend on the routed database
+(``runs/third_full_signoff.rst``). No detailed route of this database has
+run yet, so whether the router draws the wide wires within the layers'
+rect-only and wide-spacing rules is still open.

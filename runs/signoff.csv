@@ -10,10 +10,10 @@ samoa_rce,core_area_um2,72811.4
 samoa_rce,die_area_um2,75694.7
 samoa_rce,excepted_endpoints,692
 samoa_rce,exceptions,18
-samoa_rce,hold_slack_ns,-0.00867
+samoa_rce,hold_slack_ns,0.007105
 samoa_rce,max_delays_ns,15.764
 samoa_rce,period_ns,1.176
-samoa_rce,power_mw,95.8675
+samoa_rce,power_mw,95.862
 samoa_rce,setup_slack_ns,0.003494
 samoa_rce,synth_cells,154118
 samoa_rce,timed_endpoints,91382
