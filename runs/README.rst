@@ -271,12 +271,12 @@ column.
      - ``third_full_signoff.rst``
    * - wide rule on the tree's top and a limit repair on the final global routes, branch of commit 51e3910
      - frozen RTL with 21 scan ports
-     - global routing
+     - detailed routing
      - not read
      - not read
      - -7.3 ps at FF at the voxel macros (own clock check, global routes)
      - none, 27.18% of the tracks
-     - not routed
+     - 0 router violations after 28 passes
      - insertion 359.6 ps and skew 74.7 ps at SS on the global routes;
        0 slew misses after two repair rounds (97 before)
      - ``clock_tree.rst``

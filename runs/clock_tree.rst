@@ -686,3 +686,13 @@ that the threshold-voltage ECO's RVT rounds mend on the routed database
 (``runs/third_full_signoff.rst``). No detailed route of this database has
 run yet, so whether the router draws the wide wires within the layers'
 rect-only and wide-spacing rules is still open.
+
+Detailed routing of that database (``make flow-final NUM_CORES=12`` on
+the branch, stepped schedule) ended with 0 violations after 28 passes
+(49,757 / 11,560 / 10,720 / 234 / 15 / 4 / 4, then one violation for 20
+passes, then 0), 0 antenna violations, in 6,872 s at a peak of 35.7 GB
+(the stage's time report); the router's passes on the whole die took about twice as long as
+on commit a8fd78f's tree. So the router drew the wide wires within the
+layers' rules by its own count; sign-off's ``routing``, ``drc`` and
+``lvs`` have not yet read them. The ECO and final stages and sign-off of
+this route have not yet run to the end.
