@@ -694,5 +694,16 @@ passes, then 0), 0 antenna violations, in 6,872 s at a peak of 35.7 GB
 (the stage's time report); the router's passes on the whole die took about twice as long as
 on commit a8fd78f's tree. So the router drew the wide wires within the
 layers' rules by its own count; sign-off's ``routing``, ``drc`` and
-``lvs`` have not yet read them. The ECO and final stages and sign-off of
-this route have not yet run to the end.
+``lvs`` have not yet read them.
+
+The branch's ECO stage then read the routed database, extracted
+(``build/flow/eco/eco_vt.txt`` of that build): before the ECO, setup at SS
+-56.8 ps (TNS -3,564.2 ps), hold -3.7 ps at SS and -18.3 ps at FF, and only
+5 pins over the slew or capacitance limit (325 on the route of commit
+a8fd78f); 3 drivers to SLVT left 0. The setup rounds took 755 cells to SLVT
+and setup at SS to +2.2 ps; the RVT rounds took 816 cells and hold at FF to
+-9.5 ps, leaving four endpoints below zero (-9.5 ps on the scan enable of
+``u_ray_in/init_pixaddr[7]``, -5.2 ps on a scan input in ``g_sampler[1]``,
+-2.6 and -1.7 ps on ``g_bank[7]`` inputs) whose paths hold no cell left to
+slow; hold at SS +16.5 ps. The final stage, the extracted clock check and
+sign-off of this route have not run.
