@@ -228,3 +228,21 @@ create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *1}
 foreach trunk $::trunk_nets {
   assign_ndr -ndr clock_trunk -net [$trunk getName]
 }
+
+# Give the long nets at the top the layers' next legal width, five times their own (0.12 um on M4 and M5, 0.16 um on M6 and M7),
+# with the 0.072 um that the layers' spacing tables ask beside wide metal: the port's net, the trunk, the legs and the two H-tree
+# levels below each tap, 19 nets. On the routes of commit a8fd78f the 18 below the port's net were 51 to 123 um long, 1,557 um of
+# the tree's 11,100 um, and
+# the whole tree at that width left 21 overflows in global routing, where a trial of it without repair came 67 ps earlier at SS
+# on its global routes than the tree of single width (runs/clock_tree.rst). The lower levels keep the rule above.
+create_ndr -name clock_wide -spacing {M4:M7 0.072} -width {M4:M7 *5}
+set wide_nets [list $trunk_net]
+foreach trunk $::trunk_nets {
+  if {[regexp {^clk_(trunk|leg)_.*_net$|^clk_tap_(west|east)(_[0-9]+){0,2}_net$} [$trunk getName]]} {
+    lappend wide_nets $trunk
+  }
+}
+foreach net $wide_nets {
+  assign_ndr -ndr clock_wide -net [$net getName]
+}
+utl::info FLW 962 "Clock nets of the wide rule: [llength $wide_nets], [join [lmap net $wide_nets {$net getName}] {, }]"

@@ -15,5 +15,6 @@ export CTS_CLUSTER_DIAMETER = 60
 
 # Routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = flow/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/route_post.tcl
 export POST_DETAIL_ROUTE_TCL = flow/eco.tcl
 export SKIP_REPORT_METRICS = 1

@@ -63,7 +63,7 @@ flow-cts: flow-place
 	  $(ORFS) do-4_1_cts do-4_cts
 
 flow-grt: flow-cts
-	$(STAGE) grt $(FLOW_STAMPS) cts $(FLOW_RESULTS)/5_1_grt.odb flow/config_late.mk flow/route_layers.tcl -- \
+	$(STAGE) grt $(FLOW_STAMPS) cts $(FLOW_RESULTS)/5_1_grt.odb flow/config_late.mk flow/route_layers.tcl flow/route_post.tcl -- \
 	  $(ORFS) do-5_1_grt
 
 flow-route: flow-grt
