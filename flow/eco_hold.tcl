@@ -1,0 +1,180 @@
+# Samoa-RCE engineering change: hold buffers on the routed database
+#
+# Runs after the threshold-voltage ECO (flow/eco_vt.tcl). An endpoint that
+# still misses the hold target at FF there has no logic cell left to slow, so
+# it gets buffers in front of it: each one is an RVT BUFx2 beside the endpoint's
+# pin, on a net of its own, chained until the endpoint meets the target at FF.
+# An endpoint takes a buffer only where its setup slack at SS leaves
+# ECO_HOLD_SETUP_ROOM ps per buffer, and the stage fails if setup at SS ends
+# below zero. New cells are legalised with every other cell locked, the nets
+# whose pins changed lose their wires, and the incremental global route routes
+# them again with the other nets' routes kept; flow/eco_route.tcl then routes
+# them in detail. This is the ECO recipe of the sign-off tool's closing notes
+# ('signoff help closing', ECOs).
+#
+# Inputs (environment): ECO_IN, ECO_OUT, ECO_SDC, ECO_SLOW_LIBS, ECO_FAST_LIBS,
+# ECO_REPORTS, ECO_SPEF, FLOW_HOME; ECO_HOLD_TARGET in ps (default 7, the
+# threshold-voltage ECO's RVT target), ECO_HOLD_SETUP_ROOM in ps (default 40,
+# about three times a BUFx2's delay at SS with its wire) and ECO_HOLD_CHAIN
+# (default 3, buffers at most on one endpoint). Writes ECO_OUT, and
+# ECO_REPORTS/eco_hold.txt whose last line counts the buffers.
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set ::env(PLATFORM_DIR) $platform
+set ::env(MIN_ROUTING_LAYER) M2
+set ::env(MIN_CLK_ROUTING_LAYER) M4
+set ::env(MAX_ROUTING_LAYER) M7
+file mkdir $::env(ECO_REPORTS)
+set report [open $::env(ECO_REPORTS)/eco_hold.txt w]
+proc note {text} {
+  global report
+  puts "eco_hold: $text"
+  puts $report $text
+  flush $report
+}
+proc env_or {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+set target [env_or ECO_HOLD_TARGET 7.0]
+set setup_room [env_or ECO_HOLD_SETUP_ROOM 40.0]
+set chain_max [env_or ECO_HOLD_CHAIN 3]
+set buffer_cell BUFx2_ASAP7_75t_R
+
+read_db $::env(ECO_IN)
+if {[[ord::get_db] findMaster $buffer_cell] eq "NULL"} {
+  read_lef -library $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+}
+define_corners SS FF
+foreach lib $::env(ECO_SLOW_LIBS) { read_liberty -corner SS $lib }
+foreach lib $::env(ECO_FAST_LIBS) { read_liberty -corner FF $lib }
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source flow/setup.tcl
+set_propagated_clock [all_clocks]
+
+# The routed wires' parasitics, extracted in a session of their own (flow/eco_extract.tcl); nets that the buffers
+# change are estimated from their placement with the platform's layer values
+read_spef -corner SS $::env(ECO_SPEF)
+read_spef -corner FF $::env(ECO_SPEF)
+source $platform/setRC.tcl
+est::set_parasitics_src placement
+note "parasitics from $::env(ECO_SPEF)"
+
+proc slack_summary {tag} {
+  foreach corner {SS FF} {
+    note "$tag $corner: setup WNS [format %.1f [sta::worst_slack -corner $corner -max]], hold WNS [format %.1f [sta::worst_slack -corner $corner -min]] (ps)"
+  }
+}
+proc pin_slack {pin kind corner} {
+  set paths [find_timing_paths -to $pin -path_delay $kind -corner $corner -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    return 1e6
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+slack_summary before
+
+# The incremental global route keeps every route and reroutes the nets that the edits mark
+source $platform/fastroute.tcl
+source flow/route_layers.tcl
+global_route -start_incremental
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set paths [find_timing_paths -path_delay min -corner FF -slack_max $target -group_path_count 200 -endpoint_path_count 1 -sort_by_slack]
+note "endpoints under $target ps of hold at FF: [llength $paths]"
+set endpoints {}
+foreach path $paths {
+  lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+
+set added {}
+set touched {}
+set refused 0
+set index 0
+foreach entry $endpoints {
+  lassign $entry name slack
+  set pin [get_pins $name]
+  set setup [pin_slack $pin max SS]
+  set inserted 0
+  while {$slack < $target && $inserted < $chain_max} {
+    if {$setup < $setup_room} {
+      incr refused
+      note "  $name: hold [format %.1f $slack] ps at FF, setup [format %.1f $setup] ps at SS leaves no room for a buffer"
+      break
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      # A macro's pins lie on its left edge: stand the buffer 2 um outside it
+      set x [expr {double([$box xMin]) / $dbu - 2.0}]
+    } else {
+      set x [expr {double([$box xMin]) / $dbu}]
+    }
+    set y [expr {double([$box yMin]) / $dbu}]
+    set net [get_nets -of_objects $pin]
+    set db_net [sta::sta_to_db_net $net]
+    if {[lsearch -exact $touched $db_net] < 0} {
+      lappend touched $db_net
+    }
+    incr index
+    # Without -buffer_name the command crashed in odb::dbBlock::makeNewInstName (signal 11)
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $buffer_cell -load_pins $pin -location [list $x $y] \
+      -buffer_name eco_hold -net_name eco_hold_net]]
+    # Flat names without a divider, since OpenSTA did not find nets with a '/' in a name of the flow's own when
+    # it read the hand-off SPEF back (STA-1650), and the buffer takes its load's module path
+    if {![$buffer rename eco_hold_$index] || ![[[$buffer findITerm Y] getNet] rename eco_hold_net_$index]} {
+      error "eco_hold_$index or eco_hold_net_$index is taken"
+    }
+    lappend added $buffer
+    foreach term [$buffer getITerms] {
+      set term_net [$term getNet]
+      if {$term_net ne "NULL" && ![$term_net isSpecial] && [lsearch -exact $touched $term_net] < 0} {
+        lappend touched $term_net
+      }
+    }
+    incr inserted
+    sta::delays_invalid
+    set slack [pin_slack $pin min FF]
+    set setup [pin_slack $pin max SS]
+  }
+  note "  $name: [format %.1f [lindex $entry 1]] ps at FF, $inserted buffers, now [format %.1f $slack] ps at FF and [format %.1f $setup] ps of setup at SS"
+}
+note "endpoints refused for setup: $refused"
+
+# Legalise the new buffers with every other cell locked
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  note "  [$inst getName] at [format %.2f [expr {double($x) / $dbu}]], [format %.2f [expr {double($y) / $dbu}]]"
+}
+check_placement -verbose
+
+# The nets whose pins changed lose their wires, and the incremental global route routes them again
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+note "nets unwired: [llength $touched]"
+global_route -end_incremental -allow_congestion -verbose
+
+sta::delays_invalid
+slack_summary after
+if {[sta::worst_slack -corner SS -max] < 0} {
+  error "the hold buffers left setup at SS below zero"
+}
+write_db $::env(ECO_OUT)
+note "hold buffers: [llength $added]"
+close $report
