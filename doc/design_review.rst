@@ -65,22 +65,22 @@ each failing case, its severity, the fix and the test or run that covers it.
      - At 100 to 200 mW on 0.048 mm2, one source point a bump on a grid shared by both rails gives 4.5 to 9% of static drop against 3%.
      - serious
      - Each rail on its own 40 um bump grid, offset 20 um. The sources are the pads' footprints on wide M8 and M9 straps. Power is taken at the first synthesis, and above about 130 mW the grid returns to review.
-     - ``make power-estimate`` on the first full run's database with the workload's register activity: 97.7 mW at TT, under the 130 mW budget, about 1.9% of drop by the specification's estimate (``runs/power_estimate.rst``); on the routed frozen RTL the ``signoff`` power and ir checks gave 107.8 mW and 2.04% (``runs/full_signoff.rst``), and on the routes of commit a8fd78f's tree 95.8 mW and 1.59% (run of commit 3c32e99, ``runs/second_full_signoff.rst``), 95.9 mW and 1.59% after the ECO (run of commit 51e3910, ``runs/third_full_signoff.rst``)
+     - ``make power-estimate`` on the first full run's database with the workload's register activity: 97.7 mW at TT, under the 130 mW budget, about 1.9% of drop by the specification's estimate (``runs/power_estimate.rst``); on the routed frozen RTL the ``signoff`` power and ir checks gave 107.8 mW and 2.04% (``runs/full_signoff.rst``), and on the routes of commit a8fd78f's tree 95.8 mW and 1.59% (run of commit 3c32e99, ``runs/second_full_signoff.rst``), 95.9 mW and 1.59% after the ECO (run of commit 51e3910, ``runs/third_full_signoff.rst``), 96.0 mW and 1.61% in the run that signs off (commit 0645d7c, ``runs/fourth_full_signoff.rst``)
    * - R11
      - Clock gates take 29 to 101 ps at SS, which does not fit the 20 ps left under the 350 ps cap, and an unbalanced gated tree measured 84 ps of skew. A single trunk tap was as far from the west flops as the clock pin.
      - serious
      - Two trunk taps, under the distance pairs and under the voxel row. One gate level in every leaf path, with free branches through always-enabled gates. Budget 110 + 40 + 180 ps, the tree estimated at the resistance of M5.
-     - ``make clock-check`` at SS, TT and FF on the tree of commit 2a52390 (``runs/clock_tree.rst``), placement parasitics: skew 63.4, 47.5 and 40.6 ps, insertion 406.0, 319.3 and 276.2 ps; on its global routes skew 73.3, 58.2 and 53.4 ps and insertion 405.2, 317.9 and 276.3 ps; routed on commit a083b0c, skew 255.7, 231.7 and 218.2 ps and insertion 626.8, 526.3 and 474.0 ps (``runs/full_signoff.rst``). The tree of commit a8fd78f, routed and extracted in the run of commit 655be3f: skew 53.2, 45.9 and 42.7 ps and insertion 358.9, 292.8 and 259.9 ps (``runs/second_full_signoff.rst``). The same figures in the run of commit 51e3910 (skew 53.3 ps at SS). The cap of 350 ps is open at SS by 8.9 ps (``signoff/pending``); five times the layers' width on the 19 long nets at the top gave 359.6 ps on the global routes against 417.4 ps for the routed tree there (branch ``grt-limits``, ``runs/clock_tree.rst``)
+     - ``make clock-check`` at SS, TT and FF on the tree of commit 2a52390 (``runs/clock_tree.rst``), placement parasitics: skew 63.4, 47.5 and 40.6 ps, insertion 406.0, 319.3 and 276.2 ps; on its global routes skew 73.3, 58.2 and 53.4 ps and insertion 405.2, 317.9 and 276.3 ps; routed on commit a083b0c, skew 255.7, 231.7 and 218.2 ps and insertion 626.8, 526.3 and 474.0 ps (``runs/full_signoff.rst``). The tree of commit a8fd78f, routed and extracted in the run of commit 655be3f: skew 53.2, 45.9 and 42.7 ps and insertion 358.9, 292.8 and 259.9 ps (``runs/second_full_signoff.rst``). The same figures in the run of commit 51e3910 (skew 53.3 ps at SS). The cap of 350 ps is open at SS by 8.9 ps (``signoff/pending``); five times the layers' width on the 19 long nets at the top gave 359.6 ps on the global routes against 417.4 ps for the routed tree there, but 389.6 ps extracted in the run of commit 0645d7c (skew 73.6, 63.9 and 58.9 ps, insertion 389.6, 320.9 and 286.6 ps; ``runs/fourth_full_signoff.rst``), since the wide wires' capacitance slows every level of the top (``runs/clock_tree.rst``)
    * - R12
      - Naming SLVT first puts every flip-flop, about 14,000 of 52,000 instances, in SLVT, which is 27% against 25%.
      - moderate
      - LVT is named first. SLVT clock buffers are chosen by name and counted.
-     - ``make slvt-check``: 13.8% of instances at placement and 14.8% after the tree (``runs/clock_tree.rst``); 12.81% on the placed frozen RTL (``runs/full_signoff.rst``); 13.44% on the final database after the threshold-voltage ECO's 430 swaps (run of commit 655be3f, ``runs/second_full_signoff.rst``), and again after its RVT hold rounds (run of commit 51e3910, ``runs/third_full_signoff.rst``)
+     - ``make slvt-check``: 13.8% of instances at placement and 14.8% after the tree (``runs/clock_tree.rst``); 12.81% on the placed frozen RTL (``runs/full_signoff.rst``); 13.44% on the final database after the threshold-voltage ECO's 430 swaps (run of commit 655be3f, ``runs/second_full_signoff.rst``), and again after its RVT hold rounds (run of commit 51e3910, ``runs/third_full_signoff.rst``); 13.56% in the run of commit 0645d7c (``runs/fourth_full_signoff.rst``)
    * - R13
      - With 80 ps of skew, scan flops, uncertainty and derate, a stage has about 900 ps of logic and L0 into the macros about 870 ps, not 1,000.
      - moderate
      - Stages are budgeted at 900 ps and L0 at 870 ps, derived in the specification.
-     - placed timing at SS with scan, gating, OCV and uncertainty: WNS +24.6 ps on 20 chains (commit fdc7de3, ``runs/scan_chains.rst``); after the tree of commit 2a52390 +2.3 ps, and on the global routes of commit 2e9a047's tree 0.0 ps at SS and +7.5 ps of hold at FF after repair (``runs/clock_tree.rst``); in sign-off on the routed frozen RTL of commit a083b0c -34.3 ps at SS, 75 endpoints (``runs/full_signoff.rst``); on the routes of commit a8fd78f's tree -29.0 ps at SS on 71 endpoints, met at every corner after the threshold-voltage ECO (run of commit 655be3f, ``runs/second_full_signoff.rst``), with hold met at every corner as well in the run of commit 51e3910 (+3.5 ps at SS, ``runs/third_full_signoff.rst``)
+     - placed timing at SS with scan, gating, OCV and uncertainty: WNS +24.6 ps on 20 chains (commit fdc7de3, ``runs/scan_chains.rst``); after the tree of commit 2a52390 +2.3 ps, and on the global routes of commit 2e9a047's tree 0.0 ps at SS and +7.5 ps of hold at FF after repair (``runs/clock_tree.rst``); in sign-off on the routed frozen RTL of commit a083b0c -34.3 ps at SS, 75 endpoints (``runs/full_signoff.rst``); on the routes of commit a8fd78f's tree -29.0 ps at SS on 71 endpoints, met at every corner after the threshold-voltage ECO (run of commit 655be3f, ``runs/second_full_signoff.rst``), with hold met at every corner as well in the run of commit 51e3910 (+3.5 ps at SS, ``runs/third_full_signoff.rst``) and in the run of commit 0645d7c, which signs off (+2.4 ps at SS, ``runs/fourth_full_signoff.rst``)
    * - R14
      - Twelve runs that each build a volume at one cell a cycle spend 840,000 cycles before any traffic, repeated on two netlists from four starts and by every mutant.
      - moderate

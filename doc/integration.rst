@@ -11,11 +11,12 @@ the chip. The ports, formats and protocols are specified in the interface
 document, and the floorplan, power grid and clock tree are derived in the
 specification.
 
-The block is not signed off. Figures below marked with the run of commit
-51e3910 come from the whole sign-off run of that commit, which included the
-threshold-voltage ECO with its RVT hold rounds
-(``runs/third_full_signoff.rst``); it gave ``SIGNOFF OPEN`` with slew and
-one capacitance pin open.
+The block is signed off: the whole sign-off run of commit 0645d7c gave
+``SIGNOFF PASS`` (``runs/fourth_full_signoff.rst``). Figures below marked
+with the run of commit 0645d7c come from that run, which included the
+threshold-voltage ECO with its RVT hold rounds and its hold buffers. One
+own item is open: the clock's insertion delay at SS is over the
+specification's cap (see Clocks).
 
 Views
 -----
@@ -173,7 +174,7 @@ The block's tree starts at the ``clk`` pin, runs through a hand-placed trunk
 to two taps, and passes exactly one clock gate on every leaf path. The macro
 clock pins are taken from the tree ahead of the gates, early by an offset that
 the specification derives. The insertion delay is measured from the ``clk``
-pin to the flip-flops, extracted after routing, on the run of commit 51e3910
+pin to the flip-flops, extracted after routing, on the run of commit 0645d7c
 (``make clock-check``).
 
 .. list-table::
@@ -186,35 +187,37 @@ pin to the flip-flops, extracted after routing, on the run of commit 51e3910
      - ``ring_clk`` skew
      - latest insertion in the model
    * - SS
-     - 305.6 to 358.9 ps
-     - 336.6 ps
-     - 53.3 ps
-     - 24.8 ps
-     - 339.1 ps
+     - 316.0 to 389.6 ps
+     - 351.6 ps
+     - 73.6 ps
+     - 24.4 ps
+     - 368.4 ps
    * - TT
-     - 246.9 to 292.8 ps
-     - 269.5 ps
-     - 45.9 ps
-     - 19.5 ps
-     - 282.4 ps
+     - 257.0 to 320.9 ps
+     - 284.9 ps
+     - 63.9 ps
+     - 19.1 ps
+     - 308.9 ps
    * - FF
-     - 217.2 to 259.9 ps
-     - 235.6 ps
-     - 42.7 ps
-     - 16.6 ps
-     - 252.1 ps
+     - 227.7 to 286.6 ps
+     - 251.7 ps
+     - 58.9 ps
+     - 16.4 ps
+     - 278.9 ps
 
 The specification caps the insertion delay at 350 ps and the skew at 80 ps at
 every corner. On that run skew is met at every corner and insertion at TT
-and FF; at SS the latest register is 8.9 ps over the cap, an open item. The
+and FF; at SS the latest register is 39.6 ps over the cap, an open item
+(the run of commit 51e3910, with a tree of single width at its top, was
+8.9 ps over). The
 model's figures are the largest ``max_clock_tree_path`` of the ``clk`` pin in
 each corner's model of the same run.
 
 Port budgets count from the mean arrival of the clock at the block's
 registers, not from the ``clk`` pin. The registers on port paths lie within
 the port-skew window of that mean, 58.8 ps (5% of the period) at every corner.
-On the run of commit 51e3910 every port register was inside it (sign-off's
-port skew 26.2 ps). To match the budgets, clock the ray generator's
+On the run of commit 0645d7c every port register was inside it (sign-off's
+port skew 26.0 ps). To match the budgets, clock the ray generator's
 and the compositor's registers at the block's mean register arrival: give
 them the insertion delay of your tree to the ``clk`` pin plus the block's
 mean. Balance against the model, whose clock pin carries the block's insertion
@@ -267,10 +270,11 @@ block was timed with every input driven by a ``BUFx4_ASAP7_75t_R`` and with
 5 fF on every output. With the top's own drivers and loads, time the block
 with the models or flat with the netlist and SPEF.
 
-On the run of commit 51e3910 setup and hold are met at every corner in both
-modes (least setup +3.5 ps at SS, least hold +7.1 ps at FF, on a voxel
-macro input), and every port path meets its budget. The ECO gives 537 cells
-on hold paths the kit's RVT flavour, so the netlist and GDS hold LVT, SLVT
+On the run of commit 0645d7c setup and hold are met at every corner in both
+modes (least setup +2.4 ps at SS, least hold +2.9 ps at FF, on the input
+``fill_tdata[37]``), and every port path meets its budget. The ECO gives 816
+cells on hold paths the kit's RVT flavour and adds 14 RVT buffers
+(``eco_hold_1`` to ``eco_hold_14``), so the netlist and GDS hold LVT, SLVT
 and RVT cells; time the block with all three flavours' libraries.
 
 Resets
@@ -427,14 +431,14 @@ supply on each rail is this block's share.
      - value
      - run
    * - power on the workload at TT
-     - 95.9 mW, of which 66.3 mW macros, 9.8 mW clock, 2.0 mW leakage
-     - run of commit 51e3910
+     - 96.0 mW, of which 66.3 mW macros, 9.9 mW clock, 2.0 mW leakage
+     - run of commit 0645d7c
    * - power budget
      - 130 mW at TT
      - specification
    * - static drop, worse rail
-     - 1.59% (11.1 mV), against 3%
-     - run of commit 51e3910, with 3 mW for each macro
+     - 1.61% (11.3 mV), against 3%
+     - run of commit 0645d7c, with 3 mW for each macro
 
 Memory release and estimates
 ----------------------------
@@ -482,7 +486,7 @@ The port timing is measured with the functional constraints less what the
 model writer sets aside (port delays, driving cell, output load and derates)
 and less the reset bounds. The check was run on the stock flow's ``gcd``
 design (``runs/views_check.rst``) and on this block's final database in the
-runs of commits 3c32e99, 655be3f and 51e3910: every view read back at SS, TT and FF
+runs of commits 3c32e99, 655be3f, 51e3910 and 0645d7c: every view read back at SS, TT and FF
 in both modes, and each corner's model gave the block's 1,608 port slacks
 within 0.00 ps.
 
@@ -495,7 +499,7 @@ What was run
    * - figure
      - run and commit
    * - insertion delay, skew, ``ring_clk`` skew
-     - ``make clock-check`` in the whole sign-off run of commit 51e3910
+     - ``make clock-check`` in the whole sign-off run of commit 0645d7c
    * - port skew, setup and hold
      - ``signoff`` in the same run
    * - power on the workload, static drop
@@ -505,9 +509,9 @@ What was run
    * - latest insertion in the models, the view check
      - ``make views`` and ``make views-check`` in the same run
 
-Not run: any timing with slow or fast macro views, and a routed repair of the
-slew and capacitance misses. The GDS of the run of commit 655be3f missed 6
-wires on M2 that its database had, because the ECO's session wrote a
-database that it had extracted; the runs of commits 2f89d23 and 51e3910,
-whose ECO extracts in a session of its own, pass ``drc`` and ``lvs``, so
-take the views of the run of commit 51e3910.
+Not run: any timing with slow or fast macro views. The GDS of the run of
+commit 655be3f missed 6 wires on M2 that its database had, because the
+ECO's session wrote a database that it had extracted; the runs of commits
+2f89d23, 51e3910 and 0645d7c, whose ECO extracts in a session of its own,
+pass ``drc`` and ``lvs``. Take the views of the run of commit 0645d7c, the
+one that signs off.

@@ -280,6 +280,18 @@ column.
      - insertion 359.6 ps and skew 74.7 ps at SS on the global routes;
        0 slew misses after two repair rounds (97 before)
      - ``clock_tree.rst``
+   * - the same with hold buffers in the ECO, whole sign-off, commit 0645d7c
+     - frozen RTL with 21 scan ports
+     - GDS and sign-off, ``SIGNOFF PASS``
+     - +2.4 ps (sign-off)
+     - 0 ps
+     - +2.9 ps at FF (sign-off)
+     - none
+     - 0 router and 0 DRC violations, LVS clean
+     - 14 hold buffers on 12 endpoints, 25 nets routed again; 0 slew and 0
+       capacitance misses; every own check passes but insertion at SS
+       (389.6 ps, skew 73.6 ps)
+     - ``fourth_full_signoff.rst``
 
 The stub has the real port list and twelve macros with a little logic. Its
 figures tested the flow, not the design. ``check_floorplan.rst`` records the

@@ -707,3 +707,96 @@ and setup at SS to +2.2 ps; the RVT rounds took 816 cells and hold at FF to
 -2.6 and -1.7 ps on ``g_bank[7]`` inputs) whose paths hold no cell left to
 slow; hold at SS +16.5 ps. The final stage, the extracted clock check and
 sign-off of this route have not run.
+
+The wide top, extracted
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The branch's ECO stage, final stage and sign-off then ran as commit 0645d7c
+(``runs/fourth_full_signoff.rst``): ``SIGNOFF PASS``. Its own clock check
+on the final database with the extracted SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` insertion, least to largest
+     - skew
+   * - SS
+     - 316.0 to 389.6 ps, OPEN against 350
+     - 73.6 ps
+   * - TT
+     - 257.0 to 320.9 ps
+     - 63.9 ps
+   * - FF
+     - 227.7 to 286.6 ps
+     - 58.9 ps
+
+The tree of single width came out at 305.6 to 358.9 ps at SS (skew 53.3
+ps) in the run of commit 51e3910. So once extracted the wide top made the
+latest register 30.7 ps later, where the global routes had shown it 57.8
+ps earlier. ``scripts/clock_top.tcl`` reads, with the SS libraries, the
+final database and the SS SPEF of the hand-off views, the arrival at the
+driver of each net at the top and at its latest load. Run on the final
+databases of both runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - driver's arrival to latest load, single width (run of 51e3910)
+     - the same, wide (run of 0645d7c)
+   * - ``clk`` (port to the first trunk buffer)
+     - 0.0 to 23.5 ps
+     - 0.0 to 23.7 ps
+   * - ``clk_trunk_1_net``
+     - 48.9 to 59.5 ps (10.6)
+     - 48.7 to 62.2 ps (13.4)
+   * - ``clk_trunk_2_net``
+     - 83.1 to 101.4 ps (18.3)
+     - 86.5 to 106.7 ps (20.1)
+   * - ``clk_leg_east_net``
+     - 127.9 to 140.6 ps (12.7)
+     - 133.1 to 155.3 ps (22.2)
+   * - ``clk_leg_west_net``
+     - 127.9 to 144.4 ps (16.5)
+     - 133.2 to 150.3 ps (17.1)
+   * - ``clk_tap_east_net``
+     - 168.4 to 181.1 ps (12.8)
+     - 186.1 to 201.1 ps (15.1)
+   * - ``clk_tap_west_net``
+     - 171.4 to 179.1 ps (7.6)
+     - 177.6 to 185.6 ps (7.9)
+   * - latest load of the second H-tree level
+     - 246.4 ps (``clk_tap_west_1_1_1``)
+     - 260.6 ps (``clk_tap_east_0_1_0``)
+
+Every net of the wide top delays its loads more (the figure in brackets),
+and the BUFx16f buffers that drive them are as fast or slower (the second
+trunk buffer 23.6 against 24.3 ps, the east tap buffer 27.8 against 30.8
+ps). The nets are 50 to 120 um long, where
+the driver's delay follows the load's capacitance more than the wire's
+resistance, and five times the width with wide spacing adds capacitance
+that the lower resistance does not pay back. The global-route estimate
+takes each layer's resistance and capacitance per micron at its default
+width, so it could not show this. Of the 30.7 ps, 14.2 ps arise down to the
+second H-tree level and 16.5 ps below it, whose levels the tree stage
+built again on the same placement.
+
+The figures come from ``TOP_LIBS="<the SS libraries of mk/flow.mk>"
+TOP_DB=<6_final.odb> TOP_SDC=constraints/samoa_rce_func.sdc
+TOP_SPEF=<build/views/samoa_rce_SS.spef> openroad -exit
+scripts/clock_top.tcl`` on each build.
+
+The next trial therefore takes the wide rule off again and keeps the limit
+repair and the hold buffers: commit ec1feee on branch ``grt-narrow``. On
+its global routes (``make flow-grt NUM_CORES=3``, 4,180 s, the tree stage
+built again at 3 threads) the stage's repairs left 77 slew misses, which
+two rounds of the limit repair took to 40 and 0. ``make clock-check
+CHECK_PARASITICS=global_route`` on that database gives the tree of commit
+a8fd78f again: 353.2 to 417.4 ps at SS (skew 64.1 ps), 283.7 to 339.6 ps
+at TT (55.9 ps), 248.5 to 301.0 ps at FF (52.5 ps), the same figures at SS
+as that tree's own global routes; on the global routes the macro inputs
+miss the 5 ps rule at SS (setup -23.9 ps on ``g_bank[4]``) and at FF (hold
+-3.0 ps on ``g_bank[6]``), the kind that the ECO mends on the routed
+database. That tree read 358.9 ps at SS once extracted. Its detailed
+route, ECO and sign-off have not run.
