@@ -19,7 +19,10 @@ taken into ``main``). Against the run of commit 51e3910
 The clock tree, global-routing and detailed-routing stages were kept from
 the branch's build of commit c481bbe (keyed by content, same inputs): the
 global route and the detailed route of that build are recorded in
-``runs/clock_tree.rst``. The ECO stage ran (3,778 s), then the final stage
+``runs/clock_tree.rst``. The tree and global-routing stages ran there at
+``NUM_CORES=3`` and detailed routing at ``NUM_CORES=12``; the stage keys do
+not hold the thread count, so a rebuild from an empty cache at one count
+may give another layout, and none has run. The ECO stage ran (3,778 s), then the final stage
 (598 s), then sign-off beside the own checks.
 
 A first start of this run on a version of ``flow/eco_hold.tcl`` without
