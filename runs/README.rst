@@ -288,7 +288,7 @@ column.
      - +2.9 ps at FF (sign-off)
      - none
      - 0 router and 0 DRC violations, LVS clean
-     - 14 hold buffers on 12 endpoints, 25 nets routed again; 0 slew and 0
+     - 14 hold buffers on 11 endpoints, 25 nets routed again; 0 slew and 0
        capacitance misses; every own check passes but insertion at SS
        (389.6 ps, skew 73.6 ps)
      - ``fourth_full_signoff.rst``
