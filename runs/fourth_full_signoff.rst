@@ -171,3 +171,20 @@ Against the run of commit 51e3910
 - Worse: the latest register at SS is 389.6 ps against 358.9 ps, skew
   73.6 ps against 53.3 ps. ``runs/clock_tree.rst`` reads the cause at the
   top of the tree: the wide nets' extra capacitance slows each level.
+
+Release run
+-----------
+
+``make release SIGNOFF_JOBS=12`` (``signoff run --release``) on the same
+build, from the checkout of commit 7dd292d, whose changes on top of
+0645d7c are records only:
+
+.. code-block:: text
+
+   PASS  routing      5 of 5 items passed, 2940 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS samoa_rce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equals the whole run's (setup 2.377 ps, hold 2.918 ps, power
+96.007 mW). The commit is tagged ``v1.1``.
