@@ -1,6 +1,8 @@
 # Samoa-RCE flow through ORFS
 
-NUM_CORES ?= 8
+# Thread count of every flow stage. A stage is not known to give the same layout at another count, so the count goes
+# into every stage's key, and a stage built at another count is built again.
+NUM_CORES ?= 12
 PYTHON_EXE ?= python3
 export TMPDIR := /tmp
 
@@ -12,7 +14,7 @@ FLOW_STAMPS = $(FLOW_WORK)/stamps
 
 # Bar DFFHQx4, which has no scan twin, and the RVT cells that only the port drivers use; the platform sets this list, so it goes on the command line
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
-export FLOW_SETTINGS = $(FLOW_RTL) | $(FLOW_DONT_USE)
+export FLOW_SETTINGS = $(FLOW_RTL) | $(FLOW_DONT_USE) | threads $(NUM_CORES)
 
 orfs_with = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) \
   WORK_HOME=$(FLOW_WORK) FLOW_RTL="$(FLOW_RTL)" FLOW_LIB_DIR=$(FLOW_LIB_DIR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
