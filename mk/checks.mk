@@ -56,3 +56,16 @@ slvt-check:
 # Check the starting utilization and the outline
 util-check:
 	CHECK_DB=$(PLACED_CHECK_DB) CHECK_CONFIG=flow/config.mk $(CHECK_OPENROAD) scripts/start_util.tcl
+
+# Profile the clock arrivals on the extracted final database at one corner, in a session of its own
+PROFILE_CORNER ?= SS
+PROFILE_DB ?= $(FLOW_RESULTS)/6_final.odb
+PROFILE_SPEF ?= $(VIEWS_OUT)/$(VIEWS_DESIGN)_$(PROFILE_CORNER).spef
+
+.PHONY: clock-profile
+
+clock-profile:
+	$(MAKE) --no-print-directory $(CHECK_SEQ_LIBS)
+	mkdir -p $(CHECK_WORK)
+	PROFILE_DB=$(PROFILE_DB) PROFILE_SPEF=$(PROFILE_SPEF) PROFILE_CORNER=$(PROFILE_CORNER) PROFILE_LIBS="$(call flow_corner_libs,$(PROFILE_CORNER))" \
+	  PROFILE_SDC=constraints/samoa_rce_func.sdc $(CHECK_OPENROAD) scripts/clock_profile.tcl | tee $(CHECK_WORK)/clock_profile_$(PROFILE_CORNER).txt
