@@ -800,3 +800,186 @@ miss the 5 ps rule at SS (setup -23.9 ps on ``g_bank[4]``) and at FF (hold
 -3.0 ps on ``g_bank[6]``), the kind that the ECO mends on the routed
 database. That tree read 358.9 ps at SS once extracted. Its detailed
 route, ECO and sign-off have not run.
+
+Where the extracted tree's time goes
+------------------------------------
+
+In both routed runs the clock reaches a register through ten cells: two trunk
+buffers, a leg buffer at the branch point, five H-tree levels, a leaf buffer
+and the leaf gate. Level 1 is the tap's own buffer and level 5 is the level of
+four, whose buffer drives every leaf buffer of its four quarters.
+``make clock-profile`` (``scripts/clock_profile.tcl``) splits each register's
+arrival into these parts. It reads the final database, the extracted SPEF of
+the hand-off views and one corner's libraries, and gives nominal arrivals as
+the clock check does. You can point it at another build as was done here, at
+SS on commit b6a460d:
+
+.. code-block:: text
+
+   make clock-profile CHECK_WORK=build/checks/<run> \
+     PROFILE_DB=<build>/flow/results/asap7/samoa_rce/base/6_final.odb \
+     PROFILE_SPEF=<build>/views/samoa_rce_SS.spef
+
+The two builds are the run of commit 51e3910 (tree of single width) and the
+run of commit 0645d7c (five times the width on the 19 nets at the top). The
+command stops with ``clock_profile: cannot run: no file ...`` when an input
+is missing. It stopped with ``clock_profile: cannot run: clk reaches no
+registers`` on a scratch copy of the final database of commit 51e3910 whose
+port net had been disconnected from the first trunk buffer.
+
+Arrivals of the 20,849 registers at SS, nominal:
+
+.. csv-table::
+   :header-rows: 1
+
+   "bin, ps", single width, wide top
+   305 to 310, 14, 0
+   310 to 315, 93, 0
+   315 to 320, 252, 5
+   320 to 325, 996, 26
+   325 to 330, "2,610", 167
+   330 to 335, "4,408", 756
+   335 to 340, "5,076", "1,086"
+   340 to 345, "4,461", "2,010"
+   345 to 350, "2,627", "3,603"
+   350 to 355, 273, "5,564"
+   355 to 360, 39, "4,975"
+   360 to 365, 0, "1,920"
+   365 to 370, 0, 602
+   370 to 375, 0, 64
+   375 to 380, 0, 16
+   380 to 385, 0, 27
+   385 to 390, 0, 28
+
+.. csv-table::
+   :header-rows: 1
+
+   point, single width, wide top
+   earliest, 305.6 ps, 316.0 ps
+   1%, 317.8 ps, 330.1 ps
+   mean, 336.6 ps, 351.6 ps
+   50%, 336.9 ps, 352.7 ps
+   99%, 351.0 ps, 368.3 ps
+   latest, 358.9 ps, 389.6 ps
+
+The split of the latest register and of the register nearest the mean,
+against the specification's budget, in ps. Each level's buffer runs from its
+input to its output and its wire from its output to the next cell's input.
+
+.. csv-table::
+   :header-rows: 1
+
+   part, budget, "single width, latest", "single width, mean", "wide top, latest", "wide top, mean"
+   "port driver and trunk, pin to branch point", 100, 96.5, 96.5, 101.6, 101.6
+   "leg, branch point to tap", 40, 37.4, 40.9, 46.3, 41.6
+   level 1 (tap) buffer and wire, "", 26.4 and 12.1, 25.8 and 7.3, 29.3 and 14.4, 26.0 and 2.9
+   level 2 buffer and wire, "", 24.4 and 1.3, 23.8 and 5.1, 25.1 and 0.9, 21.6 and 6.3
+   level 3 buffer and wire, "", 20.7 and 4.0, 21.8 and 1.3, 20.6 and 9.2, 21.6 and 1.5
+   level 4 buffer and wire, "", 21.0 and 15.1, 19.6 and 2.1, 23.2 and 3.9, 19.5 and 3.8
+   level 5 buffer and wire, "", 28.3 and 18.1, 23.4 and 5.6, 23.9 and 19.6, 25.7 and 7.8
+   leaf buffer and its wire, "", 27.9 and 1.3, 26.1 and 3.9, 27.8 and 5.2, 31.1 and 5.8
+   "H-tree in all, tap to leaf gate", 150, 200.6, 165.8, 203.1, 173.6
+   leaf gate, 50, 23.0, 32.6, 35.6, 33.1
+   leaf wire, 10, 1.1, 0.8, 3.0, 1.6
+   total, 350, 358.9, 336.6, 389.6, 351.6
+
+The latest registers are ``u_fill_rx/g_stage[3].rows[0][1]`` and
+``u_dist_build/captured[203]``, the registers nearest the mean
+``u_park/g_entry[1].packet[220]`` and ``u_step_loop/pk_packet[344]``. On
+the tree of single width the trunk, the leaf gate and the leaf wire are
+within their shares and the leg within 1 ps of its own, so the H-tree takes
+the excess. Note that these figures are nominal and extracted, where the
+specification's measured column has the 5% derate on placement parasitics.
+
+The late tail
+~~~~~~~~~~~~~
+
+The script compares the latest 1% (209 registers) with the 209 registers
+around the mean. Their mean arrivals differ by 16.4 ps on the tree of single
+width and by 23.3 ps on the wide top, made up as follows (difference of the
+means, ps):
+
+.. csv-table::
+   :header-rows: 1
+
+   part, single width, wide top
+   level 5 wire, +7.3, +9.3
+   leaf buffer and its wire, +3.6 and +2.4, +1.6 and +1.0
+   leaf gate and leaf wire, +2.2 and +1.0, +2.3 and +0.9
+   level 1 wire, -2.0, +3.4
+   level 3 and 4 wires, -0.6 and +1.7, +2.5 and +1.9
+   every other part, +0.6, +0.6
+   total, +16.4, +23.3
+
+The largest part in both runs is the wire of level 5. Its 32 nets are the long
+and loaded ones of the tree. Each drives 6 leaf buffers on average and up to
+12, over 57 um of half perimeter (99 um at most) and 80 um of routed wire (144
+um at most), where the nets of levels 3 and 4 have two loads each. The late
+registers hang on the far leaf buffers of these nets, 29.7 um from the level 5
+buffer against 19.9 um around the mean (26.2 against 18.6 um on the wide top).
+On the tree of single width, for example, ``clk_tap_west_0_0_1_0`` drives 12
+leaf buffers (42.1 fF, 119.2 um routed), and its wire to two of them near the
+west edge, ``_7`` and ``_8``, takes 12.9 and 12.7 ps. The 78 ``u_ray_in`` and
+55 ``u_park`` registers of the tail hang below those two.
+
+Another part of the tail stands in the macro row (26 of the 209 registers on
+the tree of single width, 41 on the wide top, against 4 and 22 around the
+mean). The latest register of the tree of single width shows how it comes
+late. Its level 4 buffer stands in the channel between ``g_bank[1]`` and
+``g_bank[5]`` and drives the level 5 buffer at (192.3, 206.8) in the next
+channel west, across ``g_bank[6]`` and ``g_bank[1]``, with 107.2 um of wire
+for 51.8 um of half perimeter. That buffer drives leaf buffers back across the
+same pair (``_3`` and ``_6`` at x = 230.4 um). The two wires take 15.1 and
+18.1 ps, against 2.1 and 5.6 ps for the register nearest the mean. The three
+lowest H-tree levels split at the median count, and here the median fell
+inside a channel, so one level 5 group holds leaf gates of two channels.
+
+The other suspects account for little:
+
+- Leaf gates: the tail's gates drive 14.3 fF (20 registers) against 11.8 fF
+  (16), for 2.2 ps. The latest register's own gate is an ``ICGx2`` with four
+  registers and takes 23.0 ps, 9.6 ps less than the mean register's.
+- Leaf buffers: 12.1 leaf gates and 32.3 fF against 10.4 and 27.4 on the
+  tree of single width, for 3.6 ps of delay and 2.4 ps of wire. The wide
+  top's late leaf buffers are lighter than those around the mean (7.1 against
+  9.3 gates).
+- Depth: the latest 1% and the registers around the mean pass the same ten
+  cells, so no late branch is deeper.
+- Tap position: the east tap buffer stands at the centroid of the east
+  half's leaf gates, (230.6, 94.0), 80 um from its northern child in the
+  macro row and 43 um from its southern one. Its wire to the northern child
+  takes 12.1 ps (14.4 ps on the wide top, against 6.6 ps to the southern
+  one). The wide top's tail has 153 of its 209 registers in the east half and
+  gains its 3.4 ps of level 1 wire there.
+- Macro taps: ``flow/clock_post.tcl`` places the three ``clkbuf_macro_tap``
+  buffers on the east tap buffer's net at that buffer's own location. That
+  buffer takes 26.4 ps against the west one's 25.8 ps (29.3 against 26.0 ps
+  on the wide top) with 24 fF of load against 14 fF, and its longer wire is
+  part of that load. So the taps cost every east register alike, at most 0.6
+  and 3.3 ps.
+- Detours and lower layers: beside the level 4 net above, the wide top's nets
+  below the taps carry 4.7 to 11.6 um of wire below M4 on average per net,
+  against 0.3 to 2.5 um on the tree of single width, and the tail's level 5
+  nets 17.3 um against 5.0 um around the mean. The level 5 net above the wide
+  top's latest register has 25.8 of its 103.7 um below M4 and reaches the
+  register's leaf buffer, 20.8 um away, after 19.6 ps.
+
+The profile therefore points at ``tree_node`` in ``flow/clock_trunk.tcl``
+and not at the leaf gates of ``flow/clock.tcl``. The change that would remove
+the tail has two parts, neither of them built or routed yet:
+
+1. Cut the three lowest splits at a macro of the row when the macro lies
+   between the group's leaf gates, instead of at the median count, so that no
+   net below level 3 crosses a voxel pair.
+2. Give a level 5 group two buffers, one at the centre of each half and both
+   on the level 4 net, when it would drive more than six leaf buffers or span
+   more than 40 um of half perimeter. The count of levels stays at five, so
+   the mean path gains no buffer, and each level 5 net keeps about half its
+   span and load.
+
+Had the latest 1% the level 5 wire of the registers around the mean, their
+mean arrival would be 7.3 and 9.3 ps earlier. This is arithmetic on the
+profile, not a run. The wide top's mean is 15.0 ps later than that of the
+tree of single width, 5.1 ps of it in the trunk, whose wide wires the section
+above explains. Why the router left more of the wide top's lower nets below
+M4 is not known. The profile has not been run at TT or FF.
