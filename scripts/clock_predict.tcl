@@ -90,6 +90,9 @@ if {$guided == 0} {
   read_sdc $::env(PREDICT_SDC)
   source flow/route_layers.tcl
   puts "clock_predict: no global routes in the database, routing every net globally"
+  # Find the pins' access points first, as the flow's stage does: without them the global route of 4_cts.odb of commit
+  # 51e3910 kept its overflow after 30 extra iterations (GRT-0116), where the flow's needed 14
+  pin_access
   global_route -congestion_iterations 30 -verbose
   puts "clock_predict: global route done at [expr {[clock seconds] - $start}] s"
 } elseif {$guided < [llength $core_nets] + [llength $ring_nets]} {
