@@ -800,3 +800,317 @@ miss the 5 ps rule at SS (setup -23.9 ps on ``g_bank[4]``) and at FF (hold
 -3.0 ps on ``g_bank[6]``), the kind that the ECO mends on the routed
 database. That tree read 358.9 ps at SS once extracted. Its detailed
 route, ECO and sign-off have not run.
+
+Predicting the extracted tree before detailed routing
+-----------------------------------------------------
+
+The global-route estimate ranked the two routed trees the wrong way round.
+At SS it gave 417.4 ps for the tree of single width (run of commit
+51e3910) and 359.6 ps for the wide top (run of commit 0645d7c), where
+extraction on the final databases gives 358.9 and 389.6 ps. A routed trial
+costs about five hours, so a tree must be judged before detailed routing.
+
+Estimate and extraction, net by net
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/clock_nets.tcl`` lists every ``clk`` net with its class, the
+arrivals at its driver's input and output and at its latest load (SS
+libraries, no derate) and the layers and vias of its wires.
+``scripts/clock_spef.py`` adds each net's capacitance and resistance from a
+SPEF file and sums them by class. Both ran on each run's ``5_1_grt.odb``
+with the estimate of ``flow/setup.tcl`` (``estimate_parasitics
+-global_routing``, kept as SPEF), and on its ``6_final.odb`` with the SS
+SPEF of the hand-off views (``NETS_LIBS=<SS libraries> NETS_DB=<database>
+NETS_SDC=constraints/samoa_rce_func.sdc NETS_PARASITICS=global_route`` or
+``=<SPEF>`` ``NETS_OUT=<table> openroad -exit scripts/clock_nets.tcl``, then
+``python3 scripts/clock_spef.py <table> <SPEF>``, commit d1fad74). The two
+databases of each run hold the same clock cells. On the tree of single width, per class (capacitance and
+resistance summed over the class, stage delay the mean from the driver's
+input to its latest load):
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - count
+     - capacitance, estimate / extracted (coupling), fF
+     - resistance, estimate / extracted, kohm
+     - stage delay, estimate / extracted, ps
+   * - port net
+     - 1
+     - 13.0 / 6.4 (0.9)
+     - 1.57 / 1.51
+     - 36.4 / 22.3
+   * - trunk
+     - 2
+     - 32.1 / 22.4 (7.4)
+     - 3.95 / 3.40
+     - 43.9 / 37.1
+   * - legs
+     - 2
+     - 34.2 / 25.2 (7.7)
+     - 4.07 / 3.61
+     - 45.1 / 39.1
+   * - tap nets (H-tree level 0)
+     - 2
+     - 37.2 / 26.3 (5.6)
+     - 5.14 / 4.70
+     - 40.6 / 35.9
+   * - H-tree level 1
+     - 4
+     - 66.2 / 41.1 (10.7)
+     - 8.41 / 7.30
+     - 34.7 / 29.4
+   * - H-tree level 2
+     - 8
+     - 114.9 / 73.2 (20.1)
+     - 15.16 / 14.12
+     - 33.4 / 28.7
+   * - H-tree level 3
+     - 16
+     - 124.3 / 86.2 (30.2)
+     - 17.72 / 15.51
+     - 26.5 / 23.8
+   * - H-tree level 4
+     - 32
+     - 468.3 / 317.9 (76.2)
+     - 74.10 / 66.96
+     - 33.3 / 30.2
+   * - leaf buffer nets
+     - 220
+     - 1,367.8 / 819.8 (239.7)
+     - 344.9 / 237.9
+     - 31.3 / 29.2
+   * - leaf gate nets
+     - 1,813
+     - 7,594.9 / 6,612.6 (2,932.4)
+     - 2,923.7 / 2,368.9
+     - 31.5 / 30.3
+   * - macro clock nets
+     - 15
+     - 160.7 / 159.3 (85.3)
+     - 20.05 / 17.77
+     - 57.5 / 56.8
+
+The estimate gives every class from the port to the leaf buffers 1.35 to 2
+times its extracted capacitance and 4 to 45% more resistance. It takes
+M5's figures per micron for every clock wire, where the tree's wires run on
+M4 and M5 with double spacing. Every stage therefore
+comes up to 14 ps slow (mean per class), and along the eleven stages from
+the pin to a register the class means add up to 57.5 ps, about the 58.5 ps
+between 417.4 and 358.9 ps. Coupling is 14 to 54% of
+the extracted capacitance (44% on the leaf gate nets, whose wires run on M2
+and M3 among the signal wires).
+
+The wide top parts from extraction in the other direction. The estimate
+divides each wide net's resistance by three to four and keeps its
+capacitance, so it gave those stages 28 to 31 ps. Extracted, on the wide
+top (run of commit 0645d7c) against the tree of single width:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - resistance, estimate / extracted, kohm
+     - capacitance extracted, fF
+     - wire on M1 to M3, and vias
+     - stage delay extracted (estimate), ps
+   * - port net
+     - 0.42 / 1.61 (1.57 / 1.51 single)
+     - 6.4 (6.4)
+     - 0 um, 13 (0 um, 7)
+     - 22.6 (30.4), single 22.3
+   * - trunk
+     - 1.09 / 4.88 (3.95 / 3.40)
+     - 19.7 (22.4)
+     - 12 um, 124 (1 um, 20)
+     - 39.5 (30.6), single 37.1
+   * - legs
+     - 1.07 / 5.79 (4.07 / 3.61)
+     - 24.0 (25.2)
+     - 26 um, 144 (1 um, 18)
+     - 44.0 (28.0), single 39.1
+   * - tap nets
+     - 1.84 / 4.99 (5.14 / 4.70)
+     - 27.8 (26.3)
+     - 14 um, 62 (2 um, 47)
+     - 38.7 (30.1), single 35.9
+   * - H-tree level 1
+     - 3.01 / 9.74 (8.41 / 7.30)
+     - 42.2 (41.1)
+     - 45 um, 192 (1 um, 74)
+     - 31.0 (29.1), single 29.4
+   * - H-tree level 2
+     - 5.23 / 16.07 (15.16 / 14.12)
+     - 75.1 (73.2)
+     - 93 um, 174 (4 um, 133)
+     - 29.6 (27.7), single 28.7
+
+Two things raise the extracted resistance. The wide wires do not stay on
+M4 to M7: ``clk_trunk_1_net`` runs on M4 in pieces of about 5 um at 0.12
+um, and between the pieces it steps down through M3 to 0.36 um of M2 and
+back (the final DEF), so the wide nets carry up to eight times the vias of
+the single width. And the platform's extraction gives the 0.12 um wires the
+resistance per micron of the 0.024 um ones: a 5.04 um piece of
+``clk_trunk_1_net`` has 93.1 ohm (18.5 ohm/um), where the single width's
+69.5 um piece on M4 has 1,253.8 ohm (18.0 ohm/um), and the capacitance per
+micron of both trunks is 0.13 fF/um. So the extracted figures see the wide
+rule's detours and vias but not its width, and the extracted capacitance of
+every wide class is within 12% of the single width's, while its resistance
+is 6 to 60% higher. The reading in
+"The wide top, extracted" above, that the wide wires' extra capacitance
+slows the top, does not hold on these figures. What the wide wires would give with an
+extraction that sees their width has not been measured.
+
+The predictor
+~~~~~~~~~~~~~
+
+``make clock-predict`` (``scripts/clock_predict.tcl``) reads a database
+with the tree built. On ``5_1_grt.odb`` it keeps the flow's global routes.
+On ``4_cts.odb`` it first finds the pins' access points and routes every
+net globally with the flow's layers and the SDC, so that the clock nets go
+round the other nets' congestion. It then
+removes every other signal net and the cells that no clock net reaches,
+routes the 2,141 clock nets in detail with their own rules, in one pass
+over the die in windows of 14 global-routing cells, extracts them with the
+platform's rules and writes their SPEF. Every clock check then runs on the
+original database with that SPEF. Nets absent from it get no parasitics,
+which leaves the clock arrivals as they are.
+
+Two things were learned on the way. The router's stock schedule costs about
+20 minutes a pass over the die at four threads, whether the other cells
+are there or not, and its first pass held 33 GB in windows of seven cells, so the
+predictor makes one pass in windows of 14 cells (14 GB) and leaves the
+router's violations (9,354 on the tree of single width, most of them shorts
+on M2). And a global route of the clock nets alone
+took the shortest paths: three nets that the flow had detoured (for example
+``clk_tap_east_1_0_1_net``, 61.6 um of M5 in the flow's route and 9.2 um
+alone) made the leaf gates below them 25 ps early.
+
+With the flow's global routes, the predicted wires match the final ones
+class by class (on the tree of single width, 169 against 169 um of trunk
+on M4 to M7, 20 against 20 vias, resistance within 3% on every class but
+the leaf gate nets, and 6% on those). The coupling to the absent signal
+wires is missing, so the capacitance is low by 17 to 47%. The SPEF is
+therefore corrected: each class's capacitance, ground and coupling alike,
+is multiplied by the ratio of extracted to predicted capacitance of that
+class on the tree of single width (``PREDICT_CAPACITANCE``, applied by
+``scripts/clock_spef.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - port
+     - trunk
+     - legs
+     - level 0
+     - level 1
+     - level 2
+     - level 3
+     - level 4
+     - leaf buffer
+     - leaf gate
+     - macro
+   * - factor
+     - 1.21
+     - 1.67
+     - 1.76
+     - 1.54
+     - 1.45
+     - 1.37
+     - 1.49
+     - 1.44
+     - 1.46
+     - 1.57
+     - 1.87
+
+The factors leave resistance as extracted, since the predicted resistance
+agreed, and TT and FF read the same SPEF. The same factors apply to both
+trees. They come from the tree of single width itself, so its figures below
+check the method but do not test it, and the wide top is the one
+independent test.
+
+The figures from ``5_1_grt.odb`` come from ``make clock-predict
+PREDICT_DB=<database> PREDICT_CAPACITANCE=`` on commit d1fad74, whose
+SPEF was then corrected by ``scripts/clock_spef.py`` with the factors above
+and read by the clock check at each corner, as the target now does by
+default. The figures from ``4_cts.odb`` come from ``make clock-predict
+PREDICT_DB=<4_cts.odb>`` on commit aa53eaa with the default factors.
+Extracted figures are those of the final databases above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree and database
+     - ``clk`` at SS, predicted
+     - at SS, extracted
+     - latest at TT and FF, predicted (extracted)
+     - run
+   * - single width, ``5_1_grt.odb``
+     - 297.6 to 356.7 ps, skew 59.1 ps
+     - 305.6 to 358.9 ps, 53.3 ps
+     - 286.5 (292.8), 254.0 (259.9) ps
+     - 16.1 min at 4 threads, route pass 823 s
+   * - wide top, ``5_1_grt.odb``
+     - 319.0 to 381.1 ps, skew 62.1 ps
+     - 316.0 to 389.6 ps, 73.6 ps
+     - 311.7 (320.9), 279.3 (286.6) ps
+     - 19.9 min at 3 threads, route pass 1,043 s
+   * - single width, ``4_cts.odb``
+     - 298.0 to 383.2 ps, skew 85.2 ps
+     - 305.6 to 358.9 ps, 53.3 ps
+     - 318.7 (292.8), 287.1 (259.9) ps
+     - 33.5 min at 4 threads, global route with pin access 1,028 s, route pass 850 s
+
+Before the correction the same SPEF gave 269.2 to 323.8 ps and 286.0 to
+343.6 ps at SS. With the clock nets also routed globally alone it gave
+263.5 to 311.9 ps and 284.9 to 334.7 ps.
+
+The prediction ranks the trees as extraction does: the wide top's latest
+register 24.4 ps after the single width's, against 30.7 ps extracted. The
+tree of single width lands 2.2 ps inside its extracted figure at SS, as it
+should with its own factors. The wide top misses by 8.5 ps at SS, so the 5
+ps aim is not met on the one tree that tests the method, and TT and FF
+come 6 to 9 ps low on both trees. Factors taken over both trees, for
+capacitance and for resistance, gave 357.7 and 382.1 ps at SS, so the miss
+does not sit in the class averages. It sits in the lower levels of the wide
+top, whose final wires step down to M2 and M3 among the signal wires more
+than the clock wires routed alone do (the leaf buffer nets carry 1,028 um
+on M1 to M3 in the final route against 556 um predicted, and 263 against
+246 kohm), which a route without the signal wires cannot see.
+
+From ``4_cts.odb`` the tree of single width does not agree with its
+prediction from ``5_1_grt.odb``: the latest register comes 26.5 ps later
+(383.2 against 356.7 ps) and 24.3 ps after the extracted figure, with 85.2
+ps of skew, on a register of the fill staging rows. The predictor's own
+global route of the whole design differs from the flow's, which repairs
+slew and capacitance and routes again before it writes ``5_1_grt.odb``.
+Which clock nets took other routes has not been read yet. Until it is,
+judge a tree from its global routes (``5_1_grt.odb``), where the flow's own
+detours are kept.
+
+The routing session fails on a database it cannot use, and the target
+stops with it:
+
+.. code-block:: text
+
+   $ make clock-predict PREDICT_DB=build/flow/results/asap7/samoa_rce/base/4_cts.odb PREDICT_WORK=build/demo/missing
+   clock-predict: FAIL, no database build/flow/results/asap7/samoa_rce/base/4_cts.odb
+   $ make clock-predict PREDICT_DB=<3_place.odb of the run of commit 51e3910> PREDICT_WORK=build/demo/no_tree PREDICT_THREADS=1
+   clock_predict: reading <3_place.odb>
+   clock_predict: cannot run: clk reaches its gates through no buffer in <3_place.odb>; give a database with the clock tree built
+   clock-predict: FAIL, the routing and extraction session stopped, see build/demo/no_tree/route.log
+
+Both exit with status 2 (commit aa53eaa).
+
+On ``4_cts.odb`` of the run of commit 51e3910 the first form, a global
+route of the whole design without the pins' access points, ended in
+``[ERROR GRT-0116] Global routing finished with congestion`` after 30
+extra iterations and 24 minutes, and the target failed the same way. The
+predictor now finds the access points first, as the flow's stage does.
+
+Not run: the wide top from ``4_cts.odb``, and the router's repair passes
+(``PREDICT_REPAIR_PASSES``), so every prediction rests on wires with the
+violations counted above. The wide nets' width is not seen by the
+extraction that both the predictor and the clock check use.
