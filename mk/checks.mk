@@ -98,7 +98,7 @@ clock-predict:
 	  PREDICT_CLASSES=$(PREDICT_WORK)/classes.txt PREDICT_SPEF=$(PREDICT_SPEF) PREDICT_RULES=$(PREDICT_RULES) PREDICT_WORK=$(PREDICT_WORK) \
 	  PREDICT_WINDOW=$(PREDICT_WINDOW) PREDICT_REPAIR_PASSES=$(PREDICT_REPAIR_PASSES) PREDICT_ROUTED=$(PREDICT_WORK)/clock_routed.odb \
 	  openroad -no_init -no_splash -exit -threads $(PREDICT_THREADS) scripts/clock_predict.tcl > $(PREDICT_WORK)/route.log 2>&1 \
-	  || { tail -3 $(PREDICT_WORK)/route.log; echo "clock-predict: FAIL, the routing and extraction session stopped, see $(PREDICT_WORK)/route.log"; exit 1; }
+	  || { tail -3 $(PREDICT_WORK)/route.log; echo "clock-predict: FAIL, the routing and extraction step stopped, see $(PREDICT_WORK)/route.log"; exit 1; }
 	@grep '^clock_predict:' $(PREDICT_WORK)/route.log
 	@$(PYTHON_EXE) scripts/clock_spef.py $(PREDICT_WORK)/classes.txt $(PREDICT_SPEF) --scale $(PREDICT_CORRECTED) \
 	  --capacitance $(PREDICT_CAPACITANCE) || { echo "clock-predict: FAIL, the SPEF was not corrected"; exit 1; }

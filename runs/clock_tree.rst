@@ -1090,7 +1090,7 @@ Which clock nets took other routes has not been read yet. Until it is,
 judge a tree from its global routes (``5_1_grt.odb``), where the flow's own
 detours are kept.
 
-The routing session fails on a database it cannot use, and the target
+The routing step fails on a database it cannot use, and the target
 stops with it:
 
 .. code-block:: text
@@ -1100,9 +1100,9 @@ stops with it:
    $ make clock-predict PREDICT_DB=<3_place.odb of the run of commit 51e3910> PREDICT_WORK=build/demo/no_tree PREDICT_THREADS=1
    clock_predict: reading <3_place.odb>
    clock_predict: cannot run: clk reaches its gates through no buffer in <3_place.odb>; give a database with the clock tree built
-   clock-predict: FAIL, the routing and extraction session stopped, see build/demo/no_tree/route.log
+   clock-predict: FAIL, the routing and extraction step stopped, see build/demo/no_tree/route.log
 
-Both exit with status 2 (commit aa53eaa).
+Both exit with status 2, on the checkout that carries this record.
 
 On ``4_cts.odb`` of the run of commit 51e3910 the first form, a global
 route of the whole design without the pins' access points, ended in
