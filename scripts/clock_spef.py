@@ -128,9 +128,13 @@ def main():
         by_net = []
         for items in (arguments.capacitance, arguments.resistance):
             by_class = dict((item.split("=")[0], float(item.split("=")[1])) for item in items)
+            # A tree with fewer levels has no net of the deeper classes, but every class that it has needs a factor
             unknown = set(by_class) - set(classes.values())
             if unknown:
-                print(f"clock_spef: no net of class {', '.join(sorted(unknown))} in {arguments.nets}", file=sys.stderr)
+                print(f"clock_spef: no net of class {', '.join(sorted(unknown))} in {arguments.nets}, factor unused")
+            missing = set(classes.values()) - set(by_class)
+            if by_class and missing:
+                print(f"clock_spef: no factor for class {', '.join(sorted(missing))} in {arguments.nets}", file=sys.stderr)
                 return 1
             by_net.append({net: by_class[kind] for net, kind in classes.items() if kind in by_class})
         scaled = scale(arguments.spef, arguments.scale, *by_net)
