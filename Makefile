@@ -20,6 +20,7 @@ help:
 	@echo "make release         signoff run --release on the final database that make signoff left"
 	@echo "make views           hand-off views from the final database: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode"
 	@echo "make clock-check     insertion delay, skew and setup and hold at the macro inputs at SS, TT and FF; slvt-check, util-check alike"
+	@echo "make clock-profile   where the extracted tree's time goes at one corner: arrival histogram, the latest 1% and the budget's parts"
 	@echo "make clock-predict   the extracted clock arrivals of PREDICT_DB (4_cts.odb) before detailed routing: its clock nets routed and extracted alone"
 	@echo "make scan-flush      a pattern through every scan chain of a netlist; reset-xcheck, the four-state reset check"
 	@echo "make power-estimate  power on the workload's register activity at TT, SS and FF, against the 130 mW budget"

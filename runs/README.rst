@@ -292,6 +292,28 @@ column.
        capacitance misses; every own check passes but insertion at SS
        (389.6 ps, skew 73.6 ps)
      - ``fourth_full_signoff.rst``
+   * - levels of four below each tap, clock nets on M6 and M7, branch ``quad-tree``, commit c3c3138
+     - frozen RTL with 21 scan ports
+     - global routing, stopped after 77 minutes
+     - +0.65 ps after the tree (flow)
+     - not read
+     - +9.8 ps after the tree (flow)
+     - left after 30 extra iterations and two rounds more, with the rule
+       dropped on two leaf buffer nets
+     - not run
+     - 190 clock buffers, 4,318 hold buffers in the tree stage
+     - ``clock_tree.rst``
+   * - levels of four and a buffer at the pin, clock nets on M4 to M7, branch ``quad-low``, commit cbfe053
+     - frozen RTL with 21 scan ports
+     - global routing
+     - +1.32 ps (flow)
+     - 0 ps
+     - +10.0 ps (flow)
+     - none after extra iterations
+     - not run
+     - 191 clock buffers, 620 hold buffers in the stage; ``clk`` predicted
+       at 287.8 to 368.5 ps at SS (``make clock-predict``)
+     - ``clock_tree.rst``
 
 The stub has the real port list and twelve macros with a little logic. Its
 figures tested the flow, not the design. ``check_floorplan.rst`` records the

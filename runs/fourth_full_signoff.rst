@@ -170,7 +170,9 @@ Against the run of commit 51e3910
   differently.
 - Worse: the latest register at SS is 389.6 ps against 358.9 ps, skew
   73.6 ps against 53.3 ps. ``runs/clock_tree.rst`` reads the cause at the
-  top of the tree: the wide nets' extra capacitance slows each level.
+  top of the tree. Its first reading, the wide nets' extra capacitance,
+  gave way to a comparison net by net there: the wide wires step down to
+  M2 and carry more vias, and the extraction does not see their width.
 
 Release run
 -----------
