@@ -1058,46 +1058,76 @@ takes at least 223 ps at SS, before any fanout, gate or leaf wire.
 Budget at SS
 ~~~~~~~~~~~~
 
-The budget below gives each part its share of the 350 ps cap. The measured
-column is the late arrival (5% derate) at the latest register of the tree
-stage of commit 2a52390, with placement parasitics and before repair.
+The budget below gives each part its share of the 350 ps cap, from the
+stage delays of the pitch table above. The trunk's 220 um at 0.437 ps/um
+take 96 ps, and the leg's 80 um are one stage of 36.4 ps. A stage over 40
+um takes 24.1 ps, so the 150 ps left for the tree below the tap cover six
+buffer stages of 25 ps. The leaf gate and the leaf wire keep 50 and 10 ps,
+set before the gates were sized.
+
+The measured columns are the nominal arrivals along the path of the latest
+register on the extracted final databases of two whole runs, from ``make
+clock-profile`` at SS (``runs/clock_tree.rst``). Each stage is a buffer's
+delay and the wire after it.
 
 .. list-table::
    :header-rows: 1
 
    * - part
      - budget
-     - measured
+     - run of commit 51e3910
+     - run of commit 0645d7c
    * - port driver and trunk, pin to branch point (220 um)
      - 100 ps
-     - 104 ps
+     - 96.5 ps
+     - 101.6 ps
    * - leg, branch point to tap (80 um)
      - 40 ps
-     - 40 ps
-   * - H-tree below the tap, six levels and the leaf buffer
-     - 150 ps
-     - 219 ps
+     - 37.4 ps
+     - 46.3 ps
+   * - tap buffer and its net
+     - 25 ps
+     - 38.5 ps
+     - 43.7 ps
+   * - H-tree level 2
+     - 25 ps
+     - 25.7 ps
+     - 26.0 ps
+   * - H-tree level 3
+     - 25 ps
+     - 24.7 ps
+     - 29.8 ps
+   * - H-tree level 4
+     - 25 ps
+     - 36.1 ps
+     - 27.1 ps
+   * - H-tree level 5, the level of four
+     - 25 ps
+     - 46.4 ps
+     - 43.5 ps
+   * - leaf buffer and its net
+     - 25 ps
+     - 29.2 ps
+     - 33.0 ps
    * - leaf gate
      - 50 ps
-     - 61 ps
+     - 23.0 ps
+     - 35.6 ps
    * - leaf wire
      - 10 ps
-     - 2 ps
+     - 1.1 ps
+     - 3.0 ps
    * - total
      - 350 ps
-     - 426 ps
+     - 358.9 ps
+     - 389.6 ps
 
-The H-tree takes the excess. Its top levels cross up to 80 um each, its
-lower levels drive short wires at 22 to 24 ps a buffer, and this path's leaf
-buffer drives 44 leaf gates (122 fF), because the upper levels split the
-dense west half by extent and leave some quarters far fuller than others.
-``make clock-check`` on the same tree puts the registers on ``clk`` between
-342.6 and 406.0 ps at SS (63.4 ps of skew), 271.8 and 319.3 ps at TT and
-235.6 and 276.2 ps at FF, nominal. Skew is within 80 ps at every corner and
-insertion within 350 ps at TT and FF, but not at SS. With the global routes'
-parasitics the same tree gives 331.9 to 405.2 ps at SS (73.3 ps of skew), so
-routing on M4 to M7 adds little to the estimate. The best figures and
-their cause stand in the project's open items (``runs/clock_tree.rst``).
+The tree below the tap takes the excess, 200.6 and 203.1 ps against 150.
+The tap's net and the level of four carry the long wires: the tap drives
+its children up to 80 um away, and a buffer of the level of four drives six
+leaf buffers on average and up to twelve, whose far ones make the latest
+registers. The best figures and their cause stand in the project's open
+items (``runs/clock_tree.rst``).
 
 Macro clocks
 ~~~~~~~~~~~~
