@@ -314,6 +314,28 @@ column.
      - 191 clock buffers, 620 hold buffers in the stage; ``clk`` predicted
        at 287.8 to 368.5 ps at SS (``make clock-predict``)
      - ``clock_tree.rst``
+   * - and a buffer for each child of a tap, branch ``quad-fan``, commit ebada41
+     - frozen RTL with 21 scan ports
+     - global routing
+     - +0.05 ps (flow)
+     - 0 ps
+     - +10.0 ps (flow)
+     - none after extra iterations
+     - not run
+     - 1,314 hold buffers in the stage, one slew miss left; ``clk``
+       predicted at 282.7 to 346.8 ps at SS
+     - ``clock_tree.rst``
+   * - legs from the branch point to each quarter instead, branch ``quad-legs``, commit 1e74613
+     - frozen RTL with 21 scan ports
+     - global routing
+     - +0.14 ps (flow)
+     - 0 ps
+     - +10.0 ps (flow)
+     - none after extra iterations
+     - not run
+     - 1,778 hold buffers in the stage; ``clk`` predicted at 257.9 to
+       378.3 ps at SS, skew 120.4 ps
+     - ``clock_tree.rst``
 
 The stub has the real port list and twelve macros with a little logic. Its
 figures tested the flow, not the design. ``check_floorplan.rst`` records the
