@@ -79,8 +79,9 @@ proc trunk_buffer {source name x y} {
 }
 
 # Lay repeaters at the trunk pitch along a path north, then east, and return the net that arrives at the far point.
-# The pitch of 100 um is the optimum of a BUFx16f at SS on the M5 estimate, derived in the specification's clocking section.
-set ::trunk_pitch 100.0
+# The pitch of 140 um is the optimum of a BUFx16f at SS on M6 and M7, where global routing holds every clock net above
+# the leaves (flow/route_layers.tcl), derived in the specification's clocking section.
+set ::trunk_pitch 140.0
 proc trunk_leg {source prefix from to} {
   lassign $from x y
   lassign $to to_x to_y
@@ -117,20 +118,19 @@ foreach side {west east} centre [list $west $east] {
   lappend tap_nets [trunk_leg $leg_net clk_leg_$side $branch $centre]
 }
 
-# Build each half's tree below its tap as an H-tree: a buffer at the centre of the leaf gates drives one buffer in each half of them,
-# down to leaf buffers that drive about fourteen leaf gates each. The upper levels split across the longer side at the middle
-# of the extent, so that sibling branches have mirrored lengths; the three lowest split at the median, so that every leaf buffer
-# drives the same number of gates, and the last two of those make one level of four, since their wires are short and a buffer
-# there costs its own delay. At that level each quarter is cut further, at the median, into parts of about fourteen leaf gates
-# and at most 30 um of half perimeter, each with a leaf buffer of its own: the upper splits by extent left dense quarters of the
-# west half with 45 leaf gates on one leaf buffer, whose gates then arrived over 40 ps on the global routes, and a quarter of
-# the fill staging gates spread across 50 um around a macro. Every path holds the same number of buffers, and no delay buffer is added.
-proc tree_node {source sinks depth prefix} {
+# Build each half's tree below its tap from levels of four: each level halves its leaf gates across the longer side and
+# halves each half again, at the middle of the extent on the upper levels, so that sibling branches have mirrored lengths,
+# and at the median on the last, so that its groups hold the same number of gates. Each group of the last level is cut
+# further, at the median, into parts of about fourteen leaf gates and at most 30 um of half perimeter, each with a leaf
+# buffer. Levels of two cost a buffer's delay for every halving on wires far shorter than the buffer's best pitch, so
+# levels of four take two buffers out of each path. Every path holds the same number of buffers, and no delay buffer is added.
+proc tree_node {source sinks levels prefix} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set x [expr {[tcl::mathop::+ {*}[lmap entry $sinks {lindex $entry 1}]] / double([llength $sinks]) / $dbu}]
   set y [expr {[tcl::mathop::+ {*}[lmap entry $sinks {lindex $entry 2}]] / double([llength $sinks]) / $dbu}]
   set net [trunk_buffer $source $prefix $x $y]
-  if {$depth == 0} {
+  set number 0
+  if {$levels < 0} {
     foreach entry $sinks {
       set iterm [lindex $entry 0]
       $iterm disconnect
@@ -138,22 +138,20 @@ proc tree_node {source sinks depth prefix} {
     }
     return
   }
-  set number 0
-  if {$depth == 2} {
-    foreach half [split_sinks $sinks 1] {
-      foreach quarter [split_sinks $half 1] {
-        set parts [expr {min([llength $quarter], max(1, int(round([llength $quarter] / double($::leaf_gates_per_buffer))), int(ceil([half_perimeter $quarter] / $::leaf_span))))}]
-        foreach part [split_parts $quarter $parts] {
-          tree_node $net $part 0 ${prefix}_$number
-          incr number
-        }
-      }
+  if {$levels == 0} {
+    set parts [expr {min([llength $sinks], max(1, int(round([llength $sinks] / double($::leaf_gates_per_buffer))), int(ceil([half_perimeter $sinks] / $::leaf_span))))}]
+    foreach part [split_parts $sinks $parts] {
+      tree_node $net $part -1 ${prefix}_$number
+      incr number
     }
     return
   }
-  foreach half [split_sinks $sinks [expr {$depth <= 3}]] {
-    tree_node $net $half [expr {$depth - 1}] ${prefix}_$number
-    incr number
+  set by_count [expr {$levels == 1}]
+  foreach half [split_sinks $sinks $by_count] {
+    foreach quarter [split_sinks $half $by_count] {
+      tree_node $net $quarter [expr {$levels - 1}] ${prefix}_$number
+      incr number
+    }
   }
 }
 
@@ -208,18 +206,19 @@ proc split_sinks {sinks {by_count 0}} {
   return [list $low $high]
 }
 
+# Give both halves as many levels of four as the larger needs to end in groups of about four leaf buffers
 set ::leaf_gates_per_buffer 14
 set ::leaf_span 30.0
 set largest [tcl::mathfunc::max {*}[lmap group $halves {llength $group}]]
-set tree_depth [expr {max(0, int(round(log(double($largest) / $::leaf_gates_per_buffer) / log(2.0))))}]
+set tree_levels [expr {max(0, int(round(log(double($largest) / (4 * $::leaf_gates_per_buffer)) / log(4.0))))}]
 foreach group $halves net $tap_nets side {west east} {
-  tree_node $net $group $tree_depth clk_tap_$side
+  tree_node $net $group $tree_levels clk_tap_$side
 }
 if {$root_net ne $trunk_net && ![llength [$root_net getITerms]] && ![llength [$root_net getBTerms]]} {
   odb::dbNet_destroy $root_net
 }
-utl::info FLW 961 [format "Clock trunk from the pin at (%.1f, %.1f) to the branch at (%.1f, %.1f), taps at (%.1f, %.1f) and (%.1f, %.1f) with %d and %d leaf gates, an H-tree %d splits deep below each tap (the last two as one level of four or more), %d clock buffers in all, in place of %d repeaters" \
-  $pin_x $pin_y {*}$branch {*}$west {*}$east [llength [lindex $halves 0]] [llength [lindex $halves 1]] $tree_depth [llength $::trunk_nets] [llength $repeaters]]
+utl::info FLW 961 [format "Clock trunk from the pin at (%.1f, %.1f) to the branch at (%.1f, %.1f), taps at (%.1f, %.1f) and (%.1f, %.1f) with %d and %d leaf gates, %d levels of four below each tap and a level of leaf buffers, %d clock buffers in all, in place of %d repeaters" \
+  $pin_x $pin_y {*}$branch {*}$west {*}$east [llength [lindex $halves 0]] [llength [lindex $halves 1]] $tree_levels [llength $::trunk_nets] [llength $repeaters]]
 
 # Give every net of the trunk and the tree above the leaf gates double spacing from M4 up, against coupling. The width stays the
 # layers' own: M4 and M5 allow only 0.024, 0.12 um and wider steps (their width tables), and the doubled 0.048 um wires of the earlier
@@ -228,21 +227,3 @@ create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *1}
 foreach trunk $::trunk_nets {
   assign_ndr -ndr clock_trunk -net [$trunk getName]
 }
-
-# Give the long nets at the top the layers' next legal width, five times their own (0.12 um on M4 and M5, 0.16 um on M6 and M7),
-# with the 0.072 um that the layers' spacing tables ask beside wide metal: the port's net, the trunk, the legs and the two H-tree
-# levels below each tap, 19 nets. On the routes of commit a8fd78f the 18 below the port's net were 51 to 123 um long, 1,557 um of
-# the tree's 11,100 um, and
-# the whole tree at that width left 21 overflows in global routing, where a trial of it without repair came 67 ps earlier at SS
-# on its global routes than the tree of single width (runs/clock_tree.rst). The lower levels keep the rule above.
-create_ndr -name clock_wide -spacing {M4:M7 0.072} -width {M4:M7 *5}
-set wide_nets [list $trunk_net]
-foreach trunk $::trunk_nets {
-  if {[regexp {^clk_(trunk|leg)_.*_net$|^clk_tap_(west|east)(_[0-9]+){0,2}_net$} [$trunk getName]]} {
-    lappend wide_nets $trunk
-  }
-}
-foreach net $wide_nets {
-  assign_ndr -ndr clock_wide -net [$net getName]
-}
-utl::info FLW 962 "Clock nets of the wide rule: [llength $wide_nets], [join [lmap net $wide_nets {$net getName}] {, }]"

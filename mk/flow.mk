@@ -157,7 +157,7 @@ flow-timing: flow-place
 	  SLOW_LIBS="$(call flow_corner_libs,SS)" FAST_LIBS="$(call flow_corner_libs,FF)" \
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/timing_report.tcl | tee $(FLOW_WORK)/timing_place.txt
 
-# Measure the clock trunk's stage delay against the repeater pitch at SS, for the derivation in the specification
+# Measure the clock trunk's stage delay against the repeater pitch at SS on PITCH_LAYER (M5 by default), for the derivation in the specification
 flow-trunk-pitch: flow-floorplan
-	PITCH_DB=$(FLOW_RESULTS)/2_floorplan.odb PITCH_LIBS="$(call flow_corner_libs,SS)" \
+	PITCH_DB=$(FLOW_RESULTS)/2_floorplan.odb PITCH_LIBS="$(call flow_corner_libs,SS)" PITCH_LAYER=$(PITCH_LAYER) \
 	  openroad -no_init -no_splash -exit -threads 1 scripts/trunk_pitch.tcl | grep '^trunk_pitch'

@@ -12,6 +12,11 @@ foreach lib $::env(PITCH_LIBS) {
 read_db $::env(PITCH_DB)
 set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
 source flow/setup.tcl
+
+# Estimate the clock wires on the trunk's layer, M5 unless PITCH_LAYER names another
+set layer [expr {[info exists ::env(PITCH_LAYER)] && $::env(PITCH_LAYER) ne "" ? $::env(PITCH_LAYER) : "M5"}]
+set_wire_rc -clock -layer $layer
+puts "trunk_pitch: clock wires at $layer's resistance and capacitance"
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
@@ -39,7 +44,7 @@ foreach pitch {20 40 60 80 100 120 140 160 200} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Measure two stages in the middle of each chain, where the input slew is the chain's own, on the clock's M5 estimate
+# Measure two stages in the middle of each chain, where the input slew is the chain's own
 puts "trunk_pitch: pitch (um), stage delay (ps), delay per length (ps/um), slew (ps)"
 set best ""
 foreach entry $results {
