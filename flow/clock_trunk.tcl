@@ -163,6 +163,26 @@ proc half_perimeter {sinks} {
   return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
 }
 
+# Move a cut by count to the widest gap between neighbouring gates within 15% of the count around it, when that gap
+# is at least 5 um. The median alone fell inside the channels of the macro row, and the nets of both halves then
+# crossed a macro pair (runs/clock_tree.rst).
+set ::gap_least 5.0
+proc count_cut {sorted index cut} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count [llength $sorted]
+  set window [expr {max(1, int(round(0.15 * $count)))}]
+  set best $cut
+  set widest 0
+  for {set position [expr {max(1, $cut - $window)}]} {$position <= min($count - 1, $cut + $window)} {incr position} {
+    set gap [expr {[lindex $sorted $position $index] - [lindex $sorted [expr {$position - 1}] $index]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set best $position
+    }
+  }
+  return [expr {$widest >= $::gap_least * $dbu ? $best : $cut}]
+}
+
 # Cut a group into a number of parts of equal count, halving across the longer side
 proc split_parts {sinks parts} {
   if {$parts <= 1 || [llength $sinks] < 2} {
@@ -173,7 +193,7 @@ proc split_parts {sinks parts} {
   set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
   set sorted [lsort -integer -index $index $sinks]
   set low_parts [expr {$parts / 2}]
-  set cut [expr {int(round([llength $sorted] * double($low_parts) / $parts))}]
+  set cut [count_cut $sorted $index [expr {int(round([llength $sorted] * double($low_parts) / $parts))}]]
   return [concat [split_parts [lrange $sorted 0 [expr {$cut - 1}]] $low_parts] [split_parts [lrange $sorted $cut end] [expr {$parts - $low_parts}]]]
 }
 
@@ -188,7 +208,7 @@ proc split_sinks {sinks {by_count 0}} {
   set index [expr {$width >= $height ? 1 : 2}]
   if {$by_count} {
     set sorted [lsort -integer -index $index $sinks]
-    set half [expr {[llength $sorted] / 2}]
+    set half [count_cut $sorted $index [expr {[llength $sorted] / 2}]]
     return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
   }
   set values [lmap entry $sinks {lindex $entry $index}]
