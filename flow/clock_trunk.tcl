@@ -111,7 +111,11 @@ set pin_x [expr {double([$pin_box xMax]) / $dbu}]
 set pin_y [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
 lassign $centres west east
 set branch [list [expr {([lindex $west 0] + [lindex $east 0]) / 2}] [expr {([lindex $west 1] + [lindex $east 1]) / 2}]]
-set branch_net [trunk_leg $trunk_net clk_trunk [list $pin_x $pin_y] $branch]
+
+# Buffer the port beside the pin, since the constraints drive every input from an RVT BUFx4, which took 55 ps over the
+# first 112 um of trunk
+set pin_net [trunk_buffer $trunk_net clk_trunk_0 $pin_x $pin_y]
+set branch_net [trunk_leg $pin_net clk_trunk [list $pin_x $pin_y] $branch]
 set tap_nets {}
 foreach side {west east} centre [list $west $east] {
   set leg_net [trunk_buffer $branch_net clk_leg_$side {*}$branch]
