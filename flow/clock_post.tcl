@@ -5,9 +5,6 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 
-# Estimate the tree's wires on M6, where global routing holds the clock nets above the leaves
-set_wire_rc -clock -layer M6
-
 # Put a chain of delay buffers ahead of a clock pin
 set delay_master [$db findMaster BUFx4_ASAP7_75t_SL]
 set step_delay 19.0

@@ -79,8 +79,8 @@ proc trunk_buffer {source name x y} {
 }
 
 # Lay repeaters at the trunk pitch along a path north, then east, and return the net that arrives at the far point.
-# The pitch of 140 um is the optimum of a BUFx16f at SS on M6 and M7, where global routing holds every clock net above
-# the leaves (flow/route_layers.tcl), derived in the specification's clocking section.
+# The pitch of 140 um is the optimum of a BUFx16f at SS on M6 and M7 and costs 0.5% over M5's optimum of 120 um, derived
+# in the specification's clocking section.
 set ::trunk_pitch 140.0
 proc trunk_leg {source prefix from to} {
   lassign $from x y
