@@ -7,9 +7,6 @@ include flow/config.mk
 export DETAILED_ROUTE_ARGS = -single_step_dr -verbose 1 -drc_report_iter_step 5
 export POST_DETAIL_ROUTE_TCL = flow/route_steps.tcl
 
-# Move the global routes of the long clock nets at the top of the tree to M6 and M7 before the router reads them
-export PRE_DETAIL_ROUTE_TCL = flow/clock_layers.tcl
-
 # Window, in global-routing cells, for a pass that works on the whole die (fourteen cells keep a quarter of the die's
 # finished windows in about 22 GB, where the stock seven keep 47), and the violation count below which repair passes
 # take the stock seven-cell window again

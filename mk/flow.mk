@@ -69,7 +69,7 @@ flow-grt: flow-cts
 	  $(ORFS) do-5_1_grt
 
 flow-route: flow-grt
-	$(STAGE) route $(FLOW_STAMPS) grt $(FLOW_RESULTS)/5_2_route_drt.odb flow/config_route.mk flow/route_steps.tcl flow/clock_layers.tcl -- \
+	$(STAGE) route $(FLOW_STAMPS) grt $(FLOW_RESULTS)/5_2_route_drt.odb flow/config_route.mk flow/route_steps.tcl -- \
 	  sh -c '$(ORFS_ROUTE) do-5_2_route && cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb'
 
 # Mend the last timing misses on the routed database. FLOW_ECO=vt, the default, swaps cells among the LVT, SLVT and RVT
