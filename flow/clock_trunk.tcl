@@ -128,7 +128,7 @@ foreach side {west east} centre [list $west $east] {
 # further, at the median, into parts of about fourteen leaf gates and at most 30 um of half perimeter, each with a leaf
 # buffer. Levels of two cost a buffer's delay for every halving on wires far shorter than the buffer's best pitch, so
 # levels of four take two buffers out of each path. Every path holds the same number of buffers, and no delay buffer is added.
-proc tree_node {source sinks levels prefix} {
+proc tree_node {source sinks levels prefix {fans ""}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set x [expr {[tcl::mathop::+ {*}[lmap entry $sinks {lindex $entry 1}]] / double([llength $sinks]) / $dbu}]
   set y [expr {[tcl::mathop::+ {*}[lmap entry $sinks {lindex $entry 2}]] / double([llength $sinks]) / $dbu}]
@@ -153,7 +153,11 @@ proc tree_node {source sinks levels prefix} {
   set by_count [expr {$levels == 1}]
   foreach half [split_sinks $sinks $by_count] {
     foreach quarter [split_sinks $half $by_count] {
-      tree_node $net $quarter [expr {$levels - 1}] ${prefix}_$number
+      set child_source $net
+      if {$fans ne ""} {
+        set child_source [trunk_buffer $net ${fans}_$number $x $y]
+      }
+      tree_node $child_source $quarter [expr {$levels - 1}] ${prefix}_$number
       incr number
     }
   }
@@ -235,8 +239,11 @@ set ::leaf_gates_per_buffer 14
 set ::leaf_span 30.0
 set largest [tcl::mathfunc::max {*}[lmap group $halves {llength $group}]]
 set tree_levels [expr {max(0, int(round(log(double($largest) / (4 * $::leaf_gates_per_buffer)) / log(4.0))))}]
+# Drive each child of a tap through a buffer of its own beside the tap, as the legs at the branch point. One tap buffer
+# drove its four children and the macro taps over about 270 um of wire, and the child 77 um away in the macro row saw
+# 165 ps of slew and 55 ps of wire delay in the predictor's extraction (runs/clock_tree.rst).
 foreach group $halves net $tap_nets side {west east} {
-  tree_node $net $group $tree_levels clk_tap_$side
+  tree_node $net $group $tree_levels clk_tap_$side clk_leg_${side}_fan
 }
 if {$root_net ne $trunk_net && ![llength [$root_net getITerms]] && ![llength [$root_net getBTerms]]} {
   odb::dbNet_destroy $root_net
