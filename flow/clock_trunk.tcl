@@ -79,8 +79,9 @@ proc trunk_buffer {source name x y} {
 }
 
 # Lay repeaters at the trunk pitch along a path north, then east, and return the net that arrives at the far point.
-# The pitch of 100 um is the optimum of a BUFx16f at SS on the M5 estimate, derived in the specification's clocking section.
-set ::trunk_pitch 100.0
+# The pitch of 140 um is the optimum of a BUFx16f at SS on M6 and M7 and costs 0.5% over M5's optimum of 120 um, derived
+# in the specification's clocking section.
+set ::trunk_pitch 140.0
 proc trunk_leg {source prefix from to} {
   lassign $from x y
   lassign $to to_x to_y
@@ -110,27 +111,30 @@ set pin_x [expr {double([$pin_box xMax]) / $dbu}]
 set pin_y [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
 lassign $centres west east
 set branch [list [expr {([lindex $west 0] + [lindex $east 0]) / 2}] [expr {([lindex $west 1] + [lindex $east 1]) / 2}]]
-set branch_net [trunk_leg $trunk_net clk_trunk [list $pin_x $pin_y] $branch]
+
+# Buffer the port beside the pin, since the constraints drive every input from an RVT BUFx4, which took 55 ps over the
+# first 112 um of trunk
+set pin_net [trunk_buffer $trunk_net clk_trunk_0 $pin_x $pin_y]
+set branch_net [trunk_leg $pin_net clk_trunk [list $pin_x $pin_y] $branch]
 set tap_nets {}
 foreach side {west east} centre [list $west $east] {
   set leg_net [trunk_buffer $branch_net clk_leg_$side {*}$branch]
   lappend tap_nets [trunk_leg $leg_net clk_leg_$side $branch $centre]
 }
 
-# Build each half's tree below its tap as an H-tree: a buffer at the centre of the leaf gates drives one buffer in each half of them,
-# down to leaf buffers that drive about fourteen leaf gates each. The upper levels split across the longer side at the middle
-# of the extent, so that sibling branches have mirrored lengths; the three lowest split at the median, so that every leaf buffer
-# drives the same number of gates, and the last two of those make one level of four, since their wires are short and a buffer
-# there costs its own delay. At that level each quarter is cut further, at the median, into parts of about fourteen leaf gates
-# and at most 30 um of half perimeter, each with a leaf buffer of its own: the upper splits by extent left dense quarters of the
-# west half with 45 leaf gates on one leaf buffer, whose gates then arrived over 40 ps on the global routes, and a quarter of
-# the fill staging gates spread across 50 um around a macro. Every path holds the same number of buffers, and no delay buffer is added.
-proc tree_node {source sinks depth prefix} {
+# Build each half's tree below its tap from levels of four: each level halves its leaf gates across the longer side and
+# halves each half again, at the middle of the extent on the upper levels, so that sibling branches have mirrored lengths,
+# and at the median on the last, so that its groups hold the same number of gates. Each group of the last level is cut
+# further, at the median, into parts of about fourteen leaf gates and at most 30 um of half perimeter, each with a leaf
+# buffer. Levels of two cost a buffer's delay for every halving on wires far shorter than the buffer's best pitch, so
+# levels of four take two buffers out of each path. Every path holds the same number of buffers, and no delay buffer is added.
+proc tree_node {source sinks levels prefix {fans ""}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set x [expr {[tcl::mathop::+ {*}[lmap entry $sinks {lindex $entry 1}]] / double([llength $sinks]) / $dbu}]
   set y [expr {[tcl::mathop::+ {*}[lmap entry $sinks {lindex $entry 2}]] / double([llength $sinks]) / $dbu}]
   set net [trunk_buffer $source $prefix $x $y]
-  if {$depth == 0} {
+  set number 0
+  if {$levels < 0} {
     foreach entry $sinks {
       set iterm [lindex $entry 0]
       $iterm disconnect
@@ -138,22 +142,24 @@ proc tree_node {source sinks depth prefix} {
     }
     return
   }
-  set number 0
-  if {$depth == 2} {
-    foreach half [split_sinks $sinks 1] {
-      foreach quarter [split_sinks $half 1] {
-        set parts [expr {min([llength $quarter], max(1, int(round([llength $quarter] / double($::leaf_gates_per_buffer))), int(ceil([half_perimeter $quarter] / $::leaf_span))))}]
-        foreach part [split_parts $quarter $parts] {
-          tree_node $net $part 0 ${prefix}_$number
-          incr number
-        }
-      }
+  if {$levels == 0} {
+    set parts [expr {min([llength $sinks], max(1, int(round([llength $sinks] / double($::leaf_gates_per_buffer))), int(ceil([half_perimeter $sinks] / $::leaf_span))))}]
+    foreach part [split_parts $sinks $parts] {
+      tree_node $net $part -1 ${prefix}_$number
+      incr number
     }
     return
   }
-  foreach half [split_sinks $sinks [expr {$depth <= 3}]] {
-    tree_node $net $half [expr {$depth - 1}] ${prefix}_$number
-    incr number
+  set by_count [expr {$levels == 1}]
+  foreach half [split_sinks $sinks $by_count] {
+    foreach quarter [split_sinks $half $by_count] {
+      set child_source $net
+      if {$fans ne ""} {
+        set child_source [trunk_buffer $net ${fans}_$number $x $y]
+      }
+      tree_node $child_source $quarter [expr {$levels - 1}] ${prefix}_$number
+      incr number
+    }
   }
 }
 
@@ -163,6 +169,26 @@ proc half_perimeter {sinks} {
   set xs [lmap entry $sinks {lindex $entry 1}]
   set ys [lmap entry $sinks {lindex $entry 2}]
   return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+}
+
+# Move a cut by count to the widest gap between neighbouring gates within 15% of the count around it, when that gap
+# is at least 5 um. The median alone fell inside the channels of the macro row, and the nets of both halves then
+# crossed a macro pair (runs/clock_tree.rst).
+set ::gap_least 5.0
+proc count_cut {sorted index cut} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count [llength $sorted]
+  set window [expr {max(1, int(round(0.15 * $count)))}]
+  set best $cut
+  set widest 0
+  for {set position [expr {max(1, $cut - $window)}]} {$position <= min($count - 1, $cut + $window)} {incr position} {
+    set gap [expr {[lindex $sorted $position $index] - [lindex $sorted [expr {$position - 1}] $index]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set best $position
+    }
+  }
+  return [expr {$widest >= $::gap_least * $dbu ? $best : $cut}]
 }
 
 # Cut a group into a number of parts of equal count, halving across the longer side
@@ -175,7 +201,7 @@ proc split_parts {sinks parts} {
   set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
   set sorted [lsort -integer -index $index $sinks]
   set low_parts [expr {$parts / 2}]
-  set cut [expr {int(round([llength $sorted] * double($low_parts) / $parts))}]
+  set cut [count_cut $sorted $index [expr {int(round([llength $sorted] * double($low_parts) / $parts))}]]
   return [concat [split_parts [lrange $sorted 0 [expr {$cut - 1}]] $low_parts] [split_parts [lrange $sorted $cut end] [expr {$parts - $low_parts}]]]
 }
 
@@ -190,7 +216,7 @@ proc split_sinks {sinks {by_count 0}} {
   set index [expr {$width >= $height ? 1 : 2}]
   if {$by_count} {
     set sorted [lsort -integer -index $index $sinks]
-    set half [expr {[llength $sorted] / 2}]
+    set half [count_cut $sorted $index [expr {[llength $sorted] / 2}]]
     return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
   }
   set values [lmap entry $sinks {lindex $entry $index}]
@@ -208,18 +234,22 @@ proc split_sinks {sinks {by_count 0}} {
   return [list $low $high]
 }
 
+# Give both halves as many levels of four as the larger needs to end in groups of about four leaf buffers
 set ::leaf_gates_per_buffer 14
 set ::leaf_span 30.0
 set largest [tcl::mathfunc::max {*}[lmap group $halves {llength $group}]]
-set tree_depth [expr {max(0, int(round(log(double($largest) / $::leaf_gates_per_buffer) / log(2.0))))}]
+set tree_levels [expr {max(0, int(round(log(double($largest) / (4 * $::leaf_gates_per_buffer)) / log(4.0))))}]
+# Drive each child of a tap through a buffer of its own beside the tap, as the legs at the branch point. One tap buffer
+# drove its four children and the macro taps over about 270 um of wire, and the child 77 um away in the macro row saw
+# 165 ps of slew and 55 ps of wire delay in the predictor's extraction (runs/clock_tree.rst).
 foreach group $halves net $tap_nets side {west east} {
-  tree_node $net $group $tree_depth clk_tap_$side
+  tree_node $net $group $tree_levels clk_tap_$side clk_leg_${side}_fan
 }
 if {$root_net ne $trunk_net && ![llength [$root_net getITerms]] && ![llength [$root_net getBTerms]]} {
   odb::dbNet_destroy $root_net
 }
-utl::info FLW 961 [format "Clock trunk from the pin at (%.1f, %.1f) to the branch at (%.1f, %.1f), taps at (%.1f, %.1f) and (%.1f, %.1f) with %d and %d leaf gates, an H-tree %d splits deep below each tap (the last two as one level of four or more), %d clock buffers in all, in place of %d repeaters" \
-  $pin_x $pin_y {*}$branch {*}$west {*}$east [llength [lindex $halves 0]] [llength [lindex $halves 1]] $tree_depth [llength $::trunk_nets] [llength $repeaters]]
+utl::info FLW 961 [format "Clock trunk from the pin at (%.1f, %.1f) to the branch at (%.1f, %.1f), taps at (%.1f, %.1f) and (%.1f, %.1f) with %d and %d leaf gates, %d levels of four below each tap and a level of leaf buffers, %d clock buffers in all, in place of %d repeaters" \
+  $pin_x $pin_y {*}$branch {*}$west {*}$east [llength [lindex $halves 0]] [llength [lindex $halves 1]] $tree_levels [llength $::trunk_nets] [llength $repeaters]]
 
 # Give every net of the trunk and the tree above the leaf gates double spacing from M4 up, against coupling. The width stays the
 # layers' own: M4 and M5 allow only 0.024, 0.12 um and wider steps (their width tables), and the doubled 0.048 um wires of the earlier
@@ -228,21 +258,3 @@ create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *1}
 foreach trunk $::trunk_nets {
   assign_ndr -ndr clock_trunk -net [$trunk getName]
 }
-
-# Give the long nets at the top the layers' next legal width, five times their own (0.12 um on M4 and M5, 0.16 um on M6 and M7),
-# with the 0.072 um that the layers' spacing tables ask beside wide metal: the port's net, the trunk, the legs and the two H-tree
-# levels below each tap, 19 nets. On the routes of commit a8fd78f the 18 below the port's net were 51 to 123 um long, 1,557 um of
-# the tree's 11,100 um, and
-# the whole tree at that width left 21 overflows in global routing, where a trial of it without repair came 67 ps earlier at SS
-# on its global routes than the tree of single width (runs/clock_tree.rst). The lower levels keep the rule above.
-create_ndr -name clock_wide -spacing {M4:M7 0.072} -width {M4:M7 *5}
-set wide_nets [list $trunk_net]
-foreach trunk $::trunk_nets {
-  if {[regexp {^clk_(trunk|leg)_.*_net$|^clk_tap_(west|east)(_[0-9]+){0,2}_net$} [$trunk getName]]} {
-    lappend wide_nets $trunk
-  }
-}
-foreach net $wide_nets {
-  assign_ndr -ndr clock_wide -net [$net getName]
-}
-utl::info FLW 962 "Clock nets of the wide rule: [llength $wide_nets], [join [lmap net $wide_nets {$net getName}] {, }]"
