@@ -210,6 +210,11 @@ every corner. On that run skew is met at every corner and insertion at TT
 and FF; at SS the latest register is 39.6 ps over the cap, an open item
 (the run of commit 51e3910, with a tree of single width at its top, was
 8.9 ps over). The
+tree that the flow now builds, with levels of four below each tap, gave
+282.0 to 352.7 ps at SS, 230.2 to 294.6 ps at TT and 204.2 to 265.6 ps at
+FF in the run of commit 4ae5fd6, but that run failed sign-off on slew
+(``runs/fifth_full_signoff.rst``), so the figures above, from the
+signed-off release 1.1, are the ones to clock against. The
 model's figures are the largest ``max_clock_tree_path`` of the ``clk`` pin in
 each corner's model of the same run.
 

@@ -981,21 +981,27 @@ Structure
 
 The tree has five parts, in the order in which the clock passes them.
 
-1. A trunk of ``BUFx16f`` repeaters runs north and then east from the pin to
-   a branch point midway between the two taps.
+1. A ``BUFx16f`` beside the pin drives a trunk of ``BUFx16f`` repeaters,
+   140 um apart, north and then east to a branch point midway between the
+   two taps. The port's own driver then sees no trunk wire.
 2. At the branch point one ``BUFx16f`` for each tap drives its leg, so both
    taps are fed in parallel. The taps stand at the centres of the west and
    east halves of the leaf gates, split at the middle of their extent.
-3. Below each tap an H-tree of ``BUFx16f`` splits the leaf gates in two at
-   every level, across the longer side at the middle of their extent for the
-   upper levels and at the median for the lowest, six levels deep, for
-   about fourteen leaf gates a leaf buffer on average. The last two splits
-   form one level of four, because their wires are short and a buffer there
-   costs only its own delay. At that level each quarter is cut further at
-   the median into parts of about fourteen leaf gates and at most 30 um of
-   half perimeter, each with a leaf buffer of its own, since the splits by
-   extent above leave dense quarters fuller than others. Every path holds the same number of buffers, and no delay
-   buffer is added anywhere.
+3. Below each tap the leaf gates are split in levels of four. Each level
+   halves a group across its longer side and halves each half again, at
+   the middle of the extent on the upper levels, so that sibling branches
+   have mirrored lengths, and at the median on the last, so that its groups
+   hold the same number of gates. The tap drives each of its four children
+   through a ``BUFx16f`` of its own beside the tap, because one tap buffer
+   driving four children and the macro taps over about 270 um of wire was
+   the slowest stage of the tree. Each group of the last level is cut at the
+   median into parts of about fourteen leaf gates and at most 30 um of half
+   perimeter, each with a leaf buffer. A cut by count moves to the widest
+   gap of at least 5 um within 15% of the count around the median, so that
+   it falls between rather than inside groups of gates. Each halving costs a
+   buffer's delay on wires far shorter than the buffer's best pitch, so
+   levels of four take two buffers out of every path. Every path holds the
+   same number of buffers, and no delay buffer is added anywhere.
 4. Every register sits behind exactly one clock gate. Before the tree, each
    gate of the RTL is split by location into leaf gates that drive their
    registers directly, each placed at the centre of its registers. A group is
@@ -1023,111 +1029,134 @@ Trunk pitch
 ~~~~~~~~~~~
 
 The trunk's repeater pitch is the one that moves the edge fastest. A chain of
-``BUFx16f`` on the M5 estimate at SS gives the following stage delays
-(``make flow-trunk-pitch``):
+``BUFx16f`` at SS gives the following stage delays on the estimates of M5 and
+M6 (``make flow-trunk-pitch PITCH_LAYER=M5`` and ``PITCH_LAYER=M6``, commit
+ebada41):
 
 .. list-table::
    :header-rows: 1
 
    * - pitch
-     - stage delay
-     - delay per um
-     - slew
+     - M5 stage delay
+     - M5 delay per um
+     - M6 stage delay
+     - M6 delay per um
+     - M6 slew
    * - 60 um
      - 29.7 ps
      - 0.495 ps
-     - 29 ps
+     - 26.9 ps
+     - 0.448 ps
+     - 23 ps
    * - 100 um
      - 43.7 ps
      - 0.437 ps
-     - 58 ps
+     - 37.1 ps
+     - 0.371 ps
+     - 43 ps
    * - 120 um
      - 52.1 ps
      - 0.434 ps
-     - 77 ps
+     - 42.8 ps
+     - 0.357 ps
+     - 55 ps
+   * - 140 um
+     - 61.0 ps
+     - 0.436 ps
+     - 49.4 ps
+     - 0.353 ps
+     - 69 ps
    * - 160 um
      - 70.9 ps
      - 0.443 ps
-     - 123 ps
+     - 56.5 ps
+     - 0.353 ps
+     - 85 ps
 
-The fastest pitch lies between 100 and 140 um, where the delay per um
-changes by less than 1%. The trunk uses 100 um, which keeps the slew under
-60 ps. A wire from the pin to the farthest register (about 510 um) therefore
-takes at least 223 ps at SS, before any fanout, gate or leaf wire.
+The clock nets may take any layer from M4 to M7. The trunk uses 140 um,
+the fastest pitch on M6, which costs 0.5% against M5's fastest (120 um) if
+the router keeps the trunk on M5. M7 is faster still (0.328 ps/um at 140
+um). A wire from the pin to the farthest register (about 510 um) therefore
+takes 180 to 222 ps at SS, before any fanout, gate or leaf wire.
 
 Budget at SS
 ~~~~~~~~~~~~
 
 The budget below gives each part its share of the 350 ps cap, from the
-stage delays of the pitch table above. The trunk's 220 um at 0.437 ps/um
-take 96 ps, and the leg's 80 um are one stage of 36.4 ps. A stage over 40
-um takes 24.1 ps, so the 150 ps left for the tree below the tap cover six
-buffer stages of 25 ps. The leaf gate and the leaf wire keep 50 and 10 ps,
-set before the gates were sized.
+stage delays of the pitch table above. The trunk's 220 um at 0.353 to 0.436
+ps/um take 78 to 96 ps, and the leg's 80 um are one stage of about 36 ps.
+Below the tap every path passes five buffers (the tap, the tap's buffer for
+the child, two levels of four and the leaf buffer), and a buffer over 40 um
+of wire takes about 25 ps. The leaf gate and the leaf wire keep 50 and 10
+ps, set before the gates were sized, and 25 ps are left for the long nets
+of the levels of four.
 
 The measured columns are the nominal arrivals along the path of the latest
-register on the extracted final databases of two whole runs, from ``make
-clock-profile`` at SS (``runs/clock_tree.rst``). Each stage is a buffer's
-delay and the wire after it.
+register and of a register at the mean, on the extracted final database of
+the run of commit 4ae5fd6, from ``make clock-profile`` at SS
+(``runs/fifth_full_signoff.rst``). Each stage is a buffer's delay and the
+wire after it.
 
 .. list-table::
    :header-rows: 1
 
    * - part
      - budget
-     - run of commit 51e3910
-     - run of commit 0645d7c
+     - latest register
+     - register at the mean
    * - port driver and trunk, pin to branch point (220 um)
      - 100 ps
-     - 96.5 ps
-     - 101.6 ps
+     - 88.0 ps
+     - 88.1 ps
    * - leg, branch point to tap (80 um)
      - 40 ps
-     - 37.4 ps
-     - 46.3 ps
+     - 40.2 ps
+     - 41.0 ps
    * - tap buffer and its net
      - 25 ps
-     - 38.5 ps
-     - 43.7 ps
-   * - H-tree level 2
+     - 24.8 ps
+     - 25.4 ps
+   * - the tap's buffer for the child, and its net
      - 25 ps
-     - 25.7 ps
-     - 26.0 ps
-   * - H-tree level 3
+     - 31.0 ps
+     - 22.6 ps
+   * - first level of four
      - 25 ps
-     - 24.7 ps
-     - 29.8 ps
-   * - H-tree level 4
+     - 71.5 ps
+     - 29.2 ps
+   * - second level of four
      - 25 ps
-     - 36.1 ps
-     - 27.1 ps
-   * - H-tree level 5, the level of four
-     - 25 ps
-     - 46.4 ps
-     - 43.5 ps
+     - 32.1 ps
+     - 34.5 ps
    * - leaf buffer and its net
      - 25 ps
-     - 29.2 ps
-     - 33.0 ps
+     - 30.6 ps
+     - 34.9 ps
    * - leaf gate
      - 50 ps
-     - 23.0 ps
-     - 35.6 ps
+     - 33.0 ps
+     - 33.8 ps
    * - leaf wire
      - 10 ps
-     - 1.1 ps
-     - 3.0 ps
+     - 1.4 ps
+     - 1.3 ps
+   * - long level nets
+     - 25 ps
+     - (in the rows above)
+     - (in the rows above)
    * - total
      - 350 ps
-     - 358.9 ps
-     - 389.6 ps
+     - 352.7 ps
+     - 310.7 ps
 
-The tree below the tap takes the excess, 200.6 and 203.1 ps against 150.
-The tap's net and the level of four carry the long wires: the tap drives
-its children up to 80 um away, and a buffer of the level of four drives six
-leaf buffers on average and up to twelve, whose far ones make the latest
-registers. The best figures and their cause stand in the project's open
-items (``runs/clock_tree.rst``).
+Every part keeps its budget on the path of the mean register. The latest
+register loses 45.9 ps on one net of the first level of four below the east
+tap, 202 um routed for a half perimeter of 123 um: its group holds leaf
+gates under the macro row (about y = 130 um) and in the channels between
+the macros (y = 197 to 209 um), and the macros stand from y = 138.5 to
+222.5 um. The earlier trees with halvings below the taps took 358.9 ps
+(run of commit 51e3910) and 389.6 ps (run of commit 0645d7c) at SS
+(``runs/clock_tree.rst``).
 
 Macro clocks
 ~~~~~~~~~~~~

@@ -336,6 +336,17 @@ column.
      - 1,778 hold buffers in the stage; ``clk`` predicted at 257.9 to
        378.3 ps at SS, skew 120.4 ps
      - ``clock_tree.rst``
+   * - tree of branch ``quad-fan`` on ``main``, rebuilt from an empty cache, whole sign-off, commit 4ae5fd6
+     - frozen RTL with 21 scan ports
+     - GDS and sign-off, ``SIGNOFF FAIL`` (electrical)
+     - +8.3 ps (sign-off)
+     - 0 ps
+     - +7.0 ps at FF (sign-off)
+     - none
+     - 0 router and 0 DRC violations, LVS clean
+     - 16 slew pins over on two nets; ``clk`` 282.0 to 352.7 ps at SS,
+       skew 70.7 ps; every own check passes but insertion at SS
+     - ``fifth_full_signoff.rst``
 
 The stub has the real port list and twelve macros with a little logic. Its
 figures tested the flow, not the design. ``check_floorplan.rst`` records the
