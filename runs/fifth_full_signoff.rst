@@ -154,7 +154,7 @@ Left open
 - Insertion at SS: 352.7 ps against 350 ps, the best extracted figure so
   far. A cut of every tree group at the macro row's lower edge (branch
   ``quad-edge``) is the fix that the profile points to.
-- The own ``make signoff`` passes ``--release`` and ``--record`` together
-  only if asked to; the rebuild for a release must record in one run and
-  judge the release bars in another (``make signoff SIGNOFF_FLAGS=--record``,
-  then ``make release``).
+- ``SIGNOFF_FLAGS="--release --record"`` stops sign-off at once. A rebuild
+  for a release records in one run (``make signoff
+  SIGNOFF_FLAGS=--record``) and applies the release bars in another
+  (``make release``).
