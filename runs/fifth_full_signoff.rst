@@ -152,8 +152,10 @@ Left open
   left 0 pins over on the placement estimate, with setup at SS unchanged.
   Its routed result has not been signed off.
 - Insertion at SS: 352.7 ps against 350 ps, the best extracted figure so
-  far. A cut of every tree group at the macro row's lower edge (branch
-  ``quad-edge``) is the fix that the profile points to.
+  far. Cutting every group at the macro row's lower edge (branch
+  ``quad-edge``) made the tree-stage estimate worse, 376.4 against 354.1 ps
+  (``runs/clock_tree.rst``), so the long net of ``clk_tap_east_2`` still
+  needs a cure that keeps the groups equal.
 - ``SIGNOFF_FLAGS="--release --record"`` stops sign-off at once. A rebuild
   for a release records in one run (``make signoff
   SIGNOFF_FLAGS=--record``) and applies the release bars in another
