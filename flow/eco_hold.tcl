@@ -12,12 +12,20 @@
 # them in detail. This is the ECO recipe of the sign-off tool's closing notes
 # ('signoff help closing', ECOs).
 #
+# Sign-off times each corner in a session of its own with the modes' own
+# constraints, whose port delays take another reference pin than this
+# session's two corners do. ECO_HOLD_LISTS names flow/eco_timing.tcl's
+# reports at FF, one per mode: an endpoint that reads lower there than here
+# has its target raised by the difference, and an endpoint that only those
+# constraints put under the target is added.
+#
 # Inputs (environment): ECO_IN, ECO_OUT, ECO_SDC, ECO_SLOW_LIBS, ECO_FAST_LIBS,
 # ECO_REPORTS, ECO_SPEF, FLOW_HOME; ECO_HOLD_TARGET in ps (default 7, the
 # threshold-voltage ECO's RVT target), ECO_HOLD_SETUP_ROOM in ps (default 40,
-# about three times a BUFx2's delay at SS with its wire) and ECO_HOLD_CHAIN
-# (default 3, buffers at most on one endpoint). Writes ECO_OUT, and
-# ECO_REPORTS/eco_hold.txt whose last line counts the buffers.
+# about three times a BUFx2's delay at SS with its wire), ECO_HOLD_CHAIN
+# (default 3, buffers at most on one endpoint) and ECO_HOLD_LISTS (optional).
+# Writes ECO_OUT, and ECO_REPORTS/eco_hold.txt whose last line counts the
+# buffers.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set ::env(PLATFORM_DIR) $platform
@@ -83,21 +91,98 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set paths [find_timing_paths -path_delay min -corner FF -slack_max $target -group_path_count 200 -endpoint_path_count 1 -sort_by_slack]
 note "endpoints under $target ps of hold at FF: [llength $paths]"
-set endpoints {}
+set own [dict create]
 foreach path $paths {
-  lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  dict set own [get_full_name [get_property $path endpoint]] [get_property $path slack]
 }
+
+# Read the lowest slack of each endpoint under sign-off's constraints
+set signoff [dict create]
+foreach file [env_or ECO_HOLD_LISTS ""] {
+  set handle [open $file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set header [dict create]
+  set count 0
+  foreach line $lines {
+    if {[regexp {^hold (-?[0-9.]+) (\S+)$} $line -> slack name]} {
+      incr count
+      if {![dict exists $signoff $name] || $slack < [dict get $signoff $name]} {
+        dict set signoff $name $slack
+      }
+    } elseif {[regexp {^(mode|corner|hold target|hold endpoints) (\S+)$} $line -> key value]} {
+      dict set header $key $value
+    }
+  }
+  foreach key {mode corner {hold target} {hold endpoints}} {
+    if {![dict exists $header $key]} {
+      error "$file has no '$key' line"
+    }
+  }
+  if {[dict get $header corner] ne "FF"} {
+    error "$file is timed at [dict get $header corner], not at FF"
+  }
+  if {[dict get $header {hold target}] < $target} {
+    error "$file lists endpoints under [dict get $header {hold target}] ps, below the target of $target ps"
+  }
+  if {$count != [dict get $header {hold endpoints}]} {
+    error "$file announces [dict get $header {hold endpoints}] endpoints and lists $count"
+  }
+  note "sign-off constraints, [dict get $header mode] at FF: $count endpoints under [dict get $header {hold target}] ps ($file)"
+}
+
+# Raise an endpoint's target by what sign-off's constraints read lower, and add the endpoints that only they list
+set endpoints {}
+set untimed 0
+foreach name [lsort -unique [concat [dict keys $own] [dict keys $signoff]]] {
+  if {[dict exists $own $name]} {
+    set slack [dict get $own $name]
+  } else {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      set pin [get_ports -quiet $name]
+    }
+    if {![llength $pin]} {
+      incr untimed
+      note "  $name: listed by sign-off's constraints, no pin of that name here"
+      continue
+    }
+    set slack [pin_slack $pin min FF]
+    if {$slack >= 1e6} {
+      incr untimed
+      note "  $name: listed by sign-off's constraints, no hold path here"
+      continue
+    }
+  }
+  # Leave differences within the lists' 0.1 ps rounding
+  set goal $target
+  if {[dict exists $signoff $name] && [dict get $signoff $name] < $slack - 0.1} {
+    set goal [expr {$target + $slack - [dict get $signoff $name]}]
+    note "  $name: [format %.1f [dict get $signoff $name]] ps under sign-off's constraints, [format %.1f $slack] ps here, target [format %.1f $goal] ps"
+  }
+  if {$slack < $goal} {
+    lappend endpoints [list $name $slack $goal [expr {$slack - $goal}]]
+  }
+}
+set endpoints [lsort -real -index 3 $endpoints]
+note "endpoints short of their target: [llength $endpoints], [expr {[llength $endpoints] - [dict size $own]}] of them added by sign-off's constraints; untimed here: $untimed"
 
 set added {}
 set touched {}
 set refused 0
+set ports 0
 set index 0
 foreach entry $endpoints {
-  lassign $entry name slack
+  lassign $entry name slack goal
+  if {[llength [get_ports -quiet $name]]} {
+    incr ports
+    note "  $name: [format %.1f $slack] ps at FF against [format %.1f $goal], an output port, which takes no buffer here"
+    continue
+  }
   set pin [get_pins $name]
   set setup [pin_slack $pin max SS]
   set inserted 0
-  while {$slack < $target && $inserted < $chain_max} {
+  while {$slack < $goal && $inserted < $chain_max} {
     if {$setup < $setup_room} {
       incr refused
       note "  $name: hold [format %.1f $slack] ps at FF, setup [format %.1f $setup] ps at SS leaves no room for a buffer"
@@ -139,9 +224,10 @@ foreach entry $endpoints {
     set slack [pin_slack $pin min FF]
     set setup [pin_slack $pin max SS]
   }
-  note "  $name: [format %.1f [lindex $entry 1]] ps at FF, $inserted buffers, now [format %.1f $slack] ps at FF and [format %.1f $setup] ps of setup at SS"
+  note "  $name: [format %.1f [lindex $entry 1]] ps at FF against [format %.1f $goal], $inserted buffers, now [format %.1f $slack] ps at FF and [format %.1f $setup] ps of setup at SS"
 }
 note "endpoints refused for setup: $refused"
+note "output ports left: $ports"
 
 # Legalise the new buffers with every other cell locked
 set locked {}

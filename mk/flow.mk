@@ -75,7 +75,9 @@ flow-route: flow-grt
 # Mend the last timing misses on the routed database. FLOW_ECO=vt, the default, swaps cells among the LVT, SLVT and RVT
 # flavours, which share footprints and pins, so that no cell or wire moves (flow/eco_vt.tcl); endpoints still short of
 # hold at FF then get RVT buffers beside their pins (flow/eco_hold.tcl), whose nets alone the router routes again
-# (flow/eco_route.tcl); then the stage fills and finishes.
+# (flow/eco_route.tcl); then the stage fills and finishes. The hold buffers also take the endpoints that the modes' own
+# constraints put under the target at FF, each corner timed in a session of its own as sign-off does
+# (flow/eco_timing.tcl), and the routed result is extracted and timed so again at SS and FF in both modes.
 # FLOW_ECO=route repairs slew, setup and hold with new and resized cells (flow/eco.tcl), legalises them and routes the
 # changed nets with the stepped schedule (flow/eco_route.tcl): on the database of commit a8fd78f its detailed route
 # counted 2.2 million violations at 30% of its first pass, with or without the other nets' route guides, and grew to
@@ -83,21 +85,29 @@ flow-route: flow-grt
 ROUTE_STEPS_ENV = $(shell sed -n 's/^export \(ROUTE_[A-Z_]*\) ?= \(.*\)/\1=\2/p' flow/config_route.mk)
 ECO_ENV = ECO_SDC=$(FLOW_RESULTS)/5_1_grt.sdc ECO_SLOW_LIBS="$(call flow_corner_libs,SS)" ECO_FAST_LIBS="$(call flow_corner_libs,FF)" \
   ECO_REPORTS=$(FLOW_WORK)/eco
+eco_timing = ECO_IN=$(1) ECO_SPEF=$(2) ECO_MODE=$(3) ECO_CORNER=$(4) ECO_LIBS="$(call flow_corner_libs,$(4))" \
+  ECO_TIMING_OUT=$(FLOW_WORK)/eco/timing_$(5)_$(3)_$(4).txt openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco_timing.tcl
 FLOW_ECO ?= vt
 ifeq ($(FLOW_ECO),vt)
 flow-eco: flow-route $(FLOW_RVT_SEQ_LIBS)
 	$(STAGE) eco $(FLOW_STAMPS) route $(FLOW_RESULTS)/5_route.odb flow/eco_extract.tcl flow/eco_vt.tcl flow/eco_hold.tcl \
-	  flow/eco_route.tcl flow/route_steps.tcl flow/route_layers.tcl flow/setup.tcl flow/config_final.mk flow/config_route.mk -- \
+	  flow/eco_route.tcl flow/eco_timing.tcl constraints/samoa_rce_func.sdc constraints/samoa_rce_shift.sdc \
+	  flow/route_steps.tcl flow/route_layers.tcl flow/setup.tcl flow/config_final.mk flow/config_route.mk -- \
 	  sh -c 'mkdir -p $(FLOW_WORK)/eco && ECO_IN=$(FLOW_RESULTS)/5_2_route_drt.odb ECO_SPEF=$(FLOW_WORK)/eco/eco_vt.spef \
 	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco_extract.tcl && \
 	    ECO_IN=$(FLOW_RESULTS)/5_2_route_drt.odb ECO_OUT=$(FLOW_WORK)/eco/5_2_route_vt.odb ECO_SPEF=$(FLOW_WORK)/eco/eco_vt.spef $(ECO_ENV) \
 	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco_vt.tcl && \
+	    $(foreach mode,func shift,$(call eco_timing,$(FLOW_WORK)/eco/5_2_route_vt.odb,$(FLOW_WORK)/eco/eco_vt.spef,$(mode),FF,vt) && ) \
 	    ECO_IN=$(FLOW_WORK)/eco/5_2_route_vt.odb ECO_OUT=$(FLOW_WORK)/eco/5_2_route_hold.odb ECO_SPEF=$(FLOW_WORK)/eco/eco_vt.spef $(ECO_ENV) \
+	    ECO_HOLD_LISTS="$(FLOW_WORK)/eco/timing_vt_func_FF.txt $(FLOW_WORK)/eco/timing_vt_shift_FF.txt" \
 	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco_hold.tcl && \
 	    buffers=$$(sed -n "s/^hold buffers: //p" $(FLOW_WORK)/eco/eco_hold.txt) && test -n "$$buffers" && \
 	    if [ "$$buffers" = 0 ]; then cp $(FLOW_WORK)/eco/5_2_route_hold.odb $(FLOW_RESULTS)/5_2_route.odb; else \
 	      ECO_IN=$(FLOW_WORK)/eco/5_2_route_hold.odb ECO_OUT=$(FLOW_RESULTS)/5_2_route.odb ECO_REPORTS=$(FLOW_WORK)/eco $(ROUTE_STEPS_ENV) \
 	      openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco_route.tcl; fi && \
+	    ECO_IN=$(FLOW_RESULTS)/5_2_route.odb ECO_SPEF=$(FLOW_WORK)/eco/eco_routed.spef \
+	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco_extract.tcl && \
+	    $(foreach mode,func shift,$(foreach corner,SS FF,$(call eco_timing,$(FLOW_RESULTS)/5_2_route.odb,$(FLOW_WORK)/eco/eco_routed.spef,$(mode),$(corner),routed) && )) \
 	    $(ORFS_FINAL) do-5_3_fillcell do-5_route do-5_route.sdc'
 else ifeq ($(FLOW_ECO),route)
 flow-eco: flow-route
