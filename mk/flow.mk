@@ -85,6 +85,7 @@ flow-route: flow-grt
 ROUTE_STEPS_ENV = $(shell sed -n 's/^export \(ROUTE_[A-Z_]*\) ?= \(.*\)/\1=\2/p' flow/config_route.mk)
 ECO_ENV = ECO_SDC=$(FLOW_RESULTS)/5_1_grt.sdc ECO_SLOW_LIBS="$(call flow_corner_libs,SS)" ECO_FAST_LIBS="$(call flow_corner_libs,FF)" \
   ECO_REPORTS=$(FLOW_WORK)/eco
+# Time one mode at one corner a session with the modes' own constraints, as sign-off does
 eco_timing = ECO_IN=$(1) ECO_SPEF=$(2) ECO_MODE=$(3) ECO_CORNER=$(4) ECO_LIBS="$(call flow_corner_libs,$(4))" \
   ECO_TIMING_OUT=$(FLOW_WORK)/eco/timing_$(5)_$(3)_$(4).txt openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco_timing.tcl
 FLOW_ECO ?= vt
