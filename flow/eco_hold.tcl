@@ -25,7 +25,7 @@
 # about three times a BUFx2's delay at SS with its wire), ECO_HOLD_CHAIN
 # (default 3, buffers at most on one endpoint) and ECO_HOLD_LISTS (optional).
 # Writes ECO_OUT, and ECO_REPORTS/eco_hold.txt whose last line counts the
-# buffers.
+# hold buffers and limit repeaters together.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set ::env(PLATFORM_DIR) $platform
@@ -229,6 +229,97 @@ foreach entry $endpoints {
 note "endpoints refused for setup: $refused"
 note "output ports left: $ports"
 
+# Split the nets still over the slew or capacitance limit at either corner. Detailed routing lengthens some wires
+# past what the repair on the final global routes allowed, and their drivers are SLVT already after the
+# threshold-voltage ECO: a net with one load gets a repeater halfway along, and a net with several hands its
+# farther half of loads to a buffer at their centre.
+proc limit_violators {} {
+  set path $::env(ECO_REPORTS)/eco_hold_limits.txt
+  sta::redirect_file_begin $path
+  report_check_types -max_slew -max_capacitance -violators
+  sta::redirect_file_end
+  set handle [open $path]
+  set pins {}
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+ \(VIOLATED\)$} $line -> pin]} {
+      if {[lsearch -exact $pins $pin] < 0} {
+        lappend pins $pin
+      }
+    } elseif {[string match *VIOLATED* $line]} {
+      error "eco_hold: unparsed line of the limit report: $line"
+    }
+  }
+  close $handle
+  return $pins
+}
+proc pin_location {iterm} {
+  global dbu
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+set repeater_cell BUFx12f_ASAP7_75t_SL
+set violators [limit_violators]
+set split_nets {}
+foreach name $violators {
+  set pin [get_pins -quiet [string map {"\[" "\\\[" "\]" "\\\]"} $name]]
+  if {![llength $pin]} {
+    error "eco_hold: no pin $name of the limit report"
+  }
+  set net [get_nets -of_objects $pin]
+  if {[lsearch -exact $split_nets [get_full_name $net]] < 0} {
+    lappend split_nets [get_full_name $net]
+  }
+}
+set repeaters 0
+foreach net_name $split_nets {
+  set net [get_nets $net_name]
+  set db_net [sta::sta_to_db_net $net]
+  set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $drivers] != 1} {
+    error "eco_hold: net $net_name over its limit has [llength $drivers] drivers"
+  }
+  lassign [pin_location [sta::sta_to_db_pin $drivers]] driver_x driver_y
+  set loads {}
+  foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    lassign [pin_location [sta::sta_to_db_pin $load]] x y
+    lappend loads [list $load [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
+  }
+  if {![llength $loads]} {
+    error "eco_hold: net $net_name over its limit has no load pin"
+  }
+  set loads [lsort -real -index 1 $loads]
+  if {[llength $loads] == 1} {
+    set far $loads
+    lassign [lindex $loads 0] load distance x y
+    set x [expr {($x + $driver_x) / 2}]
+    set y [expr {($y + $driver_y) / 2}]
+  } else {
+    set far [lrange $loads [expr {[llength $loads] / 2}] end]
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 2}]] / [llength $far]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 3}]] / [llength $far]}]
+  }
+  if {[lsearch -exact $touched $db_net] < 0} {
+    lappend touched $db_net
+  }
+  incr index
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $repeater_cell -load_pins [lmap entry $far {lindex $entry 0}] \
+    -location [list $x $y] -buffer_name eco_limit -net_name eco_limit_net]]
+  if {![$buffer rename eco_limit_$index] || ![[[$buffer findITerm Y] getNet] rename eco_limit_net_$index]} {
+    error "eco_limit_$index or eco_limit_net_$index is taken"
+  }
+  lappend added $buffer
+  foreach term [$buffer getITerms] {
+    set term_net [$term getNet]
+    if {$term_net ne "NULL" && ![$term_net isSpecial] && [lsearch -exact $touched $term_net] < 0} {
+      lappend touched $term_net
+    }
+  }
+  incr repeaters
+  note "  $net_name: [llength $loads] loads, [llength $far] of them behind eco_limit_$index at [format %.1f $x], [format %.1f $y]"
+}
+sta::delays_invalid
+note "limits: [llength $violators] pins over the slew or capacitance limit on [llength $split_nets] nets, $repeaters repeaters, [llength [limit_violators]] pins over after on the placement estimate of the changed nets"
+
 # Legalise the new buffers with every other cell locked
 set locked {}
 foreach inst [$block getInsts] {
@@ -262,5 +353,5 @@ if {[sta::worst_slack -corner SS -max] < 0} {
   error "the hold buffers left setup at SS below zero"
 }
 write_db $::env(ECO_OUT)
-note "hold buffers: [llength $added]"
+note "buffers: [llength $added]"
 close $report

@@ -102,7 +102,7 @@ flow-eco: flow-route $(FLOW_RVT_SEQ_LIBS)
 	    ECO_IN=$(FLOW_WORK)/eco/5_2_route_vt.odb ECO_OUT=$(FLOW_WORK)/eco/5_2_route_hold.odb ECO_SPEF=$(FLOW_WORK)/eco/eco_vt.spef $(ECO_ENV) \
 	    ECO_HOLD_LISTS="$(FLOW_WORK)/eco/timing_vt_func_FF.txt $(FLOW_WORK)/eco/timing_vt_shift_FF.txt" \
 	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco_hold.tcl && \
-	    buffers=$$(sed -n "s/^hold buffers: //p" $(FLOW_WORK)/eco/eco_hold.txt) && test -n "$$buffers" && \
+	    buffers=$$(sed -n "s/^buffers: //p" $(FLOW_WORK)/eco/eco_hold.txt) && test -n "$$buffers" && \
 	    if [ "$$buffers" = 0 ]; then cp $(FLOW_WORK)/eco/5_2_route_hold.odb $(FLOW_RESULTS)/5_2_route.odb; else \
 	      ECO_IN=$(FLOW_WORK)/eco/5_2_route_hold.odb ECO_OUT=$(FLOW_RESULTS)/5_2_route.odb ECO_REPORTS=$(FLOW_WORK)/eco $(ROUTE_STEPS_ENV) \
 	      openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco_route.tcl; fi && \
