@@ -259,3 +259,54 @@ was not run, and its recipe was checked only with ``make -n`` and
 ``sh -n``. The threshold-voltage rounds do not take the lists, because they
 time every endpoint against one margin and their swaps move the reference
 pin again before the buffers.
+
+On the routed database of commit 4ae5fd6
+----------------------------------------
+
+The ECO stage of commit eb0d1dc, which also splits the nets still over the
+slew or capacitance limit, ran with ``make flow-eco NUM_CORES=12`` on a copy
+of the build of commit 4ae5fd6 (``runs/fifth_full_signoff.rst``), whose
+stages through detailed routing it kept by their keys. A first start was
+killed by the kernel for memory in its detailed route beside a sign-off
+run; the second ran alone.
+
+.. code-block:: text
+
+   sign-off constraints, func at FF: 1 endpoints under 7.0 ps (build/flow/eco/timing_vt_func_FF.txt)
+   sign-off constraints, shift at FF: 1 endpoints under 7.0 ps (build/flow/eco/timing_vt_shift_FF.txt)
+   endpoints short of their target: 2, 0 of them added by sign-off's constraints; untimed here: 0
+     u_dist_build/net18062: 75 loads, 38 of them behind eco_limit_3 at 245.2, 119.7
+     clknet_macro_tap_3: 1 loads, 1 of them behind eco_limit_4 at 210.5, 158.5
+   limits: 16 pins over the slew or capacitance limit on 2 nets, 2 repeaters, 0 pins over after on the placement estimate of the changed nets
+   buffers: 4
+
+The router took the eight unwired nets from 90 violations after its first
+pass to 0 after the fourth. On the routed database, extracted again, the
+stage's own reports read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - worst setup
+     - worst hold
+     - endpoints under 7 ps of hold
+   * - ``func``, SS
+     - +8.3 ps
+     - +26.7 ps
+     - 0
+   * - ``func``, FF
+     - +219.0 ps
+     - +7.0 ps (``wd_in[34]`` of ``g_bank[7]``)
+     - 0
+   * - ``shift``, SS
+     - +3,882.8 ps
+     - +26.7 ps
+     - 0
+
+The shift report at FF was not read before this record was written. With
+the same SPEF, one corner a session and the functional constraints,
+``report_check_types -max_slew -max_capacitance -violators`` listed no pin
+at SS or at FF; the three pins that sign-off had failed read 33.5 to 48.2
+ps of slew at SS. The fill and final stages and sign-off have not run on
+this database.

@@ -146,11 +146,11 @@ Left open
 ---------
 
 - Slew: the hold-buffer ECO now splits the nets still over the limit
-  (branch ``eco-modes``, commit eb0d1dc). On this run's database after the
-  threshold-voltage rounds it placed two ``BUFx12f`` buffers, one halfway
-  along the macro tap net and one for the far half of the 75 loads, and
-  left 0 pins over on the placement estimate, with setup at SS unchanged.
-  Its routed result has not been signed off.
+  (commit eb0d1dc, on ``main``). On a copy of this run's routed database it
+  placed two ``BUFx12f`` buffers, one halfway along the macro tap net and
+  one for the far half of the 75 loads; routed and extracted again, no pin
+  was over the limit at SS or FF (``runs/eco_modes.rst``). Sign-off has not
+  run on that database.
 - Insertion at SS: 352.7 ps against 350 ps, the best extracted figure so
   far. Cutting every group at the macro row's lower edge (branch
   ``quad-edge``) made the tree-stage estimate worse, 376.4 against 354.1 ps
