@@ -303,9 +303,12 @@ stage's own reports read:
      - +3,882.8 ps
      - +26.7 ps
      - 0
+   * - ``shift``, FF
+     - +3,938.5 ps
+     - +7.0 ps
+     - 0
 
-The shift report at FF was not read before this record was written. With
-the same SPEF, one corner a session and the functional constraints,
+With the same SPEF, one corner a session and the functional constraints,
 ``report_check_types -max_slew -max_capacitance -violators`` listed no pin
 at SS or at FF; the three pins that sign-off had failed read 33.5 to 48.2
 ps of slew at SS. The fill and final stages and sign-off have not run on
