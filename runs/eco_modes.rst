@@ -311,5 +311,15 @@ stage's own reports read:
 With the same SPEF, one corner a session and the functional constraints,
 ``report_check_types -max_slew -max_capacitance -violators`` listed no pin
 at SS or at FF; the three pins that sign-off had failed read 33.5 to 48.2
-ps of slew at SS. The fill and final stages and sign-off have not run on
-this database.
+ps of slew at SS. The final stage then ran (``make flow-final NUM_CORES=12``, 568 s), and
+``signoff run signoff/samoa_rce.toml --only electrical,slack`` on its
+database gave ``SIGNOFF PARTIAL``, which is no sign-off:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 752 s
+   PASS  slack        36 of 36 items passed, 753 s
+   figures: period_ns=1.176 setup_slack_ns=0.008254 hold_slack_ns=0.00703
+
+The worst slew is 318.6 ps at SS (``u_dist_build/_47516_/B``) and 300.2 ps
+at FF. The other checks of sign-off did not run on this database.

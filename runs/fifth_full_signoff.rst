@@ -149,8 +149,9 @@ Left open
   (commit eb0d1dc, on ``main``). On a copy of this run's routed database it
   placed two ``BUFx12f`` buffers, one halfway along the macro tap net and
   one for the far half of the 75 loads; routed and extracted again, no pin
-  was over the limit at SS or FF (``runs/eco_modes.rst``). Sign-off has not
-  run on that database.
+  was over the limit at SS or FF, and sign-off's ``electrical`` and
+  ``slack`` checks alone passed on its final database (``runs/eco_modes.rst``).
+  The whole sign-off has not run on it.
 - Insertion at SS: 352.7 ps against 350 ps, the best extracted figure so
   far. Cutting every group at the macro row's lower edge (branch
   ``quad-edge``) made the tree-stage estimate worse, 376.4 against 354.1 ps
