@@ -323,3 +323,23 @@ database gave ``SIGNOFF PARTIAL``, which is no sign-off:
 
 The worst slew is 318.6 ps at SS (``u_dist_build/_47516_/B``) and 300.2 ps
 at FF. The other checks of sign-off did not run on this database.
+
+Unannotated drivers
+~~~~~~~~~~~~~~~~~~~
+
+``flow/eco_timing.tcl`` counts 40 drivers that the routed SPEF leaves
+without parasitics. ``report_parasitic_annotation -report_unannotated`` on
+``5_2_route_vt.odb`` of the copy above, with ``eco_vt.spef`` and the SS
+libraries, lists them, and a read of the database names their cells and
+nets:
+
+- 21 ``TIELOx1`` (``_04__1`` to ``_24__21``) and 18 ``TIEHIx1`` (those
+  named ``u_icg_39`` to ``u_icg_56``, under the units' ``u_gate_free``,
+  ``u_gate_reset``, ``u_gate_ring_reset`` and ``u_gate_ring``), each alone
+  on its output net: the net has no load and no wire;
+- ``clkload0``, a ``CKINVDCx6p67`` load on the ``ring_clk`` leaf net
+  ``clknet_1_1__leaf_ring_clk``, whose output ``Y`` is unconnected.
+
+None of the 40 drives a pin, so none lies on a timed path and the count
+changes no slack. The 39 tie cells without a load are dead area, 0.162 by
+0.27 um each in the kit's LEF, 1.7 um2 in all. Where they come from was not traced.
