@@ -345,7 +345,7 @@ changes no slack. The 39 tie cells without a load are dead area, 0.162 by
 0.27 um each in the kit's LEF, 1.7 um2 in all. Read on the databases of
 the build of commit 9748c6d, all 56 tie cells have a load up to
 ``2_floorplan.odb``. The 21 ``TIELOx1`` lose theirs in
-``3_2_place_iop.odb``, where the scan stitch drives the scan outputs that
-they held low, and the 18 ``TIEHIx1`` in ``4_1_cts.odb``, where
+``3_2_place_iop.odb``, where the scan stitch removes the ``BUFx2`` through which each held a
+scan output low and drives the output from its chain, and the 18 ``TIEHIx1`` in ``4_1_cts.odb``, where
 ``flow/clock.tcl`` gives each clock gate's tied enable a tie cell of its
 own beside the gate. Neither step removes the old tie cell.
