@@ -347,6 +347,17 @@ column.
      - 16 slew pins over on two nets; ``clk`` 282.0 to 352.7 ps at SS,
        skew 70.7 ps; every own check passes but insertion at SS
      - ``fifth_full_signoff.rst``
+   * - tree buffers at the macro row's mouth, branch ``row-mouth``, commit 1ab6bf3
+     - frozen RTL with 21 scan ports
+     - global routing
+     - +0.07 ps (flow)
+     - 0 ps
+     - +10.0 ps (flow)
+     - none after 30 extra iterations
+     - not run
+     - 609 hold buffers in the stage; ``clk`` predicted at 276.6 to 341.9
+       ps at SS, skew 65.4 ps
+     - ``clock_tree.rst``
 
 The stub has the real port list and twelve macros with a little logic. Its
 figures tested the flow, not the design. ``check_floorplan.rst`` records the
