@@ -358,6 +358,17 @@ column.
      - 609 hold buffers in the stage; ``clk`` predicted at 276.6 to 341.9
        ps at SS, skew 65.4 ps
      - ``clock_tree.rst``
+   * - leaf groups cut between the row's channels, branch ``row-channel``, commit 91ba460
+     - frozen RTL with 21 scan ports
+     - global routing
+     - +0.23 ps (flow)
+     - 0 ps
+     - +10.0 ps (flow)
+     - none after 14 extra iterations
+     - not run
+     - 412 hold buffers in the stage; ``clk`` predicted at 280.6 to 338.1
+       ps at SS, skew 57.5 ps
+     - ``clock_tree.rst``
 
 The stub has the real port list and twelve macros with a little logic. Its
 figures tested the flow, not the design. ``check_floorplan.rst`` records the
