@@ -11,10 +11,12 @@ the chip. The ports, formats and protocols are specified in the interface
 document, and the floorplan, power grid and clock tree are derived in the
 specification.
 
-The block is signed off: the whole sign-off run of commit 0645d7c gave
-``SIGNOFF PASS`` (``runs/fourth_full_signoff.rst``). Figures below marked
-with the run of commit 0645d7c come from that run, which included the
-threshold-voltage ECO with its RVT hold rounds and its hold buffers. One
+The block is signed off: release 1.2, rebuilt from an empty cache on
+commit 9748c6d, gave ``SIGNOFF PASS`` in its whole sign-off run
+(``runs/sixth_full_signoff.rst``). Figures below marked with the run of
+release 1.2 come from that run, which included the threshold-voltage ECO
+with its RVT hold rounds, its hold buffers and its repeaters on the nets
+over the slew limit. One
 own item is open: the clock's insertion delay at SS is over the
 specification's cap (see Clocks).
 
@@ -174,7 +176,7 @@ The block's tree starts at the ``clk`` pin, runs through a hand-placed trunk
 to two taps, and passes exactly one clock gate on every leaf path. The macro
 clock pins are taken from the tree ahead of the gates, early by an offset that
 the specification derives. The insertion delay is measured from the ``clk``
-pin to the flip-flops, extracted after routing, on the run of commit 0645d7c
+pin to the flip-flops, extracted after routing, on the run of release 1.2
 (``make clock-check``).
 
 .. list-table::
@@ -187,42 +189,37 @@ pin to the flip-flops, extracted after routing, on the run of commit 0645d7c
      - ``ring_clk`` skew
      - latest insertion in the model
    * - SS
-     - 316.0 to 389.6 ps
-     - 351.6 ps
-     - 73.6 ps
-     - 24.4 ps
-     - 368.4 ps
+     - 282.0 to 352.7 ps
+     - 310.7 ps
+     - 70.7 ps
+     - 24.5 ps
+     - 342.6 ps
    * - TT
-     - 257.0 to 320.9 ps
-     - 284.9 ps
-     - 63.9 ps
-     - 19.1 ps
-     - 308.9 ps
+     - 230.2 to 294.6 ps
+     - 253.6 ps
+     - 64.3 ps
+     - 19.2 ps
+     - 288.2 ps
    * - FF
-     - 227.7 to 286.6 ps
-     - 251.7 ps
-     - 58.9 ps
-     - 16.4 ps
-     - 278.9 ps
+     - 204.2 to 265.6 ps
+     - 224.7 ps
+     - 61.4 ps
+     - 16.5 ps
+     - 261.0 ps
 
 The specification caps the insertion delay at 350 ps and the skew at 80 ps at
 every corner. On that run skew is met at every corner and insertion at TT
-and FF; at SS the latest register is 39.6 ps over the cap, an open item
-(the run of commit 51e3910, with a tree of single width at its top, was
-8.9 ps over). The
-tree that the flow now builds, with levels of four below each tap, gave
-282.0 to 352.7 ps at SS, 230.2 to 294.6 ps at TT and 204.2 to 265.6 ps at
-FF in the run of commit 4ae5fd6, but that run failed sign-off on slew
-(``runs/fifth_full_signoff.rst``), so the figures above, from the
-signed-off release 1.1, are the ones to clock against. The
-model's figures are the largest ``max_clock_tree_path`` of the ``clk`` pin in
-each corner's model of the same run.
+and FF; at SS the latest register is 2.7 ps over the cap, an open item
+(release 1.1, with five times the layers' width at the top of its tree,
+was 39.6 ps over). The model's figures are the largest rising
+``max_clock_tree_path`` of the ``clk`` pin in each corner's model of the
+same run.
 
 Port budgets count from the mean arrival of the clock at the block's
 registers, not from the ``clk`` pin. The registers on port paths lie within
 the port-skew window of that mean, 58.8 ps (5% of the period) at every corner.
-On the run of commit 0645d7c every port register was inside it (sign-off's
-port skew 26.0 ps). To match the budgets, clock the ray generator's
+On the run of release 1.2 every port register was inside it (sign-off's
+port skew 41.1 ps). To match the budgets, clock the ray generator's
 and the compositor's registers at the block's mean register arrival: give
 them the insertion delay of your tree to the ``clk`` pin plus the block's
 mean. Balance against the model, whose clock pin carries the block's insertion
@@ -275,12 +272,14 @@ block was timed with every input driven by a ``BUFx4_ASAP7_75t_R`` and with
 5 fF on every output. With the top's own drivers and loads, time the block
 with the models or flat with the netlist and SPEF.
 
-On the run of commit 0645d7c setup and hold are met at every corner in both
-modes (least setup +2.4 ps at SS, least hold +2.9 ps at FF, on the input
-``fill_tdata[37]``), and every port path meets its budget. The ECO gives 816
-cells on hold paths the kit's RVT flavour and adds 14 RVT buffers
-(``eco_hold_1`` to ``eco_hold_14``), so the netlist and GDS hold LVT, SLVT
-and RVT cells; time the block with all three flavours' libraries.
+On the run of release 1.2 setup and hold are met at every corner in both
+modes (least setup +8.3 ps at SS, least hold +7.0 ps at FF, on the macro
+input ``wd_in[34]`` of ``g_bank[7]``), and every port path meets its
+budget. The ECO gives 989 cells the kit's RVT flavour, 444 SLVT and one LVT,
+adds two RVT ``BUFx2`` hold buffers (``eco_hold_1`` and ``eco_hold_2``),
+and splits two nets with SLVT ``BUFx12f`` repeaters (``eco_limit_3`` and
+``eco_limit_4``), so the netlist and GDS hold LVT, SLVT and RVT cells;
+time the block with all three flavours' libraries.
 
 Resets
 ------
@@ -436,14 +435,14 @@ supply on each rail is this block's share.
      - value
      - run
    * - power on the workload at TT
-     - 96.0 mW, of which 66.3 mW macros, 9.9 mW clock, 2.0 mW leakage
-     - run of commit 0645d7c
+     - 95.2 mW, of which 66.3 mW macros, 9.0 mW clock, 2.0 mW leakage
+     - run of release 1.2
    * - power budget
      - 130 mW at TT
      - specification
    * - static drop, worse rail
-     - 1.61% (11.3 mV), against 3%
-     - run of commit 0645d7c, with 3 mW for each macro
+     - 1.53% (10.7 mV), against 3%
+     - run of release 1.2, with 3 mW for each macro
 
 Memory release and estimates
 ----------------------------
@@ -491,7 +490,8 @@ The port timing is measured with the functional constraints less what the
 model writer sets aside (port delays, driving cell, output load and derates)
 and less the reset bounds. The check was run on the stock flow's ``gcd``
 design (``runs/views_check.rst``) and on this block's final database in the
-runs of commits 3c32e99, 655be3f, 51e3910 and 0645d7c: every view read back at SS, TT and FF
+runs of commits 3c32e99, 655be3f, 51e3910, 0645d7c and 9748c6d (release
+1.2): every view read back at SS, TT and FF
 in both modes, and each corner's model gave the block's 1,608 port slacks
 within 0.00 ps.
 
@@ -504,7 +504,8 @@ What was run
    * - figure
      - run and commit
    * - insertion delay, skew, ``ring_clk`` skew
-     - ``make clock-check`` in the whole sign-off run of commit 0645d7c
+     - ``make clock-check`` in the whole sign-off run of release 1.2,
+       rebuilt from an empty cache on commit 9748c6d
    * - port skew, setup and hold
      - ``signoff`` in the same run
    * - power on the workload, static drop
@@ -517,6 +518,6 @@ What was run
 Not run: any timing with slow or fast macro views. The GDS of the run of
 commit 655be3f missed 6 wires on M2 that its database had, because the
 ECO's session wrote a database that it had extracted; the runs of commits
-2f89d23, 51e3910 and 0645d7c, whose ECO extracts in a session of its own,
-pass ``drc`` and ``lvs``. Take the views of the run of commit 0645d7c, the
-one that signs off.
+2f89d23, 51e3910, 0645d7c and 9748c6d, whose ECO extracts in a session of
+its own, pass ``drc`` and ``lvs``. Take the views of the run of release 1.2
+(tag ``v1.2``), the last that signs off.

@@ -1095,7 +1095,10 @@ The measured columns are the nominal arrivals along the path of the latest
 register and of a register at the mean, on the extracted final database of
 the run of commit 4ae5fd6, from ``make clock-profile`` at SS
 (``runs/fifth_full_signoff.rst``). Each stage is a buffer's delay and the
-wire after it.
+wire after it. The signed-off release 1.2 (run of commit 9748c6d,
+``runs/sixth_full_signoff.rst``) has the same tree, the same clock
+check figures at every corner and, from ``make clock-profile`` on its
+final database at SS, the same latest and mean paths part by part.
 
 .. list-table::
    :header-rows: 1

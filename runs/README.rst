@@ -347,6 +347,29 @@ column.
      - 16 slew pins over on two nets; ``clk`` 282.0 to 352.7 ps at SS,
        skew 70.7 ps; every own check passes but insertion at SS
      - ``fifth_full_signoff.rst``
+   * - groups cut at the macro row's lower edge, branch ``quad-edge``, commit 9017447
+     - frozen RTL with 21 scan ports
+     - tree stage; global routing stopped
+     - not read
+     - not read
+     - not read
+     - not reached
+     - not run
+     - ``clk`` 299.8 to 376.4 ps at SS on the tree stage's placement
+       estimate, against 302.5 to 354.1 ps for ``quad-fan``
+     - ``clock_tree.rst``
+   * - release 1.2: tree of levels of four, ECO splitting the nets over the slew limit, rebuilt from an empty cache, whole sign-off, commit 9748c6d
+     - frozen RTL with 21 scan ports
+     - GDS and sign-off, ``SIGNOFF PASS``, release run ``SIGNOFF PASS``
+     - +8.3 ps (sign-off)
+     - 0 ps
+     - +7.0 ps at FF (sign-off)
+     - none
+     - 0 router and 0 DRC violations, LVS clean
+     - 2 hold buffers and 2 repeaters in the ECO; 0 slew and 0 capacitance
+       misses; ``clk`` 282.0 to 352.7 ps at SS, skew 70.7 ps; every own
+       check passes but insertion at SS
+     - ``sixth_full_signoff.rst``
    * - tree buffers at the macro row's mouth, branch ``row-mouth``, commit 1ab6bf3
      - frozen RTL with 21 scan ports
      - global routing
