@@ -162,7 +162,6 @@ Left open
 
 - Insertion at SS: 352.7 ps against 350 ps. The branch ``row-channel``
   predicts 338.1 ps at SS (``runs/clock_tree.rst``), 3.1 ps over the 335
-  ps that a tree needs before detailed routing; it was not routed in this
-  session.
+  ps that a tree needs before detailed routing; it was not routed.
 - The margins stay thin: setup +8.3 ps at SS, hold +7.0 ps at FF, worst
   slew 318.6 ps against 320 ps.
