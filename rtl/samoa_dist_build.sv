@@ -305,6 +305,7 @@ module samoa_dist_build (
           IDLE: begin
             if (occ_valid && (occ_beat == 8'h00)) begin
               state <= FORWARD;
+              vol_built <= 1'b0;
               backward <= 1'b0;
               seq_y <= '0;
               seq_z <= '0;

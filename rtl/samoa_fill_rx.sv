@@ -26,6 +26,7 @@ module samoa_fill_rx #(
   output logic             vol_start,
 
   output logic             fill_write_next,
+  input  logic             fill_defer,
   output logic             fill_wr_en,
   output logic             fill_wr_parity,
   output logic [7:0]       fill_wr_addr,
@@ -229,8 +230,8 @@ module samoa_fill_rx #(
     end
   end
 
-  // Hold the beat for the builder or the staging
-  assign beat_stage = beat_valid && !beat_occupancy && !write_wait;
+  // Hold the beat for the builder or the staging. The last beat of a plane waits while the loop defers the write.
+  assign beat_stage = beat_valid && !beat_occupancy && !write_wait && !(fill_defer && (beat_number[1:0] == 2'd3));
   assign beat_free = !beat_valid || beat_abort || (beat_occupancy ? occ_ready : beat_stage);
 
   always_ff @(posedge clk_free) begin
@@ -276,9 +277,8 @@ module samoa_fill_rx #(
 
   // Announce and write each finished plane
   // The staging holds no further beat until the write, so a plane costs five cycles at full rate.
-  // With fewer than four lanes fill_write_next also rises as the fourth beat enters the beat register. Start the
-  // longer announcement early rather than delay the write, because a plane of six cycles locks onto the six-cycle
-  // loop and can block the oldest packet at every pass.
+  // With fewer than four lanes fill_write_next also rises as the fourth beat enters the beat register, so that
+  // the announcement covers the longer sampler pass.
   assign plane_full = beat_stage && (beat_number[1:0] == 2'd3);
   assign plane_entering = (EARLY_ANNOUNCE > 0) && beat_free && head_keep && !head_occupancy &&
                           (brick_beat[1:0] == 2'd3);

@@ -89,6 +89,7 @@ module samoa_rce #(
   logic [5:0]   lk_wait_slot;
   logic [3:0]   lk_hit;
   logic         lk_can_wait;
+  logic         lk_oldest;
 
   // Requests
   logic         rq_valid;
@@ -109,6 +110,7 @@ module samoa_rce #(
 
   // Fill and residency state
   logic         fill_write_next;
+  logic         fill_defer;
   logic         fill_wr_en;
   logic         fill_wr_parity;
   logic [7:0]   fill_wr_addr;
@@ -251,6 +253,7 @@ module samoa_rce #(
     .lk_wait_slot    (lk_wait_slot),
     .lk_hit          (lk_hit),
     .lk_can_wait     (lk_can_wait),
+    .lk_oldest       (lk_oldest),
     .smp_valid       (smp_valid),
     .smp_id          (smp_id),
     .smp_lanes       (smp_lanes),
@@ -261,6 +264,7 @@ module samoa_rce #(
     .lane_done       (lane_done),
     .pix_sent        (pix_sent),
     .fill_write_next (fill_write_next),
+    .fill_defer      (fill_defer),
     .dist_we         (dist_we),
     .dist_addr       (dist_addr),
     .dist_wdata      (dist_wdata),
@@ -282,6 +286,7 @@ module samoa_rce #(
     .lk_wait_slot    (lk_wait_slot),
     .lk_hit          (lk_hit),
     .lk_can_wait     (lk_can_wait),
+    .lk_oldest       (lk_oldest),
     .pk_write        (pk_write),
     .rec_slot        (rec_slot),
     .rec_woken       (rec_woken),
@@ -366,6 +371,7 @@ module samoa_rce #(
     .occ_offered     (occ_offered),
     .vol_start       (vol_start),
     .fill_write_next (fill_write_next),
+    .fill_defer      (fill_defer),
     .fill_wr_en      (fill_wr_en),
     .fill_wr_parity  (fill_wr_parity),
     .fill_wr_addr    (fill_wr_addr),

@@ -13,6 +13,7 @@ module samoa_residency (
   input  logic [5:0]   lk_wait_slot,
   output logic [3:0]   lk_hit,
   output logic         lk_can_wait,
+  output logic         lk_oldest,
   input  logic         pk_write,
   output logic [5:0]   rec_slot,
   output logic         rec_woken,
@@ -71,6 +72,7 @@ module samoa_residency (
   logic [383:0] slot_tag;
   logic [255:0] slot_count;
   logic [63:0]  slot_pin;
+  logic [63:0]  slot_claim;
   logic [3:0]   pin_owner;
   logic [63:0]  slot_request;
 
@@ -167,6 +169,7 @@ module samoa_residency (
   end
 
   assign is_oldest = oldest[lk_id];
+  assign lk_oldest = is_oldest;
   assign low_need = need[64*low_lane +: 64];
   assign low_match = match[64*low_lane +: 64] & low_need;
   assign own_pin = {64{lk_valid & is_oldest & (|lk_active)}} & low_match;
@@ -213,8 +216,12 @@ module samoa_residency (
     end
   end
 
-  // Park on any missed slot except the oldest packet's own pins, which only its next pass releases
-  assign lk_can_wait = |(miss_any & ~(slot_valid & {64{is_oldest}} & (slot_pin | own_pin)));
+  // Park on any missed slot except the oldest packet's own pins and the valid slots that its lowest lane misses,
+  // because only its next pass releases or replaces them
+  logic [63:0] own_keep;
+
+  assign own_keep = slot_valid & {64{is_oldest}} & (slot_pin | own_pin | miss[64*low_lane +: 64]);
+  assign lk_can_wait = |(miss_any & ~own_keep);
 
   // Choose the park record of the packet that parks now
   logic [63:0] record_vector;
@@ -276,6 +283,19 @@ module samoa_residency (
     end
   end
 
+  // Claim every valid slot that the oldest packet's lowest lane misses and could not replace in this pass. A
+  // claimed slot queues no release wake, so its woken-waiter count drains and the next pass replaces it.
+  logic [63:0] claim_next;
+
+  always_comb begin
+    claim_next = slot_claim & ~replace;
+    if (lk_pass && is_oldest) begin
+      claim_next = {64{lk_valid}} & miss[64*low_lane +: 64] & slot_valid & ~replace;
+    end else if (!oldest[pin_owner]) begin
+      claim_next = 64'd0;
+    end
+  end
+
   // Release the pins when their owner is no longer the oldest packet
   always_ff @(posedge clk_free) begin
     if (lk_pass && is_oldest) begin
@@ -285,9 +305,11 @@ module samoa_residency (
 
   // Queue a wake for every held slot whose count returned to zero or whose pin was released
   logic [63:0] wake_pending;
+  logic [63:0] wake_ready;
   logic [5:0]  wake_pick;
 
-  assign wake_pick = lowest(wake_pending);
+  assign wake_ready = wake_pending & ~slot_claim;
+  assign wake_pick = lowest(wake_ready);
 
   // Pick the lowest request flag
   logic [5:0]  request_slot;
@@ -306,6 +328,7 @@ module samoa_residency (
       slot_pending <= 64'd0;
       slot_count <= 256'd0;
       slot_pin <= 64'd0;
+      slot_claim <= 64'd0;
       slot_request <= 64'd0;
       zero_event <= 1'b0;
       wake_pending <= 64'd0;
@@ -331,8 +354,9 @@ module samoa_residency (
       end
       slot_count <= count_next;
       slot_pin <= pin_next;
-      wake_pending <= (wake_pending & ~(64'd1 << wake_pick)) | count_zero | (slot_pin & ~pin_next);
-      zero_event <= |wake_pending;
+      slot_claim <= claim_next;
+      wake_pending <= (wake_pending & ~({63'd0, |wake_ready} << wake_pick)) | count_zero | (slot_pin & ~pin_next);
+      zero_event <= |wake_ready;
       fill_last <= fill_done;
       fill_added <= {4{fill_done}} & wake_fill_count;
       zero_added <= {4{wake_zero}} & wake_zero_count;
@@ -351,7 +375,7 @@ module samoa_residency (
     zero_check_slot <= lk_wait_slot;
     fill_last_slot <= fill_done_slot;
     record_pending <= miss_any & (slot_pending | replace);
-    record_held <= miss_any & slot_valid & ~replace & ~({64{is_oldest}} & (slot_pin | own_pin));
+    record_held <= miss_any & slot_valid & ~replace & ~own_keep;
   end
 
   // Send requests

@@ -90,10 +90,21 @@ module samoa_ring_link (
   assign segment_config = {segment[8][3:0], segment[7], segment[6][3:0], segment[5][1:0], segment[4],
                            segment[3][1:0], segment[2], segment[1], segment[0]};
 
-  // Shift, capture or hold the segment
+  // Place the configuration fields in bytes 0 to 8
+  function automatic logic [71:0] config_bytes(input logic [51:0] fields);
+    return {4'b0000, fields[51:48], fields[47:40], 4'b0000, fields[39:36], 6'b000000, fields[35:34],
+            fields[33:26], 6'b000000, fields[25:24], fields[23:16], fields[15:8], fields[7:0]};
+  endfunction
+
+  localparam logic [71:0] SEGMENT_RESET = config_bytes(CFG_RESET);
+
+  // Shift, capture or hold the segment. A reset loads the configuration reset values into bytes 0 to 8.
   always_ff @(posedge clk_ring) begin
     if (!ring_rst_n) begin
-      for (int i = 0; i < 24; i++) begin
+      for (int i = 0; i < 9; i++) begin
+        segment[i] <= SEGMENT_RESET[8*i +: 8];
+      end
+      for (int i = 9; i < 24; i++) begin
         segment[i] <= '0;
       end
     end else if (ring_ctl == CTL_SHIFT) begin

@@ -29,6 +29,7 @@ module samoa_step_loop #(
   output logic [5:0]   lk_wait_slot,
   input  logic [3:0]   lk_hit,
   input  logic         lk_can_wait,
+  input  logic         lk_oldest,
   output logic         smp_valid,
   output logic [3:0]   smp_id,
   output logic [3:0]   smp_lanes,
@@ -39,6 +40,7 @@ module samoa_step_loop #(
   input  logic [63:0]  lane_done,
   input  logic         pix_sent,
   input  logic         fill_write_next,
+  output logic         fill_defer,
   input  logic [3:0]   dist_we,
   input  logic [7:0]   dist_addr,
   input  logic [127:0] dist_wdata,
@@ -67,6 +69,7 @@ module samoa_step_loop #(
   logic         s1_valid;
   logic [511:0] s1_packet;
   logic         s1_woke;
+  logic         s1_prio;
   logic [5:0]   s1_wait_slot;
   logic [7:0]   s1_bank;
   logic [19:0]  s1_nibble;
@@ -76,6 +79,7 @@ module samoa_step_loop #(
   logic         s2_valid;
   logic [511:0] s2_packet;
   logic         s2_woke;
+  logic         s2_prio;
   logic [5:0]   s2_wait_slot;
   logic [7:0]   s2_bank;
   logic [19:0]  s2_nibble;
@@ -85,12 +89,14 @@ module samoa_step_loop #(
   logic         s3_valid;
   logic [511:0] s3_packet;
   logic         s3_woke;
+  logic         s3_prio;
   logic [5:0]   s3_wait_slot;
   logic [3:0]   s3_radius;
 
   logic         s4_valid;
   logic [511:0] s4_packet;
   logic         s4_woke;
+  logic         s4_prio;
   logic [5:0]   s4_wait_slot;
   logic         s4_fine;
   logic [5:0]   s4_jump;
@@ -99,6 +105,7 @@ module samoa_step_loop #(
   logic         s5_valid;
   logic [511:0] s5_packet;
   logic         s5_woke;
+  logic         s5_prio;
   logic [5:0]   s5_wait_slot;
   logic         s5_fine;
   logic [263:0] s5_new_pos;
@@ -110,6 +117,7 @@ module samoa_step_loop #(
 
   logic         r_return;
   logic         r_park;
+  logic         r_prio;
   logic [511:0] r_packet;
 
   logic [2:0]   credits;
@@ -238,6 +246,7 @@ module samoa_step_loop #(
   always_ff @(posedge clk_free) begin
     s1_packet <= {l0_packet[511:MASK_LSB+4], l0_active, l0_packet[MASK_LSB-1:0]};
     s1_woke <= wk_take;
+    s1_prio <= r_return & r_prio;
     s1_wait_slot <= wk_slot;
     s1_bank <= l0_bank;
     s1_nibble <= l0_nibble;
@@ -268,6 +277,7 @@ module samoa_step_loop #(
   always_ff @(posedge clk_free) begin
     s2_packet <= s1_packet;
     s2_woke <= s1_woke;
+    s2_prio <= s1_prio;
     s2_wait_slot <= s1_wait_slot;
     s2_bank <= s1_bank;
     s2_nibble <= s1_nibble;
@@ -313,6 +323,7 @@ module samoa_step_loop #(
   always_ff @(posedge clk_free) begin
     s3_packet <= s2_packet;
     s3_woke <= s2_woke;
+    s3_prio <= s2_prio;
     s3_wait_slot <= s2_wait_slot;
     s3_radius <= l2_radius;
   end
@@ -355,6 +366,7 @@ module samoa_step_loop #(
   always_ff @(posedge clk_free) begin
     s4_packet <= s3_packet;
     s4_woke <= s3_woke;
+    s4_prio <= s3_prio;
     s4_wait_slot <= s3_wait_slot;
     s4_fine <= l3_fine;
     s4_jump <= l3_jump;
@@ -457,6 +469,7 @@ module samoa_step_loop #(
   always_ff @(posedge clk_free) begin
     s5_packet <= s4_packet;
     s5_woke <= s4_woke;
+    s5_prio <= s4_prio;
     s5_wait_slot <= s4_wait_slot;
     s5_fine <= s4_fine;
     s5_new_pos <= l4_new_pos;
@@ -485,6 +498,8 @@ module samoa_step_loop #(
   logic [179:0] l5_coord;
   logic [2:0]   l5_count;
   logic         hold_busy;
+  logic         prio_near;
+  logic         l5_starved;
 
   assign l5_active = s5_packet[MASK_LSB +: 4];
 
@@ -520,8 +535,10 @@ module samoa_step_loop #(
     end
   end
 
-  // Hold every lane in the fill-write cycle and between the cycles of a narrow sampler pass
-  assign l5_blocked = fill_write_next | hold_busy;
+  // Hold every lane in the fill-write cycle and between the cycles of a narrow sampler pass. A priority pass
+  // ignores the announcement, because the fill receiver defers the plane write around it, and the passes ahead
+  // of it do not sample where their narrow sampler pass would still run when it arrives.
+  assign l5_blocked = (fill_write_next & ~s5_prio) | hold_busy | prio_near;
 
   assign l5_sampled = {4{s5_valid & s5_fine & ~l5_blocked}} & l5_candidate & ~l5_lose;
   assign l5_moved = s5_fine ? l5_sampled : ({4{s5_valid}} & l5_active);
@@ -532,6 +549,9 @@ module samoa_step_loop #(
   assign l5_park = s5_valid & l5_all_missed & lk_can_wait & pk_room;
   assign l5_exit = s5_valid & ~(|l5_mask) & (credits != 3'd0);
   assign l5_return = s5_valid & ~l5_park & ~l5_exit;
+
+  // The oldest packet held on a fine pass with lanes that hit takes priority on its next pass
+  assign l5_starved = s5_valid & s5_fine & lk_oldest & (|l5_candidate) & ~(|l5_sampled);
   assign pk_park = l5_park;
 
   // Move the lanes that moved
@@ -561,6 +581,7 @@ module samoa_step_loop #(
     if (!rst_n) begin
       r_return <= 1'b0;
       r_park <= 1'b0;
+      r_prio <= 1'b0;
       smp_valid <= 1'b0;
       exit_valid <= 1'b0;
       ev_samples <= 3'd0;
@@ -568,6 +589,7 @@ module samoa_step_loop #(
     end else begin
       r_return <= l5_return;
       r_park <= l5_park;
+      r_prio <= l5_return & l5_starved;
       smp_valid <= |l5_sampled;
       exit_valid <= l5_exit;
       ev_samples <= l5_count;
@@ -611,8 +633,16 @@ module samoa_step_loop #(
     end
 
     assign hold_busy = hold_count != 2'd0;
+
+    // A pass one stage ahead of a priority pass would hold the samplers when it arrives
+    assign prio_near = s4_prio & s4_valid;
+
+    // Defer the plane write while a priority pass arrives at L5 and while its samplers read
+    assign fill_defer = (s4_prio & s4_valid) | (s5_prio & s5_valid);
   end else begin : g_no_hold
     assign hold_busy = 1'b0;
+    assign prio_near = 1'b0;
+    assign fill_defer = s4_prio & s4_valid;
   end
 
 endmodule

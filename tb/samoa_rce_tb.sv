@@ -1218,13 +1218,23 @@ module samoa_rce_tb;
     end
     ring_ctl = 2'd0;
 
-    // Bytes shifted while the ring is still in reset are lost, and reset zeros stand in their place
-    while (lost < 24 && readback[lost] == 8'd0) begin
-      lost++;
+    // Bytes shifted while the ring is still in reset are lost, and the segment's reset values come out ahead of the rest
+    lost = -1;
+    for (int count = RESET_EDGE - 1; count <= RESET_EDGE && lost < 0; count++) begin
+      bit fits = 1'b1;
+      for (int i = 0; i < count; i++) begin
+        fits &= readback[i] == RING_SHADOW_RESET[8*(count - 1 - i) +: 8];
+      end
+      fits &= readback[count] == pattern[count];
+      if (fits) begin
+        lost = count;
+      end
     end
     note($sformatf("the ring ignored the first %0d edges after the reset", lost));
-    if (lost < RESET_EDGE - 1 || lost > RESET_EDGE) begin
-      fail($sformatf("the ring took shifts from edge %0d after a reset, expected edge 3 or 4", lost + 1));
+    if (lost < 0) begin
+      fail($sformatf("the ring's first bytes after a reset read back %02h %02h %02h %02h, expected the reset values of bytes 2 to 0 and then the shifted bytes",
+                     readback[0], readback[1], readback[2], readback[3]));
+      lost = 0;
     end
     for (int i = lost; i < 24; i++) begin
       if (readback[i] != pattern[i]) begin
