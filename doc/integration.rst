@@ -11,14 +11,13 @@ the chip. The ports, formats and protocols are specified in the interface
 document, and the floorplan, power grid and clock tree are derived in the
 specification.
 
-The block is signed off: release 1.2, rebuilt from an empty cache on
-commit 9748c6d, gave ``SIGNOFF PASS`` in its whole sign-off run
-(``runs/sixth_full_signoff.rst``). Figures below marked with the run of
+The block is not signed off while the clock's insertion delay at SS stays
+over the specification's cap (see Clocks), although release 1.2, rebuilt from
+an empty cache on commit 9748c6d, gave ``SIGNOFF PASS`` in its whole sign-off
+run (``runs/sixth_full_signoff.rst``). Figures below marked with the run of
 release 1.2 come from that run, which included the threshold-voltage ECO
 with its RVT hold rounds, its hold buffers and its repeaters on the nets
-over the slew limit. One
-own item is open: the clock's insertion delay at SS is over the
-specification's cap (see Clocks).
+over the slew limit.
 
 Views
 -----
@@ -300,7 +299,7 @@ block, so you can drive them from an asynchronous source.
      - low for 8 rising edges of ``ring_clk`` (80 ns)
 
 The core's minimum covers the ring seeing the core's side of both crossings go
-idle and answering, with a ring clock as slow as 16.8 ns. Both clocks must run
+idle and answering, with a ring clock as slow as 16.7 ns. Both clocks must run
 during either reset. A shorter reset has no defined outcome.
 
 Count the rising edges of the reset's own clock at which the reset is low as

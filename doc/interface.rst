@@ -171,7 +171,9 @@ Resets
 ``rst_n`` resets the core, which is everything on ``clk``. ``ring_rst_n``
 resets the ring segment and its side of the crossings, on ``ring_clk``. Both
 are active low and synchronous, each behind a two-flop reset synchronizer, and
-both clocks must run during either reset.
+both clocks must run during either reset. Outside a reset ``ring_clk`` may stop.
+The core goes on rendering, and updates and captures resume when the clock
+runs again.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +192,9 @@ of that domain takes a transfer until the reset ends. An input taken on edges 1
 to 3 is lost with the reset, and an output taken on them has left the block.
 After the reset input rises, count the rising edges at which it is high in the
 same way. The logic leaves reset at edge 3, and a port can take its first
-transfer at edge 4.
+transfer at edge 4. Keep ``ring_ctl`` at 0 (hold) on edges 1 to 3 after
+``ring_rst_n`` rises. The ring has no ready, and an operation on edge 3 would
+act while the status snapshot still holds its reset value.
 
 A core reset alone does the following:
 
@@ -202,7 +206,9 @@ A core reset alone does the following:
 * It drops an occupancy in progress. Its remaining beats are dropped and
   counted as they arrive.
 * Fills that answer requests sent before the reset are dropped and counted as
-  unexpected.
+  unexpected. A brick that the reset cuts is either finished by the fabric up
+  to its ``fill_tlast``, when its remaining beats are dropped and counted once
+  in ``unexpected``, or not continued at all.
 * It returns the core's pending and active configuration to their reset values.
   The ring's shadow keeps the last update, so a capture shows the shadow and not
   the configuration that the core uses, until you update again.
@@ -216,9 +222,9 @@ A ring reset alone does the following:
   values in the segment table below. ``ring_ctl`` is ignored during the reset.
 * It does not send the reset values to the core. The core keeps its
   configuration, its counters and its traffic, and rendering goes on.
-* The ring's side of both crossings returns to idle. A configuration whose
-  request rose before the reset reaches the core whole, otherwise the core
-  keeps what it had.
+* The ring's side of both crossings returns to idle. An update reaches the
+  core whole or not at all when a ring reset starts within 12 ``ring_clk``
+  cycles after it, and it reaches the core otherwise.
 
 Both resets together do both. The macros are not reset, and their contents do
 not matter until a volume is built.
@@ -239,11 +245,13 @@ at the fill port, and while all 16 packet IDs are in use.
 
 In normal operation the ray generator offers packets once a volume is built,
 and the block takes them as long as it has a free packet ID. A packet takes the
-lowest free ID when it is accepted and gives it back when its pixel leaves, so
-up to 16 packets are in flight. ``ray_ready`` can also be low for a few cycles
+lowest free ID as it leaves the port register, at the latest when the next
+packet is accepted, and gives it back when its pixel leaves, so up to 16
+packets are in flight. ``ray_ready`` can also be low for a few cycles
 while fewer than two IDs are free or while an accepted packet waits for its
 turn at L0. No packet is accepted from the third rising edge of ``clk`` after
-an occupancy beat is first offered until a volume is built again.
+occupancy beat 0 is first offered until the new volume is built, nor while any
+other occupancy beat waits at the port.
 
 The block does not check entries and steps. A packet whose lanes all have a
 zero step, or any packet while the step limit is 0, gives a pixel of empty
@@ -256,9 +264,9 @@ Fill stream
 
 Occupancy. 256 beats in cell order (x fastest), bit ``j`` of beat ``k`` is
 cell ``128k + j``, so cell ``(cx, cy, cz)`` is bit ``cx + 32*(cy % 4)`` of beat
-``8*cz + cy/4``. ``fill_tuser[7:0]`` carries the beat number. An occupancy is
-taken only from beat 0, with ``fill_tlast`` on beat 255. Any other occupancy
-beat is dropped and counted.
+``8*cz + cy/4``. ``fill_tuser[7:0]`` carries the beat number, and
+``fill_tuser[11:8]`` is ignored. An occupancy is taken only from beat 0, with
+``fill_tlast`` on beat 255. Any other occupancy beat is dropped and counted.
 
 Brick. 32 beats with ``fill_tuser[12] = 0`` and ``fill_tuser[11:0]`` the brick
 index ``{bz, by, bx}`` on every beat, ``fill_tlast`` on beat 31. Byte ``j`` of
@@ -283,7 +291,9 @@ pending configuration becomes active. Beats 1 to 255 must follow in order, and
 ``fill_tlast`` must be high on beat 255 and on no other beat. The forward sweep
 runs as the beats arrive, so ``fill_tready`` paces the occupancy, and the
 backward sweep follows beat 255. A build takes about 5,000 cycles, after which
-the volume is built and rays are accepted again.
+the volume is built and rays are accepted again. A beat 0 that arrives during a
+build is held in the port's buffer in the same way, with ``fill_tready`` low,
+until the build ends and the new volume starts.
 
 An occupancy beat that does not fit is dropped and adds one to
 ``occ_dropped``. That is any beat other than beat 0 while no occupancy is in
@@ -291,7 +301,8 @@ progress, beat 0 with ``fill_tlast``, and, while an occupancy is in progress,
 a beat with another number than the next one or with ``fill_tlast`` on the wrong
 beat. A beat that does not fit also ends an occupancy in progress. The volume
 then stays unbuilt until a whole occupancy arrives, starting with beat 0. The
-beats already taken are not counted.
+beats already taken are not counted. While no occupancy is in progress, a beat
+that does not fit leaves a built volume built and a running build running.
 
 Bricks in detail
 ~~~~~~~~~~~~~~~~
@@ -408,12 +419,13 @@ The segment is 24 bytes. Multi-byte fields are little endian.
      - ``packets``
      - 16
      - 0
-     - packets accepted
+     - packets that have taken an ID
    * - 19, 20
      - ``misses``
      - 16
      - 0
-     - brick requests sent
+     - brick requests, each counted as it is queued for the port, which can be
+       up to two requests before the fabric takes it
    * - 21
      - ``unexpected``
      - 8
@@ -455,7 +467,9 @@ configuration from start to end. The volume index in requests and every
 rendering parameter follow the active configuration only.
 
 The core sends its status continuously. A capture returns a consistent
-snapshot that is at most 12 ``ring_clk`` cycles old. After a core reset ends, a
+snapshot that is at most 12 ``ring_clk`` cycles old. A capture in the first 12
+``ring_clk`` cycles after a ring reset ends returns a consistent snapshot that
+can be from before or during the reset. After a core reset ends, a
 capture taken 12 ``ring_clk`` cycles or more later reads the counts since the
 reset.
 
@@ -493,7 +507,7 @@ Where requests meet
    * - Two packets that need the same two slots for different bricks
      - The oldest packet in flight pins the slots of its lowest active lane, so its bricks stay until that lane samples, and neither packet can evict the other forever.
    * - Several slots waiting to request
-     - One request a cycle, lowest slot first.
+     - At most one request every two cycles, lowest slot first.
    * - A returning packet, a woken packet and a new packet at L0
      - The returning packet enters first, then the woken one, then the new one. A new packet waits in the ray input, and ``ray_ready`` can stay low meanwhile.
    * - A packet that must park against a full park buffer
@@ -511,7 +525,7 @@ Where requests meet
    * - A brick fill in the middle of an occupancy
      - No slot is pending during a build, so it is dropped and counted in ``unexpected``. The occupancy goes on.
    * - A stray or out-of-order occupancy beat
-     - Dropped and counted in ``occ_dropped``. An occupancy in progress ends, and the volume stays unbuilt until a whole occupancy arrives.
+     - Dropped and counted in ``occ_dropped``. An occupancy in progress ends, and the volume stays unbuilt until a whole occupancy arrives. With no occupancy in progress, a built volume stays built and a running build goes on.
    * - Rays offered at a volume boundary
      - From the third rising edge after the new occupancy's first beat is offered, packets wait at the port until the new volume is built. A packet taken before that is traced through the old volume. For a packet of the new volume this gives a wrong pixel, and its misses can hang the block, which is why the surroundings must keep rule 2 below.
    * - Several status events in one cycle

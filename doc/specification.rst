@@ -320,7 +320,9 @@ matching tags. For each brick that misses, in order of lane and then brick:
 1. On an invalid slot, the slot becomes pending with the brick's tag and its
    request flag is set.
 2. On a valid slot with another tag, no woken waiter other than this packet,
-   and no pin of another packet, the same happens (the slot is replaced).
+   and no pin of another packet, the same happens (the slot is replaced). The
+   oldest packet does not replace a slot that holds a brick of its lowest
+   active lane, even for another lane's miss.
 3. On a pending slot, nothing is sent.
 4. On a valid slot that is pinned by another packet or has other woken
    waiters, nothing is sent. Such a slot is held.
@@ -337,7 +339,8 @@ jump passes, and cleared when it is no longer the oldest. Pinning guarantees
 progress: the bricks that the oldest packet's lowest lane needs are requested
 for it and cannot be taken by another packet before its next pass. Without it
 two packets that each need the same two slots for different bricks can evict
-each other forever.
+each other forever. Under slot contention the time a packet takes to finish
+has no bound beyond this progress.
 
 Parking. A packet whose every active lane missed parks, when a park entry is
 free, and records the slot it waits for: the lowest missed slot that is or
@@ -535,7 +538,7 @@ asynchronous change just misses the first synchronizer edge.
      - 7 x 1.176 + 40 = 48.2 ns
 
 The minimum of 64 ``clk`` cycles is 75.3 ns. It leaves 27 ns of margin and
-still covers a ring clock as slow as 16.8 ns.
+still covers a ring clock as slow as 16.7 ns.
 
 .. list-table:: Ring reset
    :header-rows: 1
