@@ -342,11 +342,17 @@ two packets that each need the same two slots for different bricks can evict
 each other forever. Under slot contention the time a packet takes to finish
 has no bound beyond this progress.
 
+Claims. A valid slot that the oldest packet's lowest lane misses, and that the
+packet cannot replace because the slot still has other woken waiters, is
+claimed until the packet's next pass. A claimed slot stays out of the wake
+queue, so its count drains and that next pass replaces the slot.
+
 Parking. A packet whose every active lane missed parks, when a park entry is
 free, and records the slot it waits for: the lowest missed slot that is or
 becomes pending, else the lowest held slot. The oldest packet does not park
-when its only misses are valid slots that it pins, even when it replaces them
-in that pass. When the buffer is full and a woken packet waits, the two swap:
+on a valid slot that it pins or that its lowest lane misses, even when it
+replaces the slot in that pass, because only its own next pass releases or
+replaces such a slot. When the buffer is full and a woken packet waits, the two swap:
 the parking packet takes the woken packet's entry and the woken packet enters
 L0 in the next cycle. Otherwise the packet goes round again. A packet that
 parks on a slot in the cycle in which that slot's fill completes is woken as
@@ -361,8 +367,8 @@ own lookup. When a slot's count returns to zero, or its pin is released, and
 the slot is still valid, every packet still parked on it is woken too, so
 that its next miss can send its request. The count is tested in the cycle
 after the pass that took it back. The slot then joins a wake queue, which
-passes one slot a cycle to the park buffer, at the earliest two cycles after
-the test or the release. A wake whose slot is replaced by the packet at L5 in
+passes one unclaimed slot a cycle to the park buffer, at the earliest two
+cycles after the test or the release. A wake whose slot is replaced by the packet at L5 in
 that cycle is dropped, because its count would land on a pending slot. The
 packets parked on the slot then wait for its fill.
 
@@ -1392,9 +1398,7 @@ RTL freeze
 
 The RTL is frozen, together with the outline. After the freeze an RTL change
 needs a reason from a report, a review finding or a failing test, and its
-commit names that reason. The first such change moved the start of the
-fill-write announcement, because ``+test=xview`` hung at ``LANES = 2``.
-
+commit names that reason. 
 CI runs ``signoff run --only lock,design,bench,coverage,mutants`` beside the
 flow through placement, with ``signoff run --early`` and the floorplan check on the placed
 design. ``make signoff`` rebuilds the block from a clean checkout to GDS and
