@@ -56,6 +56,10 @@ module samoa_step_loop #(
   localparam int N_LSB = 464;
   localparam int HOLD_CYCLES = (4 + LANES - 1) / LANES - 1;
 
+  // Passes that the oldest packet may lose to the narrow samplers' hold before it takes priority. Each priority
+  // pass shifts the samplers' phase by an idle cycle, so a packet held by the hold alone waits a few passes first.
+  localparam int STARVE_PASSES = (HOLD_CYCLES > 0) ? 16 : 1;
+
   logic clk_free;
 
   samoa_clock_gate u_gate_free (
@@ -500,6 +504,8 @@ module samoa_step_loop #(
   logic         hold_busy;
   logic         prio_near;
   logic         l5_starved;
+  logic         l5_prio_next;
+  logic [4:0]   starve_count;
 
   assign l5_active = s5_packet[MASK_LSB +: 4];
 
@@ -550,8 +556,19 @@ module samoa_step_loop #(
   assign l5_exit = s5_valid & ~(|l5_mask) & (credits != 3'd0);
   assign l5_return = s5_valid & ~l5_park & ~l5_exit;
 
-  // The oldest packet held on a fine pass with lanes that hit takes priority on its next pass
+  // The oldest packet held on a fine pass with lanes that hit takes priority on its next pass, at once when a
+  // plane write held it and after STARVE_PASSES passes in a row otherwise
   assign l5_starved = s5_valid & s5_fine & lk_oldest & (|l5_candidate) & ~(|l5_sampled);
+  assign l5_prio_next = l5_starved & ((fill_write_next & ~s5_prio) | (starve_count >= 5'(STARVE_PASSES - 1)));
+
+  always_ff @(posedge clk_free) begin
+    if (!rst_n) begin
+      starve_count <= 5'd0;
+    end else if (s5_valid && lk_oldest) begin
+      starve_count <= !l5_starved ? 5'd0 : (starve_count + 5'(starve_count != 5'd31));
+    end
+  end
+
   assign pk_park = l5_park;
 
   // Move the lanes that moved
@@ -589,7 +606,7 @@ module samoa_step_loop #(
     end else begin
       r_return <= l5_return;
       r_park <= l5_park;
-      r_prio <= l5_return & l5_starved;
+      r_prio <= l5_return & l5_prio_next;
       smp_valid <= |l5_sampled;
       exit_valid <= l5_exit;
       ev_samples <= l5_count;

@@ -1166,8 +1166,12 @@ module samoa_rce_tb;
     end
   endtask
 
-  // Hold the core in reset for its minimum length
+  // Hold the core in reset for its minimum length. Leave a falling edge of ring_clk first, because it can
+  // coincide with a rising edge of clk and race the reset synchronizer.
   task automatic core_reset(bit access = 1'b1);
+    if ($realtime == ring_edge_time) begin
+      tick();
+    end
     rst_n = 1'b0;
     tick(CLEAR_EDGE);
     clear_core_state(access);
