@@ -411,18 +411,20 @@ lane samples in that cycle.
 
 The longer announcement starts as the fourth beat of a plane enters the fill
 port's beat register, so a plane still takes five cycles at full fill rate
-with any number of lanes. A plane of six cycles would lock onto the six-cycle
-loop: ``+test=xview`` at ``LANES = 2`` showed the oldest packet blocked at
-every pass while two bricks of lagging lanes evicted each other.
+with any number of lanes.
 
-A fabric that delivers four beats every six cycles gives a six-cycle plane
-with any number of lanes. ``+test=xview`` ends with such paced fills, at six
-fill latencies so that the plane writes meet every stage of the loop. At
-``LANES = 4`` every render finishes with the model's pixels. At ``LANES = 2``
-the render at a fill latency of 5 cycles does not finish: the block locks up
-as before, and the case is open (``runs/paced_fills.rst``). The loop model
-runs with six-cycle planes, but with one lane a packet it cannot show that
-lock.
+An event that repeats with the loop's period of six cycles could meet the
+oldest packet at L5 at every pass. A fabric that delivers four beats every six
+cycles gives such a plane write, and with fewer than four lanes the samplers'
+hold can lock into the same phase. The oldest packet therefore takes priority
+on its next pass when it reaches L5 on a fine pass with lanes that hit and
+samples none. It does so at once when a plane write held it, and after 16
+such passes in a row when only the hold did, because each priority pass costs
+the narrow samplers an idle cycle. While a priority pass is at L4, and with
+fewer than four lanes also at L5, the fill port keeps the last beat of a plane
+in its beat register, so no plane write meets the pass's reads, and the pass
+ignores the announcement. With fewer than four lanes the pass one stage ahead
+issues no samples, so the samplers are free when the priority pass arrives.
 
 Interpolation
 ~~~~~~~~~~~~~
