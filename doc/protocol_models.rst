@@ -10,9 +10,10 @@ specification states them in "Residency, parking and replay":
 * ``residency_messages.m`` holds the messages between the slot table and the
   memory fabric. Every step is atomic and steps interleave freely.
 * ``residency_loop.m`` holds the step loop, the park buffer, the slot table,
-  the wake queue, the request port and the fill port cycle by cycle. Each of
-  its state variables stands for a register of the RTL, and one ``cycle``
-  rule is one clock cycle.
+  the wake queue, the request port and the fill port cycle by cycle, with the
+  priority pass of the oldest packet and the deferred plane write. Each of its
+  state variables stands for a register of the RTL, and one ``cycle`` rule is
+  one clock cycle.
 
 Constants at the top of each model switch single rules off, so that you can
 see why the implementation needs them.
@@ -23,8 +24,8 @@ Running the models
 You run every check with ``make model``. It needs the Debian package
 ``rumur`` and a C compiler, and installs nothing. Each run generates its
 variant of a model into ``build/murphi`` by a few ``sed`` edits of the
-constants, compiles the verifier with ``cc -O2 -mcx16`` for four threads, and
-runs it with a limit of 300 s. The target prints a line as each run starts
+constants, compiles the verifier with ``cc -O2 -mcx16`` for three threads,
+and runs it with a limit of 300 s. The target prints a line as each run starts
 and one with its result. It fails when:
 
 * ``rumur`` is not installed;
@@ -34,7 +35,7 @@ and one with its result. It fails when:
 * a run that should fail does not stop at its own error;
 * a run takes more than 300 s.
 
-Runs are sequential and take about ten minutes in all. The target is not part
+Runs are sequential and take about 14 minutes in all. The target is not part
 of CI.
 
 A run that fails leaves its log and trace in ``build/murphi/NAME.log``. The
@@ -54,25 +55,32 @@ the start of the cycle.
      - as modelled
    * - replacement
      - A missed slot is replaced when it is invalid, or when it is valid, has
-       no woken waiter other than the packet itself, and is not pinned or the
-       packet is the oldest. A pending slot is never replaced.
+       no woken waiter other than the packet itself and no pin of another
+       packet. A pending slot is never replaced. The oldest packet also keeps
+       a slot that holds a brick of its lowest active lane, which with one
+       lane never happens on a missed slot.
    * - pins
      - The oldest packet pins every slot that it needs at each of its passes,
        whatever the slot holds. The set replaces the previous one.
+   * - claims
+     - At each pass of the oldest packet, every valid slot that it misses and
+       does not replace is claimed, and the set replaces the previous one. A
+       replaced slot loses its claim. A claimed slot keeps its place in the
+       wake queue but is not taken from it.
    * - pin release
-     - Pins are cleared when their owner is no longer the oldest. In the loop
-       model this happens three cycles after its exit pass, and for two of
-       those cycles no packet is the oldest, because the entry order is
-       registered twice in ``samoa_residency``.
+     - Pins and claims are cleared when their owner is no longer the oldest.
+       In the loop model this happens three cycles after its exit pass, and
+       for two of those cycles no packet is the oldest, because the entry
+       order is registered twice in ``samoa_residency``.
    * - park record
      - The lowest missed slot that is pending or is replaced in this pass,
        else the lowest missed valid slot that is not replaced, leaving out
-       the oldest packet's own pins.
+       the valid slots that the oldest packet pins or misses (``own_keep``).
    * - may wait
      - A packet may park only when it missed a slot other than a valid slot
-       that it pins as the oldest packet (``lk_can_wait``). The oldest packet
-       whose only miss is a valid slot that it pins therefore goes round
-       again, even when it replaces that slot in the same pass.
+       that it pins or misses as the oldest packet (``lk_can_wait``). The
+       oldest packet whose misses are all on valid slots therefore goes round
+       again, even when it replaces them in the same pass.
    * - park
      - A packet that may wait parks when ``pk_room`` was set at the end of
        the previous cycle. It takes the lowest free entry, or else the
@@ -87,16 +95,24 @@ the start of the cycle.
      - A packet that parks on a pending slot in the cycle of that slot's
        ``fill_done`` is written woken one cycle later, and the slot is held
        against replacement in that cycle.
+   * - fill-write hold
+     - In the loop model no lane samples at L5 in the cycle of
+       ``fill_write_next``. When the
+       oldest packet hits and is held there, its next pass is a priority
+       pass, which ignores ``fill_write_next``. While the priority pass is at
+       L4 the fill port does not stage the last beat of a plane
+       (``fill_defer``).
    * - count
      - A woken packet adds one to its slot's count and takes it away at its
        next pass, whatever the outcome.
    * - release wake
      - A slot's count is tested in the cycle after the pass that took it
        back. When the test finds zero, or the slot loses its pin, the slot
-       joins a wake queue. The lowest queued slot is taken each cycle, and
-       two cycles after the test or the release every packet parked on it (or
-       being written) is woken if the slot is valid at the start of that
-       cycle and the packet at L5 does not replace it in that cycle.
+       joins a wake queue. The lowest queued slot that is not claimed is
+       taken each cycle, and two cycles after the test or the release every
+       packet parked on it (or being written) is woken if the slot is valid
+       at the start of that cycle and the packet at L5 does not replace it in
+       that cycle.
    * - L0
      - A packet returning from L5 enters first, then the packet of the
        selected woken entry, then a new packet. The selected entry is the
@@ -151,18 +167,22 @@ Paths 6 with tags 3 (both packets on path 1, packet 1 on tag 1) is the case
 of packet A sampling between x = 7 and 8 (bricks bx 0 and 1) and packet B
 between x = 39 and 40 (bx 4 and 5) at equal y and z. Paths 0 with tags 2
 puts two packets on bx 0, and with three packets, paths 0 with tags 5 puts
-packet 0 on bx 0 and packets 1 and 2 on bx 4.
+packet 0 on bx 0 and packets 1 and 2 on bx 4. The claim case has five packets
+and three park entries, and paths 0 with tags 85 puts packet 0 on bx 0 and
+packets 1 to 4 on bx 4, so that three packets can wait on slot 0 while the
+oldest is in the loop.
 
 Messages model
 --------------
 
-The model holds the slot table (state, tag, woken-waiter count, pin, request
-flag, queued wake), the packets, the park buffer, the request queue of an
+The model holds the slot table (state, tag, woken-waiter count, pin, claim,
+request flag, queued wake), the packets, the park buffer, the request queue of an
 in-order fabric and a ghost copy of each slot's voxel data. Its steps are a
 packet entering, a pass through L5, a woken packet leaving the park buffer, a
 queued wake of one slot, a request leaving its flag (lowest slot first), the
 first write of a fill, the last write of a fill with its wakes, and a new
-volume once the loop is idle. Pins change atomically with the pass of the
+volume once the loop is idle. The queued wake of a claimed slot waits until
+the claim is gone. Pins and claims change atomically with the pass of the
 oldest packet and with its exit.
 
 A message that the receiving state does not expect stops the check: a fill
@@ -175,11 +195,12 @@ Loop model
 
 The loop model holds L1 to L5 with one packet a stage, and the L0 select of
 ``samoa_step_loop`` (``r_return`` and the returning packet, ``wk_valid``
-with the selected entry, or a new packet). It holds the park entries of
+with the selected entry, or a new packet), and each packet's priority flag
+(``r_prio`` and ``s1_prio`` to ``s5_prio``). It holds the park entries of
 ``samoa_park`` with their reserved, parked and woken flags, the entry
-reserved for the next write, and ``pk_room``. The slot table, the counts, the
-pins, the wake queue, the request and port registers, and the fill port's
-``fill_write_next``, write and ``fill_done`` registers follow
+reserved for the next write, and ``pk_room``. The slot table, the counts,
+the pins, the claims, the wake queue, the request and port registers, and the
+fill port's ``fill_write_next``, write and ``fill_done`` registers follow
 ``samoa_residency``, ``samoa_req_tx`` and ``samoa_fill_rx``. The environment
 chooses in each cycle whether a new ray is offered and when the fabric starts
 the next brick.
@@ -220,12 +241,19 @@ cycle a.
      - u + 1, release wake at u + 3
    * - pins of an oldest packet that exits at L5 in cycle u cleared
      - u + 3, release wake at u + 5
+   * - priority pass of an oldest packet held at L5 in cycle u
+     - at L4 with ``fill_defer`` in u + 5, at L5 in u + 6
 
 The plane takes five cycles because the fill port stages no beat in the
 cycle after a plane is full (``write_wait``), so the fabric sees
 ``fill_tready`` low once a plane. The runs with six-cycle planes move every
 plane after the first one cycle later, as a fabric that pauses once a plane
 would.
+
+A plane whose last beat is due in a cycle of ``fill_defer`` is staged one
+cycle later. At full rate the held beat stops the port, so the rest of the
+brick and the next brick follow one cycle later. With six-cycle planes the
+fabric's pause takes up that cycle, so only the deferred plane moves.
 
 These offsets were read from the RTL and checked against a signal trace of
 ``+test=contend`` on the RTL and bench of commit 1d01413 (unchanged at
@@ -263,6 +291,9 @@ same trace) is written woken in the next cycle and enters L0 one cycle later:
 The trace of ``+test=faces`` shows the oldest packet replacing its own pinned
 slot without parking (``old1 can0 room1 park0`` with ``REPLACE``).
 
+The claims, the priority pass and the deferral were read from the RTL of
+commit 4d20aab. They have not been checked against a signal trace.
+
 Properties
 ----------
 
@@ -291,8 +322,10 @@ Properties
        cycle.
    * - no lost wake
      - An invariant: a parked packet that is not woken waits on a pending
-       slot, or on a slot that holds another brick and is pinned, has a
-       count or has a release wake queued.
+       slot, or on a slot that holds another brick and is pinned by another
+       packet, has a count or has a release wake queued. A slot that the
+       parked packet itself claims as the oldest counts only when its wake
+       has already left the queue.
    * - deadlock
      - Rumur's deadlock check, which fails on a state whose only steps lead
        back to itself.
@@ -302,20 +335,21 @@ Properties
    * - request count
      - In the bench cases below, at most the requests that the case expects.
 
-The full three-packet runs have 12 to 34 million states and leave out the
-liveness property to stay within the five-minute limit (the loop model with
-three packets and liveness ran past 300 s). They keep the deadlock check and,
-in the loop model, the fill bound. The three-packet scenario runs are small
-and keep liveness.
+The full three-packet runs have 7 to 23 million states and leave out the
+liveness property to stay within the five-minute limit. They keep the deadlock
+check and, in the loop model, the fill bound. The messages model with three
+packets is checked in two runs, split by the tag that packet 2 wants on slot 1
+(tags 0 to 7 and 8 to 15), because as one run it takes more than 300 s with
+three threads. The scenario runs with three and five packets are small and
+keep liveness.
 
 Results
 -------
 
-These are the results of ``make model`` on commit ef2681f, with four threads
-on this machine, 10 minutes in all. A run with an error name is expected to
-find that counterexample. The runs ``loop_three_packets_no_cancel`` and
-``loop_release_race_no_cancel`` remove the wake cancel and show the race that
-it closes, described below. ``messages_three_packets`` is the longest run.
+These are the results of ``make model`` with three threads on this machine,
+with the models following the RTL of commit 4d20aab, 14 minutes in all. A run
+with an error name is expected to find that counterexample. The two
+``messages_three_packets`` runs are the longest.
 
 .. list-table::
    :header-rows: 1
@@ -328,82 +362,87 @@ it closes, described below. ``messages_three_packets`` is the longest run.
    * - ``messages``
      - 2 packets, 1 entry
      - pass
-     - 51,412
+     - 59,004
      - 1 s
    * - ``messages_two_entries``
      - 2 packets, 2 entries
      - pass
-     - 53,460
+     - 64,656
      - under 1 s
    * - ``messages_unordered``
      - fabric returns bricks in any order
      - pass
-     - 54,528
+     - 62,292
      - 1 s
-   * - ``messages_three_packets``
-     - 3 packets, 1 entry
+   * - ``messages_three_packets_first_half``
+     - 3 packets, 1 entry, tags 0 to 7
      - pass
-     - 34,164,422
-     - 203 s
+     - 15,539,654
+     - 124 s
+   * - ``messages_three_packets_second_half``
+     - 3 packets, 1 entry, tags 8 to 15
+     - pass
+     - 22,475,280
+     - 181 s
    * - ``messages_no_release_wake``
      - no release wake
      - lost wake
-     - 15,335
+     - 16,305
      - under 1 s
    * - ``loop``
      - 2 packets, 1 entry
      - pass
-     - 119,928
-     - 3 s
+     - 119,716
+     - 4 s
    * - ``loop_two_entries``
      - 2 packets, 2 entries
      - pass
-     - 111,907
-     - 9 s
+     - 111,747
+     - 11 s
    * - ``loop_three_packets``
      - 3 packets, 1 entry
      - pass
-     - 15,422,391
-     - 60 s
+     - 15,380,236
+     - 82 s
    * - ``loop_three_packets_two_entries``
      - 3 packets, 2 entries
      - pass
-     - 12,026,915
-     - 59 s
+     - 11,988,923
+     - 76 s
    * - ``loop_three_packets_no_cancel``
      - 3 packets, 1 entry, no wake cancel
      - count on a pending slot
-     - 7,699,580
-     - 31 s
+     - 7,703,787
+     - 43 s
    * - ``loop_three_packets_loose``
      - 3 packets, 1 entry, no wake cancel, counts relaxed
      - pass
-     - 15,446,156
-     - 59 s
+     - 15,402,340
+     - 84 s
    * - ``loop_six_cycle_planes``
      - 2 packets, 1 entry, planes of six cycles
      - pass
-     - 133,760
+     - 130,769
      - 5 s
    * - ``loop_three_packets_six_cycle_planes``
      - 3 packets, 1 entry, planes of six cycles
      - pass
-     - 17,558,264
-     - 65 s
+     - 16,826,046
+     - 87 s
    * - ``loop_review_pinned``
      - review case, 1 entry, at most 4 requests
      - pass
-     - 1,236
+     - 1,226
      - under 1 s
    * - ``loop_review_pinned_two_entries``
      - review case, 2 entries, at most 4 requests
      - pass
-     - 1,254
+     - 1,246
      - under 1 s
    * - ``loop_review_unpinned``
      - review case without pins
      - fill bound
-     - 2,859
+     - 3,172
      - under 1 s
    * - ``loop_wake_case``
      - two packets on bx 0, 2 entries, at most 1 request
@@ -418,31 +457,46 @@ it closes, described below. ``messages_three_packets`` is the longest run.
    * - ``loop_no_release_wake``
      - no release wake
      - lost wake
-     - 101,931
-     - under 1 s
+     - 103,402
+     - 1 s
    * - ``loop_release_race``
      - bx 0 then two packets on bx 4, 1 entry
      - pass
-     - 2,863
+     - 2,814
      - under 1 s
    * - ``loop_release_race_two_entries``
      - as the race, 2 entries, at most 2 requests
      - pass
-     - 2,621
-     - under 1 s
+     - 2,556
+     - 1 s
    * - ``loop_release_race_no_cancel``
      - as the race, no wake cancel
      - count on a pending slot
-     - 936
+     - 1,105
      - under 1 s
    * - ``loop_release_race_loose``
      - as the race, 2 entries, no wake cancel, counts relaxed, at most 2 requests
      - pass
-     - 2,584
+     - 2,519
+     - under 1 s
+   * - ``loop_claim_case``
+     - bx 0 then four packets on bx 4, 3 entries
+     - pass
+     - 20,714
+     - 1 s
+   * - ``loop_claim_case_no_claim``
+     - as the claim case, no claims
+     - no progress
+     - 22,177
+     - 3 s
+   * - ``loop_claim_case_no_keep``
+     - as the claim case, oldest packet parks on its own miss
+     - lost wake
+     - 4,698
      - under 1 s
 
 The state count of a run that stops at a counterexample depends on the
-thread schedule. These runs were also made by hand on the same commit and are
+thread schedule. These runs were also made by hand on the same models and are
 not part of the target:
 
 .. list-table::
@@ -453,31 +507,41 @@ not part of the target:
    * - review case with at most 3 requests
      - fails ``requests within the limit``, so exactly four are needed in
        every interleaving
+   * - claim case with at most 1 and at most 2 requests
+     - fails ``requests within the limit`` with 1 and passes with 2
+       (20,714 states), so exactly two are needed
    * - 3 packets, 1 and 2 entries, ``HOLD_ON_PARK`` false
-     - pass, with exactly the states of the runs with the hold (15,422,391
-       and 12,026,915)
+     - pass, with exactly the states of the runs with the hold (15,380,236
+       and 11,988,923)
    * - 3 packets, 1 entry, with liveness
      - timed out after 300 s
-   * - ``loop_release_race`` with the cancel deleted from the model's cycle
-     - fails ``a pending slot has no waiters``, and ``make model`` stops with
-       an error, which shows that a failed property fails the target
+   * - 3 packets, 1 entry, planes of six cycles, ``PRIORITY`` false
+     - pass (17,508,243 states)
+   * - 3 packets and 3 slots, packet 0 on slot 0, packets 1 and 2 on all
+       three slots with other bricks on slots 1 and 2 (paths 30, tags 6),
+       planes of six cycles, ``PRIORITY`` false
+     - pass (12,697 states)
+   * - claim case with 2 entries, and A with three packets on bx 4 at 1 and
+       2 entries, ``CLAIMS`` false
+     - pass (28,046, 12,859 and 8,672 states)
+   * - 2 packets, 1 and 2 entries, ``KEEP_OWN_MISSES`` false
+     - pass (119,880 and 111,907 states)
+   * - 2 and 3 packets, 1 entry, with an assertion where a deferred plane
+       stops the port at full rate
+     - pass, so that case is not reached. The same assertion on the
+       deferral with six-cycle planes fails, so that case is reached.
+   * - ``loop_claim_case`` with ``CLAIMS`` false, given on the ``make``
+       command line
+     - fails ``every packet samples``, and ``make model`` stops with an
+       error, which shows that a failed property fails the target
 
 Findings
 --------
 
-Model brought up to the RTL
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The earlier loop model differed from the RTL in five places: it wrote a plane
-every four cycles instead of five, it made the slot valid and woke its
-packets in the cycle of the last write instead of in the ``fill_done`` cycle
-after it, a woken packet entered L0 one cycle later than ``wk_valid`` allows,
-any woken packet could enter L0 where the RTL takes the lowest entry, and the
-oldest packet parked on a valid slot that it pins and replaces, where
-``lk_can_wait`` sends it round again. With these fixed, every result of the
-earlier model holds: the same runs pass and the same counterexamples are
-found, so the wake cancel is still what closes the race below. Neither model
-finds a violation of the rules as the RTL implements them.
+Neither model finds a violation of the rules as the RTL of commit 4d20aab
+implements them. The runs that switch a rule off show why the RTL needs it,
+except for the hold in the park cycle and the priority pass, whose absence no
+run at these sizes detects.
 
 Release wake races a replacement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -539,22 +603,49 @@ three cycles after the pass that returned the count. Packets parked on the
 slot then wait for its fill. ``CANCEL_ON_REPLACE`` models this, and with it
 every check passes with three packets at one and at two entries.
 
-Oldest packet stalled by a woken waiter
+Oldest packet held by its woken waiters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The rules allow a slow hand-over. After A leaves, B is the oldest and
-pins slot 0, while C is woken on it again and again by its own count
-returning to zero. B can replace the slot only in the few cycles between C's
-pass and C's next wake. In the scenario runs every interleaving still
-finishes (liveness holds in ``loop_release_race`` and
-``loop_release_race_two_entries``), but the full three-packet runs do not
-check liveness, so a longer stall with other timings is not excluded.
+Without claims the hand-over after an exit can last for ever
+(``loop_claim_case_no_claim``). In the claim case A samples bx 0 and exits,
+and B becomes the oldest and pins slot 0, which still holds bx 0, while C, D
+and E wait on it for bx 4. Each time the count of slot 0 returns to zero, the
+release wake wakes C, D and E. Each of them passes L5, takes its count back,
+misses the pinned slot and parks on it again. The trace settles into a period
+of 12 cycles in which the count is zero for three cycles, and B, which passes
+L5 every six cycles, never meets one of them. No request is sent again, and
+liveness fails. With one or two waiters (three or four packets) B's passes
+meet the zero window and every packet finishes, so the three-packet runs pass
+without claims.
+
+With claims every packet finishes. B claims slot 0 at its first pass, the
+queued wake waits, the count drains, and B's next pass replaces the slot.
+
+The oldest packet must not park on a slot that it claims. If it may park on
+a valid slot that it misses but has not pinned yet
+(``loop_claim_case_no_keep``), B parks on slot 0 at its first pass as the
+oldest and claims it in the same pass. The count drains, but the claim keeps
+the release wake in the queue and only a pass of B could clear it, so B waits
+for ever and the lost-wake invariant fails.
+
+Priority pass
+~~~~~~~~~~~~~
+
+In every run a sample read meets no plane write, so the priority pass and the
+deferral are safe at these sizes. With ``PRIORITY`` false no run finds a
+counterexample (see the runs made by hand). A lock by plane writes needs
+fills back to back, in phase with the oldest packet's passes, for as long as
+no other packet samples, and packets with one lane each do not request
+bricks that fast. The models therefore do not show that the priority pass is
+needed. With five-cycle planes no priority pass meets a plane at L4 in the
+two- and three-packet runs, so the deferral is exercised only in the runs
+with six-cycle planes.
 
 Rules that the implementation needs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each of these runs switches one implemented rule off and finds a
-counterexample.
+counterexample. The claims are covered above.
 
 * Without pins (``loop_review_unpinned``) the review case livelocks. Packet
   A gets bx 0 and parks for bx 1. B replaces bx 0 by bx 4, and the pair
@@ -608,27 +699,37 @@ RTL, and they must change if the RTL does.
   choice of woken packet free.
 * ``pk_room`` is registered. It is set when an entry is free or a woken
   entry waits at the end of the cycle, but not in the cycle after a swap.
+* A claimed slot keeps its queued wake. The wake is taken once the claim is
+  cleared, which a replacement also does, and is then dropped if the slot is
+  not valid.
+* Only the last beat of a plane is held by ``fill_defer``, so a plane that is
+  already full is written in its own cycle.
 
 What the models leave out
 -------------------------
 
 The models have one active lane a packet, so lane order of requests, the
-lowest lane's pins when other lanes miss, lanes that hold while others
-sample, and voxel bank conflicts are not covered. The lock of six-cycle
-planes seen at ``LANES = 2`` needs lanes of one packet on different bricks,
-so the six-cycle runs cannot show it. Passes are all fine passes, so the
-release of pins at a jump pass, distance reads and bank arbitration are left
-out. Output credit is always available, pixels and the compositor are not
-modelled, and lane termination is not. ``req_ready`` is always high, the
-fabric starts a brick one to three cycles after it can, and beats then come
-at full rate, or with one pause a plane in the six-cycle runs. A new volume
-starts as soon as the loop is idle, with no occupancy beats, and core reset
-is not modelled. Unexpected fills from a faulty fabric are not offered,
-because the model of the fabric answers only requests. The 4-bit count never
-saturates at these sizes. ``LANES`` below four is not covered. Sizes stop at
-three packets, two slots, two tags and two park entries. In the messages
-model the oldest packet changes at once when it exits, without the three
-cycles of the loop model.
+lowest lane's pins and claims when other lanes miss, the oldest packet's
+keeping of a slot that holds its lowest lane's brick, lanes that hold while
+others sample, and voxel bank conflicts are not covered. No run without the
+priority pass shows the lock of paced fills, which needs many packets
+evicting each other's bricks, so the models do not show that the priority
+pass is needed. The deferral at full fill rate is not reached. Passes are all
+fine passes, so the release of pins and claims at a jump pass, distance reads
+and bank arbitration are left out. Output credit is always available, pixels
+and the compositor are not modelled, and lane termination is not.
+``req_ready`` is always high, the fabric starts a brick one to three cycles
+after it can, and beats then come at full rate, or with one pause a plane in
+the six-cycle runs. A new volume starts as soon as the loop is idle, with no
+occupancy beats, and core reset is not modelled. Unexpected fills from a
+faulty fabric are not offered, because the model of the fabric answers only
+requests. The 4-bit count never saturates at these sizes. ``LANES`` below
+four is not covered, and with it the narrow samplers' hold, the deferral
+while a priority pass samples, and the pass ahead of a priority pass that
+does not sample (``prio_near``). Sizes stop at three packets, two slots, two
+tags and two park entries, except for the claim case with five packets and
+three entries. In the messages model the oldest packet changes at once when
+it exits, without the three cycles of the loop model.
 
 Bench cases
 -----------
@@ -672,4 +773,11 @@ with fabric latency 1 is a bench run with ``fill_latency`` 0.
      - There are two requests (0x000, then 0x004), and all three pixels
        leave. The release wake of slot 0 in the cycle of B's replacement is
        dropped.
+     - none
+   * - claim
+     - A at x = 3.5, B to E at x = 35.5. In the model's trace without claims
+       B and C enter 2 and 3 cycles after A, D 56 and E 63 cycles after A.
+     - B claims slot 0 while C, D and E hold counts on it, and replaces it
+       at its next pass. There are two requests (0x000, then 0x004), and all
+       five pixels leave.
      - none

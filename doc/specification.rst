@@ -390,9 +390,10 @@ slot is pending. Its beat 0 makes every slot invalid and clears the pins and
 counts.
 
 The loop model of :doc:`protocol_models` follows these rules cycle by cycle
-as the RTL implements them. ``make model`` on commit ef2681f finds no
-violation with the wake cancel, and without it finds the count on a pending
-slot.
+as the RTL implements them. ``make model`` finds no violation with the wake
+cancel and the claims. Without the cancel it finds the count on a pending
+slot. Without claims, with four packets waiting for one slot, it finds the
+oldest packet held for ever by the woken waiters of a slot that it pins.
 
 Sampler path
 ------------

@@ -2,7 +2,7 @@
 
 MODEL_DIR := model/murphi
 MODEL_BUILD := build/murphi
-MODEL_THREADS := 4
+MODEL_THREADS := 3
 MODEL_TIMEOUT := 300
 MODEL_CC := cc
 
@@ -16,8 +16,12 @@ MODEL_TWO_ENTRIES := s/PARK_ENTRIES : 1/PARK_ENTRIES : 2/
 MODEL_LOOSE := s/STRICT_COUNTS : true/STRICT_COUNTS : false/
 MODEL_NO_CANCEL := s/CANCEL_ON_REPLACE : true/CANCEL_ON_REPLACE : false/
 MODEL_SIX_CYCLE_PLANES := s/PLANE_CYCLES : 5;/PLANE_CYCLES : 6;/
+MODEL_FIRST_HALF := s/LAST_TAGS : TAG_CHOICES-1/LAST_TAGS : 7/
+MODEL_SECOND_HALF := s/FIRST_TAGS : 0/FIRST_TAGS : 8/
+MODEL_CLAIM_CASE := s/PACKETS : 2;/PACKETS : 5;/; s/PATH_CHOICES : 25/PATH_CHOICES : 3125/; s/TAG_CHOICES : 4/TAG_CHOICES : 256/; s/LAST_PATHS : PATH_CHOICES-1/LAST_PATHS : 0/; s/FIRST_TAGS : 0/FIRST_TAGS : 85/; s/LAST_TAGS : TAG_CHOICES-1/LAST_TAGS : 85/; s/PARK_ENTRIES : 1/PARK_ENTRIES : 3/
 MODEL_LOST_WAKE := invariant "every parked packet has a wake to come" failed
 MODEL_PENDING_COUNT := invariant "a pending slot has no waiters" failed
+MODEL_NO_PROGRESS := liveness property "every packet samples" violated
 
 messages_model := residency_messages
 messages_edits :=
@@ -31,9 +35,13 @@ messages_unordered_model := residency_messages
 messages_unordered_edits := s/IN_ORDER : true/IN_ORDER : false/
 messages_unordered_expect := pass
 
-messages_three_packets_model := residency_messages
-messages_three_packets_edits := $(MODEL_THREE)
-messages_three_packets_expect := pass
+messages_three_packets_first_half_model := residency_messages
+messages_three_packets_first_half_edits := $(MODEL_THREE); $(MODEL_FIRST_HALF)
+messages_three_packets_first_half_expect := pass
+
+messages_three_packets_second_half_model := residency_messages
+messages_three_packets_second_half_edits := $(MODEL_THREE); $(MODEL_SECOND_HALF)
+messages_three_packets_second_half_expect := pass
 
 messages_no_release_wake_model := residency_messages
 messages_no_release_wake_edits := s/WAKE_ON_RELEASE : true/WAKE_ON_RELEASE : false/
@@ -111,15 +119,29 @@ loop_release_race_loose_model := residency_loop
 loop_release_race_loose_edits := $(MODEL_THREE_PACKETS); $(MODEL_HAND_ON); $(MODEL_TWO_ENTRIES); $(MODEL_NO_CANCEL); $(MODEL_LOOSE); s/REQUEST_LIMIT : 0/REQUEST_LIMIT : 2/
 loop_release_race_loose_expect := pass
 
+loop_claim_case_model := residency_loop
+loop_claim_case_edits := $(MODEL_CLAIM_CASE)
+loop_claim_case_expect := pass
+
+loop_claim_case_no_claim_model := residency_loop
+loop_claim_case_no_claim_edits := $(MODEL_CLAIM_CASE); s/CLAIMS : true/CLAIMS : false/
+loop_claim_case_no_claim_expect := $(MODEL_NO_PROGRESS)
+
+loop_claim_case_no_keep_model := residency_loop
+loop_claim_case_no_keep_edits := $(MODEL_CLAIM_CASE); s/KEEP_OWN_MISSES : true/KEEP_OWN_MISSES : false/
+loop_claim_case_no_keep_expect := $(MODEL_LOST_WAKE)
+
 MODEL_RUNS := messages messages_two_entries messages_unordered \
-  messages_three_packets messages_no_release_wake \
+  messages_three_packets_first_half messages_three_packets_second_half \
+  messages_no_release_wake \
   loop loop_two_entries loop_three_packets loop_three_packets_two_entries \
   loop_three_packets_no_cancel loop_three_packets_loose \
   loop_six_cycle_planes loop_three_packets_six_cycle_planes \
   loop_review_pinned loop_review_pinned_two_entries loop_review_unpinned \
   loop_wake_case loop_no_park_wake loop_no_release_wake \
   loop_release_race loop_release_race_two_entries loop_release_race_no_cancel \
-  loop_release_race_loose
+  loop_release_race_loose \
+  loop_claim_case loop_claim_case_no_claim loop_claim_case_no_keep
 
 # Check one variant; a run that was meant to fail must fail with its own error
 define model_run

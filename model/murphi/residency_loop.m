@@ -6,10 +6,17 @@ const
   WAKE_ON_RELEASE : true;
   WAKE_ON_PARK : true;
   HOLD_ON_PARK : true;
+  CLAIMS : true;
+  PRIORITY : true;
 
   -- Set STRICT_COUNTS to false to drop the checks that a woken packet's
   -- slot is valid and that a pending slot has no count.
   STRICT_COUNTS : true;
+
+  -- Set KEEP_OWN_MISSES to false to let the oldest packet park on a valid
+  -- slot that it misses and has not pinned yet, whose wake its own claim
+  -- then holds back. CLAIMS false drops this rule as well.
+  KEEP_OWN_MISSES : true;
 
   -- Set CANCEL_ON_REPLACE to false to keep a release wake whose slot is
   -- replaced in the same cycle. Its count then lands on a pending slot.
@@ -44,6 +51,7 @@ const
   FIRST_PLANE : 5;
   PLANE_CYCLES : 5;
   FILL_CYCLES : PLANES * PLANE_CYCLES;
+  LAST_PLANE : FIRST_PLANE + (PLANES - 1) * PLANE_CYCLES;
 
   -- The pins of a packet that left stay for three cycles, two of them with
   -- no packet marked oldest, because the entry order is registered twice.
@@ -72,6 +80,7 @@ type
     tag : Tag;
     waiters : PacketCount;
     pinned : boolean;
+    claimed : boolean;
     flag : boolean;
     wake : boolean;
   end;
@@ -93,6 +102,7 @@ type
     wakeSlot : SlotId;
     parkSlot : SlotId;
     parkTag : Tag;
+    priority : boolean;
   end;
 
   Request : record
@@ -106,6 +116,7 @@ type
     slot : SlotId;
     tag : Tag;
     cycles : FillCycle;
+    late : boolean;
   end;
 
   Write : record
@@ -214,6 +225,12 @@ begin
   end;
 end;
 
+-- The pins and claims are the packet's own once the last owner's are gone
+function Owns(p : PacketId) : boolean;
+begin
+  return settle = 0 & Oldest(p);
+end;
+
 function WokenOn(s : SlotId) : PacketCount;
 var
   count : PacketCount;
@@ -263,10 +280,34 @@ begin
   return count;
 end;
 
+-- The fourth beat of a plane is staged in a cycle with this count
+function PlaneDue(cycles : FillCycle) : boolean;
+begin
+  return cycles >= FIRST_PLANE & (cycles - FIRST_PLANE) % PLANE_CYCLES = 0
+         & cycles <= LAST_PLANE;
+end;
+
+-- A priority pass at L4 defers the plane write (fill_defer)
+function Deferring() : boolean;
+begin
+  if isundefined(pipe[STAGES-2]) then
+    return false;
+  end;
+  return packet[pipe[STAGES-2]].priority;
+end;
+
+-- At full rate a deferred beat backs up the port, so the brick stands still
+-- for a cycle
+function Holding() : boolean;
+begin
+  return receive.active & PLANE_CYCLES = 5 & Deferring()
+         & (receive.late | PlaneDue(receive.cycles + 1));
+end;
+
 -- The receiver can take the first beat of a brick in this cycle
 function ReceiveFree() : boolean;
 begin
-  return !receive.active | receive.cycles + 1 >= FILL_CYCLES;
+  return !receive.active | receive.cycles + 1 >= FILL_CYCLES & !Holding();
 end;
 
 -- A parked packet that is not woken must have a wake still to come
@@ -279,7 +320,10 @@ begin
     return true;
   end;
   if slot[s].state = Valid & slot[s].tag != packet[p].parkTag then
-    return slot[s].pinned | slot[s].waiters > 0 | slot[s].wake
+    if slot[s].claimed & Owns(p) then
+      return zeroWake.valid & zeroWake.slot = s;
+    end;
+    return slot[s].pinned & !Owns(p) | slot[s].waiters > 0 | slot[s].wake
            | zeroWake.valid & zeroWake.slot = s
            | zeroCheck.valid & zeroCheck.slot = s;
   end;
@@ -315,6 +359,8 @@ var
   miss : array [SlotId] of boolean;
   replace : array [SlotId] of boolean;
   pinNext : array [SlotId] of boolean;
+  claimNext : array [SlotId] of boolean;
+  keep : array [SlotId] of boolean;
   taken : array [EntryId] of boolean;
   written : array [EntryId] of boolean;
   fillMatch : array [EntryId] of boolean;
@@ -323,6 +369,9 @@ var
   parkedNext : array [EntryId] of boolean;
   wokenNext : array [EntryId] of boolean;
   stall : boolean;
+  priority : boolean;
+  defer : boolean;
+  hold : boolean;
   free : boolean;
   l5 : boolean;
   p : PacketId;
@@ -368,7 +417,8 @@ var
 begin
   before := slot;
   free := ReceiveFree();
-  stall := writeNext.valid;
+  defer := Deferring();
+  hold := Holding();
   done := fillDone.valid;
   if done then
     doneSlot := fillDone.slot;
@@ -433,6 +483,7 @@ begin
   woken := false;
   for s : SlotId do
     pinNext[s] := before[s].pinned;
+    claimNext[s] := before[s].claimed;
     replace[s] := false;
   end;
   if l5 then
@@ -440,6 +491,12 @@ begin
     path := packet[p].path;
     point := packet[p].point;
     oldest := Oldest(p);
+    priority := packet[p].priority;
+    packet[p].priority := false;
+
+    -- Hold every lane in the cycle of fill_write_next. A priority pass
+    -- ignores it, because its plane write was deferred.
+    stall := writeNext.valid & !priority;
     woken := !isundefined(packet[p].wakeSlot);
     if woken then
       wakeSlot := packet[p].wakeSlot;
@@ -467,11 +524,14 @@ begin
                          & othersZero & !lateBlock);
     end;
 
-    -- The oldest packet may not wait on a valid slot that it pins, even
-    -- when it replaces that slot now
+    -- The oldest packet may not wait on a valid slot that it pins or
+    -- misses (own_keep), even when it replaces that slot now. With one lane
+    -- every miss is a miss of the lowest lane.
     canWait := false;
     for s : SlotId do
-      if miss[s] & !(before[s].state = Valid & oldest & before[s].pinned) then
+      keep[s] := before[s].state = Valid & oldest
+                 & (before[s].pinned | KEEP_OWN_MISSES & CLAIMS & miss[s]);
+      if miss[s] & !keep[s] then
         canWait := true;
       end;
     end;
@@ -487,17 +547,24 @@ begin
       end;
     end;
     for s : SlotId do
-      if !recorded & miss[s] & before[s].state = Valid & !replace[s]
-         & !(oldest & before[s].pinned) then
+      if !recorded & miss[s] & before[s].state = Valid & !replace[s] & !keep[s] then
         recorded := true;
         recordSlot := s;
       end;
     end;
 
-    -- Pin everything that the oldest packet needs
+    -- Pin everything that the oldest packet needs, and claim the valid
+    -- slots that it misses and cannot replace
     if PINNING & oldest then
       for s : SlotId do
         pinNext[s] := Needs(path, point, s);
+      end;
+    end;
+    for s : SlotId do
+      if oldest then
+        claimNext[s] := CLAIMS & miss[s] & before[s].state = Valid & !replace[s];
+      else
+        claimNext[s] := before[s].claimed & !replace[s];
       end;
     end;
 
@@ -524,8 +591,10 @@ begin
 
     elsif hit then
 
-      -- Hold for the fill write
+      -- Hold for the fill write. The oldest packet takes priority on its
+      -- next pass.
       returning := true;
+      packet[p].priority := PRIORITY & oldest;
 
     else
 
@@ -685,10 +754,10 @@ begin
     end;
   end;
 
-  -- Queue a wake for the next slot in line
+  -- Queue a wake for the next unclaimed slot in line
   pickWake := false;
   for s : SlotId do
-    if !pickWake & before[s].wake then
+    if !pickWake & before[s].wake & !before[s].claimed then
       pickWake := true;
       pickSlot := s;
     end;
@@ -717,10 +786,11 @@ begin
     undefine zeroCheck.slot;
   end;
 
-  -- Release the pins of a packet that is no longer the oldest
+  -- Release the pins and claims of a packet that is no longer the oldest
   if !(l5 & oldest) & settle = 1 then
     for s : SlotId do
       pinNext[s] := false;
+      claimNext[s] := false;
     end;
   end;
   for s : SlotId do
@@ -728,6 +798,7 @@ begin
       slot[s].wake := true;
     end;
     slot[s].pinned := pinNext[s];
+    slot[s].claimed := claimNext[s];
   end;
   if leaving & oldest then
     settle := SETTLE;
@@ -767,17 +838,20 @@ begin
   undefine writeNext.slot;
   undefine writeNext.tag;
 
-  -- Stage the beats of the brick in flight and announce each full plane
-  if receive.active then
+  -- Stage the beats of the brick in flight and announce each full plane.
+  -- A deferred plane is staged one cycle late. A fabric that pauses once a
+  -- plane absorbs that cycle, so only the deferred plane moves.
+  if receive.active & !hold then
     receive.cycles := receive.cycles + 1;
-    plane := receive.cycles >= FIRST_PLANE
-             & (receive.cycles - FIRST_PLANE) % PLANE_CYCLES = 0
-             & receive.cycles <= FIRST_PLANE + (PLANES - 1) * PLANE_CYCLES;
-    if plane then
+    plane := receive.late | PlaneDue(receive.cycles);
+    if plane & defer then
+      receive.late := true;
+    elsif plane then
       writeNext.valid := true;
       writeNext.slot := receive.slot;
       writeNext.tag := receive.tag;
-      writeNext.last := receive.cycles = FIRST_PLANE + (PLANES - 1) * PLANE_CYCLES;
+      writeNext.last := (receive.late ? receive.cycles - 1 : receive.cycles) = LAST_PLANE;
+      receive.late := false;
     end;
     if receive.cycles >= FILL_CYCLES then
       clear receive;
@@ -796,6 +870,7 @@ begin
     receive.slot := fabric[0].slot;
     receive.tag := fabric[0].tag;
     receive.cycles := 0;
+    receive.late := false;
     for i : SlotId do
       if i + 1 < fabricLength then
         fabric[i] := fabric[i + 1];
@@ -865,6 +940,7 @@ ruleset paths : FIRST_PATHS..LAST_PATHS; tags : FIRST_TAGS..LAST_TAGS do
       undefine slot[s].tag;
       slot[s].waiters := 0;
       slot[s].pinned := false;
+      slot[s].claimed := false;
       slot[s].flag := false;
       slot[s].wake := false;
       undefine data[s];
@@ -877,6 +953,7 @@ ruleset paths : FIRST_PATHS..LAST_PATHS; tags : FIRST_TAGS..LAST_TAGS do
       undefine packet[p].wakeSlot;
       undefine packet[p].parkSlot;
       undefine packet[p].parkTag;
+      packet[p].priority := false;
     end;
     pathChoice := paths;
     tagChoice := tags;
@@ -966,7 +1043,7 @@ rule "new volume"
 ==>
 begin
   for s : SlotId do
-    assert slot[s].waiters = 0 & !slot[s].pinned "counts or pins left at idle";
+    assert slot[s].waiters = 0 & !slot[s].pinned & !slot[s].claimed "counts, pins or claims left at idle";
     slot[s].state := Invalid;
     undefine slot[s].tag;
     undefine data[s];

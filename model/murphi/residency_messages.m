@@ -1,10 +1,12 @@
 -- Residency messages
 
 const
-  -- Set PINNING or WAKE_ON_RELEASE to false to switch an implemented rule
-  -- off. IN_ORDER false lets the fabric return bricks in any order.
+  -- Set PINNING, WAKE_ON_RELEASE or CLAIMS to false to switch an
+  -- implemented rule off. IN_ORDER false lets the fabric return bricks in
+  -- any order.
   PINNING : true;
   WAKE_ON_RELEASE : true;
+  CLAIMS : true;
   IN_ORDER : true;
 
   PACKETS : 2;
@@ -40,6 +42,7 @@ type
     tag : Tag;
     waiters : PacketCount;
     pinned : boolean;
+    claimed : boolean;
     flag : boolean;
     wake : boolean;
   end;
@@ -174,7 +177,10 @@ begin
     return true;
   end;
   if slot[s].state = Valid & slot[s].tag != packet[p].parkTag then
-    return slot[s].pinned | slot[s].waiters > 0 | slot[s].wake;
+    if slot[s].claimed & Oldest(p) then
+      return false;
+    end;
+    return slot[s].pinned & !Oldest(p) | slot[s].waiters > 0 | slot[s].wake;
   end;
   return false;
 end;
@@ -204,6 +210,9 @@ begin
       end;
     end;
     slot[s].pinned := keep & Needs(packet[p].path, packet[p].point, s);
+    if !keep then
+      slot[s].claimed := false;
+    end;
   end;
 end;
 
@@ -216,6 +225,8 @@ var
   hit : boolean;
   oldest : boolean;
   othersZero : boolean;
+  keep : array [SlotId] of boolean;
+  canWait : boolean;
   recorded : boolean;
   recordSlot : SlotId;
   path : PathId;
@@ -250,6 +261,15 @@ begin
                      | slot[s].state = Valid & (!slot[s].pinned | oldest) & othersZero);
   end;
 
+  -- The oldest packet may not wait on a valid slot that it pins or misses
+  canWait := false;
+  for s : SlotId do
+    keep[s] := slot[s].state = Valid & oldest & (slot[s].pinned | CLAIMS & miss[s]);
+    if miss[s] & !keep[s] then
+      canWait := true;
+    end;
+  end;
+
   -- Record the lowest pending miss, else the lowest held slot
   recorded := false;
   for s : SlotId do
@@ -259,16 +279,23 @@ begin
     end;
   end;
   for s : SlotId do
-    if !recorded & miss[s] & slot[s].state = Valid & !replace[s]
-       & !(oldest & slot[s].pinned) then
+    if !recorded & miss[s] & slot[s].state = Valid & !replace[s] & !keep[s] then
       recorded := true;
       recordSlot := s;
     end;
   end;
 
-  -- Pin everything that the oldest packet needs
+  -- Pin everything that the oldest packet needs, and claim the valid slots
+  -- that it misses and cannot replace
   if PINNING & oldest then
     SetPins(p, true);
+  end;
+  for s : SlotId do
+    if oldest then
+      slot[s].claimed := CLAIMS & miss[s] & slot[s].state = Valid & !replace[s];
+    elsif replace[s] then
+      slot[s].claimed := false;
+    end;
   end;
 
   -- Take back the packet's own wake
@@ -309,7 +336,8 @@ begin
     end;
 
     -- Park, swap or go round again
-    if recorded then
+    if canWait then
+      assert recorded "park without a record";
       if ParkedCount() < PARK_ENTRIES then
         packet[p].place := Parked;
         packet[p].parkSlot := recordSlot;
@@ -345,6 +373,7 @@ ruleset paths : FIRST_PATHS..LAST_PATHS; tags : FIRST_TAGS..LAST_TAGS do
       undefine slot[s].tag;
       slot[s].waiters := 0;
       slot[s].pinned := false;
+      slot[s].claimed := false;
       slot[s].flag := false;
       slot[s].wake := false;
       undefine data[s];
@@ -413,11 +442,11 @@ ruleset p : PacketId do
 end;
 
 -- Wake the packets parked on a slot whose count returned to zero or whose
--- pin was released, while it is valid
+-- pin was released, while it is valid. A claimed slot waits in the queue.
 
 ruleset s : SlotId do
   rule "release wake"
-    slot[s].wake
+    slot[s].wake & !slot[s].claimed
   ==>
   begin
     slot[s].wake := false;
@@ -506,7 +535,7 @@ rule "new volume"
 ==>
 begin
   for s : SlotId do
-    assert slot[s].waiters = 0 & !slot[s].pinned "counts or pins left at idle";
+    assert slot[s].waiters = 0 & !slot[s].pinned & !slot[s].claimed "counts, pins or claims left at idle";
     slot[s].state := Invalid;
     undefine slot[s].tag;
     undefine data[s];
