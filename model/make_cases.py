@@ -447,8 +447,54 @@ def slots_case():
                 [Volume(config, voxels, packets)], layout=layout)
 
 
+def paced_case():
+    rng = np.random.default_rng(112)
+    config = model.Config(ramp_low=0x20, ramp_gain=3, ramp_max=0x3ff, threshold=0x3ff, volume=0xc, step_limit=48)
+    voxels = rng.integers(0, 33, size=(model.VOXELS,) * 3).astype(np.uint8)
+    fill_box(voxels, rng, (16, 16, 16), (112, 112, 112), (33, 92))
+
+    # Enter along x in a 4x4 grid of packets, each with its own small offsets. The step limit ends the lanes
+    # between x = 47 and 52, in brick 5 or 6, so bricks 2 and 6 of each row compete for their slot.
+    packets = []
+    for index in range(16):
+        x = 0.5 + rng.uniform(0.0, 4.0)
+        y = 20 + 2 * (index % 4) + rng.uniform(0.0, 0.5)
+        z = 20 + 2 * (index // 4) + rng.uniform(0.0, 0.5)
+        packets.append(view_x(x, y, z, STEP_NEARLY_ONE, index))
+    return Case("paced",
+                "Sixteen packets in a 4x4 grid at pitch 1 take 48 steps along x, 32 to 36 of them in tissue, so "
+                "that their lanes evict each other's bricks while fills arrive at four beats every six cycles.",
+                [Volume(config, voxels, packets)])
+
+
+PINNED_SLOT = 6
+PINNED_PACKETS = 16
+
+
+def pinned_case():
+    rng = np.random.default_rng(113)
+    config = model.Config(ramp_low=0x20, ramp_gain=3, ramp_max=0x3ff, threshold=0x3ff, volume=0xd, step_limit=4)
+    voxels = rng.integers(33, 93, size=(model.VOXELS,) * 3).astype(np.uint8)
+
+    # Give each packet one lane, at a random lane, inside a brick of the slot with a tag of its own
+    packets = []
+    for number, tag_index in enumerate(rng.choice(64, size=PINNED_PACKETS, replace=False)):
+        tag = (int(tag_index) & 3, int(tag_index) >> 2 & 3, int(tag_index) >> 4)
+        brick = slot_brick(PINNED_SLOT, tag)
+        local = (rng.uniform(0.5, 5.5), rng.uniform(0.5, 5.5), rng.uniform(0.5, 2.5))
+        position = tuple(8 * brick[axis] + local[axis] for axis in range(3))
+        lanes = [model.Lane(tuple(model.entry_fixed(v) for v in position), (0, 0, 0)) for _ in range(model.LANES)]
+        lanes[int(rng.integers(0, model.LANES))] = model.lane_from_floats(position, (0, 0, rng.uniform(0.5, 0.9)))
+        packets.append(model.Packet(lanes, number))
+    return Case("pinned",
+                "Tissue everywhere and sixteen single-lane packets, each in its own brick of slot 6, so that the "
+                "oldest packet misses a slot that it has pinned while the others wait on it.",
+                [Volume(config, voxels, packets)])
+
+
 CASE_BUILDERS = [workload_case, loop_case, xview_case, misses_case, contend_case,
-                 slotshare_case, faces_case, volumes_case, small_case, random_case, slots_case]
+                 slotshare_case, faces_case, volumes_case, small_case, random_case, slots_case, paced_case,
+                 pinned_case]
 
 
 # Writing

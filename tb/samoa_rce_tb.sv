@@ -31,6 +31,9 @@ module samoa_rce_tb;
   // Configuration fields at reset, bytes 8 down to 0
   localparam logic [71:0] RING_SHADOW_RESET = {16'h0fff, 8'h00, 16'h03f0, 16'h03ff, 8'h40, 8'h20};
 
+  // Ring segment at reset, with the configuration reset values in bytes 0 to 8
+  localparam logic [191:0] RING_SEGMENT_RESET = {120'd0, RING_SHADOW_RESET};
+
   // Bits of bytes 8 down to 0 that hold configuration fields
   localparam logic [71:0] RING_SHADOW_MASK = 72'h0f_ff_0f_03_ff_03_ff_ff_ff;
 
@@ -53,6 +56,12 @@ module samoa_rce_tb;
   localparam int PACED_FILL_CYCLES = 6;
   localparam int PACED_FILL_LATENCY = 4;
   localparam int PACED_RENDER_CYCLES = 40000;
+
+  // Cycles allowed for sixteen packets whose bricks share one slot
+  localparam int PINNED_RENDER_CYCLES = 20000;
+
+  // Cycles from the offer of occupancy beat 0 to that of beat 1 in the late-beat trial
+  localparam int LATE_BEAT_CYCLES = 40;
 
   localparam int ERROR_LIMIT = 8;
   localparam int QUIET_LIMIT = 60000;
@@ -805,9 +814,17 @@ module samoa_rce_tb;
     end
   endtask
 
+  // Take the reset level at each rising edge, because a reset from the ring side can fall between a rising and a
+  // falling edge and would otherwise be counted one edge early
+  logic rst_n_edge = 1'b0;
+
+  always @(posedge clk) begin
+    rst_n_edge = rst_n;
+  end
+
   // Port agents, between the rising edges
   always @(negedge clk) begin
-    if (rst_n) begin
+    if (rst_n_edge) begin
       reset_high_edges++;
       reset_low_edges = 0;
     end else begin
@@ -1202,7 +1219,7 @@ module samoa_rce_tb;
   task automatic ring_shift_after_reset();
     logic [7:0] pattern [24];
     logic [7:0] readback [24];
-    int lost = 0;
+    int lost = -1;
     for (int i = 0; i < 24; i++) begin
       pattern[i] = 8'($urandom()) | 8'h80;
     end
@@ -1218,20 +1235,42 @@ module samoa_rce_tb;
     end
     ring_ctl = 2'd0;
 
-    // Bytes shifted while the ring is still in reset are lost, and reset zeros stand in their place
-    while (lost < 24 && readback[lost] == 8'd0) begin
-      lost++;
-    end
-    note($sformatf("the ring ignored the first %0d edges after the reset", lost));
-    if (lost < RESET_EDGE - 1 || lost > RESET_EDGE) begin
-      fail($sformatf("the ring took shifts from edge %0d after a reset, expected edge 3 or 4", lost + 1));
-    end
-    for (int i = lost; i < 24; i++) begin
-      if (readback[i] != pattern[i]) begin
-        fail($sformatf("ring byte %0d read back %02h after a reset, %02h was shifted in", 23 - i, readback[i],
-                       pattern[i]));
-        break;
+    // Bytes shifted while the ring is still in reset are lost, so the segment's lowest reset bytes come out first
+    for (int edges = RESET_EDGE - 1; edges <= RESET_EDGE && lost < 0; edges++) begin
+      bit same = 1'b1;
+      for (int i = 0; i < 24; i++) begin
+        same &= readback[i] == (i < edges ? RING_SEGMENT_RESET[8*(edges-1-i) +: 8] : pattern[i]);
       end
+      if (same) begin
+        lost = edges;
+      end
+    end
+    if (lost < 0) begin
+      fail($sformatf("ring bytes 23 to 20 read back %02h %02h %02h %02h after a reset, %02h %02h %02h %02h expected",
+                     readback[0], readback[1], readback[2], readback[3], RING_SEGMENT_RESET[15:8],
+                     RING_SEGMENT_RESET[7:0], pattern[2], pattern[3]));
+    end else begin
+      note($sformatf("the ring ignored the first %0d edges after the reset", lost));
+    end
+  endtask
+
+  // Shift the whole segment out after a ring reset, with ring_ctl idle on the first edges after it
+  task automatic ring_reset_values();
+    logic [191:0] segment;
+    ring_reset();
+    ring_tick(RESET_EDGE);
+    segment[191:184] = ring_out;
+    for (int offset = 22; offset >= 0; offset--) begin
+      ring_ctl = 2'd1;
+      ring_in = 8'd0;
+      ring_tick();
+      segment[8*offset +: 8] = ring_out;
+    end
+    ring_ctl = 2'd0;
+    note($sformatf("segment bytes 8 to 0 shifted out after a ring reset: %018h", segment[71:0]));
+    if (segment != RING_SEGMENT_RESET) begin
+      fail($sformatf("segment bytes 23 to 0 shifted out after a ring reset read %048h, the reset values are %048h",
+                     segment, RING_SEGMENT_RESET));
     end
   endtask
 
@@ -1541,11 +1580,20 @@ module samoa_rce_tb;
     measured_wave(0, rate);
     $display("FIGURE xview_samples_per_kcycle %0d", rate);
     repeat_alone(0);
-    paced_fills(0);
+    paced_fills(0, PACED_FILL_LATENCY);
+
+    // Render sixteen packets that evict each other's bricks, paced alike at fill latencies 0 to 5
+    load_case("paced", 1, "");
+    start_phase("paced build");
+    build_volume(1);
+    while (!ray_ready) begin
+      tick();
+    end
+    paced_fills(1, 0);
   endtask
 
-  // Render a case again with fills paced at four beats every six cycles, once in each phase of the loop
-  task automatic paced_fills(int volume);
+  // Render a case with fills paced at four beats every six cycles, once in each phase of the loop
+  task automatic paced_fills(int volume, int first_latency);
     int requests = requests_seen;
     int on_pace = planes_on_pace;
     int pace_before = fill_pace;
@@ -1556,7 +1604,7 @@ module samoa_rce_tb;
       logic [31:0] passes_before = status_passes;
       int planes_before = planes_taken;
       int on_pace_before = planes_on_pace;
-      fill_latency = PACED_FILL_LATENCY + offset;
+      fill_latency = first_latency + offset;
       render(volume, $sformatf("fill latency %0d", fill_latency), 0, -1, PACED_RENDER_CYCLES);
       check_status("", 1'b1, 1'b0);
       note($sformatf("%0d passes, %0d of %0d planes began %0d cycles after the plane before",
@@ -1711,6 +1759,15 @@ module samoa_rce_tb;
     fill_latency = 0;
     fill_jitter = 40;
     test_plain("slotshare");
+
+    // Render sixteen single-lane packets whose bricks share one slot, with fills at full rate
+    load_case("pinned", 1, "");
+    start_phase("pinned build");
+    fill_jitter = 0;
+    build_volume(1);
+    start_phase("pinned slot");
+    render(1, "packets on one slot", 0, -1, PINNED_RENDER_CYCLES);
+    check_status("after the packets on one slot");
   endtask
 
   task automatic test_faces();
@@ -1899,6 +1956,56 @@ module samoa_rce_tb;
     report_build();
     check_status("after two volumes");
     repeat_alone(1);
+
+    // Start the second volume again with beat 1 offered late
+    start_phase("late occupancy beat 1");
+    late_occupancy(1);
+  endtask
+
+  // Offer occupancy beat 0 alone to an idle block, then a packet, and beat 1 only much later. The packet must
+  // wait until the new volume is built.
+  task automatic late_occupancy(int volume);
+    int done = occupancies_done;
+    int pixels_before = pixels_received;
+    int edges = 0;
+    int high = 0;
+    wait_idle("before the late occupancy");
+    queue_occupancy_beat(volume, 0, 1'b0, OCC_BEAT);
+    while (occupancies_done == done) begin
+      tick();
+      edges++;
+
+      // Check ray_ready from the third edge after the offer of beat 0
+      if (edges >= 3 && ray_ready) begin
+        high++;
+        if (high == 1) begin
+          fail($sformatf("ray_ready high %0d cycles after occupancy beat 0 was offered, beat 1 %s", edges,
+                         edges <= LATE_BEAT_CYCLES ? "not yet offered" : "offered"));
+        end
+      end
+      // Offer a packet from the fourth cycle and the other beats from cycle LATE_BEAT_CYCLES + 1
+      if (edges == 3) begin
+        queue_rays(volume, 0, 1);
+      end
+      if (edges == LATE_BEAT_CYCLES) begin
+        for (int beat = 1; beat < 256; beat++) begin
+          queue_occupancy_beat(volume, beat, beat == 255, OCC_BEAT);
+        end
+      end
+      if (edges > 20000) begin
+        fail("the late occupancy was not accepted after 20000 cycles");
+        report_state();
+        finish_run();
+      end
+    end
+    note($sformatf("occupancy accepted %0d cycles after beat 0 was offered, ray_ready high in %0d of them", edges,
+                   high));
+    wait_idle("packet after the late occupancy");
+    report_build();
+    if (pixels_received != pixels_before + 1) begin
+      fail($sformatf("%0d pixels after the late occupancy, expected 1", pixels_received - pixels_before));
+    end
+    check_status("after the late occupancy");
   endtask
 
   // Unexpected fills, stray occupancy beats and a core reset inside an occupancy
@@ -2005,6 +2112,10 @@ module samoa_rce_tb;
     pix_stall = 20;
     power_up();
     access_brick = unserved_brick(0);
+
+    // Read the segment's reset values before any shift-in
+    start_phase("shift-out after a ring reset");
+    ring_reset_values();
 
     start_phase("build");
     build_volume(0);
