@@ -1358,23 +1358,23 @@ ring. Together the twelve runs stay under 40 s.
    * - ``+test=workload``
      - Five packets offered alone give the loop latency, then 48 packets of 32 fine passes along z through a tissue-filled cube of 64 resident bricks give the near-tissue rate. Prints ``FIGURE loop_cycles`` (at most 6) and ``FIGURE samples_per_kcycle`` (at least 3,960), and gives the activity for power.
    * - ``+test=xview``
-     - Packets view 64 voxels of tissue along x at a pitch of 1. Prints its rate for the record. The case is then rendered six more times with fills paced at four beats every six cycles, at fill latencies of 4 to 9 cycles.
+     - Packets view 64 voxels of tissue along x at a pitch of 1. Prints its rate for the record. The case is then rendered six more times with fills paced at four beats every six cycles, at fill latencies of 4 to 9 cycles. Last, 16 packets of four lanes on a 2x2 grid of rays along x through a tissue block, whose bricks evict each other, are rendered with the same pacing at fill latencies of 0 to 5 cycles (case ``paced``).
    * - ``+test=misses``
      - Eight pairs of bricks that share a slot, slow and jittered fills and a full park buffer.
    * - ``+test=contend``
      - Two packets that each need slots 0 and 1 for different bricks, then lone lanes on all 64 slots, rounds that free one packet ID at a time, and packets that park in the cycle their slot's fill ends.
    * - ``+test=slotshare``
-     - Two packets that need bricks 0x100 and 0x104, which share slot 16.
+     - Two packets that need bricks 0x100 and 0x104, which share slot 16. Then 16 single-lane packets with tissue everywhere, each in its own brick of slot 6, with fills at full rate one cycle after each request (case ``pinned``).
    * - ``+test=faces``
      - Rays through every face of the volume, entries at 126.99 on the far faces, and jumps far beyond a face.
    * - ``+test=volumes``
-     - Two volumes, with a configuration update while the first renders and the second occupancy offered while packets that need no fill are still in flight. Occupancy beats 0 and 1 may enter the fill port's two-beat buffer early; beat 2 must wait until the last pixel of the old volume has left.
+     - Two volumes, with a configuration update while the first renders and the second occupancy offered while packets that need no fill are still in flight. Occupancy beats 0 and 1 may enter the fill port's two-beat buffer early; beat 2 must wait until the last pixel of the old volume has left. Last, beat 0 is offered alone to an idle block, a packet from the fourth cycle and beat 1 only at cycle 41, and ``ray_ready`` must stay low from the third edge until the new volume is built.
    * - ``+test=errors``
      - Unexpected brick fills, stray occupancy beats and a core reset inside an occupancy.
    * - ``+test=backpressure``
      - Gaps and stalls on every port.
    * - ``+test=resets``
-     - Each reset alone, both together, in mid-traffic, at the minimum length and in every cycle of a configuration crossing, with an access in the first cycle after each reset.
+     - The segment shifted out after a ring reset, against the reset values of the segment table. Then each reset alone, both together, in mid-traffic, at the minimum length and in every cycle of a configuration crossing, with an access in the first cycle after each reset.
    * - ``+test=random``
      - A random volume, random directions, steps and pitches, and random gaps and stalls on the ports.
    * - ``+test=jumps``
