@@ -1364,7 +1364,7 @@ ring. Together the twelve runs stay under 40 s.
    * - ``+test=contend``
      - Two packets that each need slots 0 and 1 for different bricks, then lone lanes on all 64 slots, rounds that free one packet ID at a time, and packets that park in the cycle their slot's fill ends.
    * - ``+test=slotshare``
-     - Two packets that need bricks 0x100 and 0x104, which share slot 16. Then 16 single-lane packets with tissue everywhere, each in its own brick of slot 6, with fills at full rate one cycle after each request (case ``pinned``).
+     - Two packets that need bricks 0x100 and 0x104, which share slot 16. Then 16 single-lane packets with tissue everywhere, each in its own brick of slot 6, with fills at full rate one cycle after each request (case ``pinned``). Each plane of a brick after the first must be taken within five cycles of the plane before, because no lane hits while slot 6 fills, so no pass takes priority.
    * - ``+test=faces``
      - Rays through every face of the volume, entries at 126.99 on the far faces, and jumps far beyond a face.
    * - ``+test=volumes``

@@ -60,6 +60,9 @@ module samoa_rce_tb;
   // Cycles allowed for sixteen packets whose bricks share one slot
   localparam int PINNED_RENDER_CYCLES = 20000;
 
+  // Cycles of a brick plane at full fill rate
+  localparam int FULL_RATE_PLANE_CYCLES = 5;
+
   // Cycles from the offer of occupancy beat 0 to that of beat 1 in the late-beat trial
   localparam int LATE_BEAT_CYCLES = 40;
 
@@ -249,6 +252,9 @@ module samoa_rce_tb;
   longint   plane_taken_cycle = 0;
   int       planes_taken = 0;
   int       planes_on_pace = 0;
+  int       brick_beat = 0;
+  bit       pitch_check = 1'b0;
+  int       planes_checked = 0;
   event     agents_done;
 
   // Expected state of the design
@@ -534,9 +540,19 @@ module samoa_rce_tb;
         if (cycle - plane_taken_cycle == longint'(fill_pace)) begin
           planes_on_pace++;
         end
+
+        // Expect no deferred plane write while no packet can hit
+        if (pitch_check && brick_beat != 0) begin
+          planes_checked++;
+          if (cycle - plane_taken_cycle > longint'(FULL_RATE_PLANE_CYCLES)) begin
+            fail($sformatf("plane %0d of brick %03h taken %0d cycles after the plane before, expected at most %0d",
+                           brick_beat / 4, brick, cycle - plane_taken_cycle, FULL_RATE_PLANE_CYCLES));
+          end
+        end
         plane_taken_cycle = cycle;
       end
       brick_beats_taken++;
+      brick_beat = fill_beat.last ? 0 : brick_beat + 1;
     end
     case (fill_beat.kind)
       OCC_BEAT: begin
@@ -1770,7 +1786,15 @@ module samoa_rce_tb;
     fill_jitter = 0;
     build_volume(1);
     start_phase("pinned slot");
+
+    // Expect every brick at full rate, because no lane hits while its only slot fills, so no pass takes priority
+    pitch_check = 1'b1;
     render(1, "packets on one slot", 0, -1, PINNED_RENDER_CYCLES);
+    pitch_check = 1'b0;
+    note($sformatf("%0d planes timed against a pitch of at most %0d cycles", planes_checked, FULL_RATE_PLANE_CYCLES));
+    if (planes_checked == 0) begin
+      fail("no brick plane was timed on the pinned slot");
+    end
     check_status("after the packets on one slot");
   endtask
 
