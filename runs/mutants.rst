@@ -148,3 +148,34 @@ Not done
 The check's own proof of equivalence did not finish for either mutant within
 its time, so both stay counted as survivors. Mutant 93 rests on the argument
 above, not on a proof. Another seed (``--seed``) was not drawn.
+
+Draw of the mended RTL
+----------------------
+
+The RTL of commit 25e2049 (``runs/oldest_priority.rst``) moves the draw.
+``signoff run --only lock,design,bench,coverage,mutants -j 4`` on commit
+b94744c caught 30 of 30 mutants and 17 of 20 in control logic. The two
+survivors above are now numbered 94 and 108, and the argument for each stands
+(the built flag now clears as the builder takes beat 0, earlier than
+``vol_start``). The third was new:
+
+.. code-block:: text
+
+   survivor 93 (control): rtl/samoa_step_loop.sv:561: '|l5_candidate' stuck at 1 in
+   's5_valid & s5_fine & lk_oldest & (|l5_candidate)', in the logic of u_step_loop.l5_starved
+
+With it the oldest packet also takes priority after a pass in which every
+lane missed, and the fill port then holds a plane for one cycle more. The
+pinned-slot phase of ``+test=slotshare`` now times every plane after a
+brick's first at full fill rate and fails above five cycles, which no pass
+can cause there, since no lane hits while slot 6 fills. On a scratch copy of
+the RTL with the mutant applied by hand, the run fails:
+
+.. code-block:: text
+
+   [13852] pinned slot: ERROR plane 6 of brick 896 taken 6 cycles after the plane before, expected at most 5
+
+The same command with ``-j 3`` on commit ed99586 caught 30 of 30 and 18 of 20,
+with survivors 94 and 108 only. Design, bench (12 of 12 runs) and coverage
+(99.7% of lines, 99.2% of branches) passed in both runs.
+
