@@ -20,6 +20,26 @@
 set ::env(REPORTS_DIR) $::env(ECO_REPORTS)
 set ::env(RESULTS_DIR) $::env(ECO_REPORTS)
 read_db $::env(ECO_IN)
+
+# Unwire the nets of pins that a first try left without an access point (DRT-1231). The router can lose the access
+# of a pin whose net the ECO never touched, and it routes such a net again from its global route once it has no wire.
+if {[info exists ::env(ECO_UNWIRE_PINS)] && $::env(ECO_UNWIRE_PINS) ne ""} {
+  set block [ord::get_db_block]
+  set channel [open $::env(ECO_UNWIRE_PINS)]
+  foreach pin [split [string trim [read $channel]] "\n"] {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco_route: no instance for pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco_route: unwired [$net getName] for $pin"
+  }
+  close $channel
+}
 rename drt::step_dr drt::step_dr_all
 set ::eco_route_pass 0
 proc drt::step_dr {size offset maze shape_cost marker_cost fixed_cost decay mode guide} {

@@ -92,7 +92,7 @@ FLOW_ECO ?= vt
 ifeq ($(FLOW_ECO),vt)
 flow-eco: flow-route $(FLOW_RVT_SEQ_LIBS)
 	$(STAGE) eco $(FLOW_STAMPS) route $(FLOW_RESULTS)/5_route.odb flow/eco_extract.tcl flow/eco_vt.tcl flow/eco_hold.tcl \
-	  flow/eco_route.tcl flow/eco_timing.tcl constraints/samoa_rce_func.sdc constraints/samoa_rce_shift.sdc \
+	  flow/eco_route.tcl flow/eco_route.sh flow/eco_timing.tcl constraints/samoa_rce_func.sdc constraints/samoa_rce_shift.sdc \
 	  flow/route_steps.tcl flow/route_layers.tcl flow/setup.tcl flow/config_final.mk flow/config_route.mk -- \
 	  sh -c 'mkdir -p $(FLOW_WORK)/eco && ECO_IN=$(FLOW_RESULTS)/5_2_route_drt.odb ECO_SPEF=$(FLOW_WORK)/eco/eco_vt.spef \
 	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco_extract.tcl && \
@@ -105,7 +105,7 @@ flow-eco: flow-route $(FLOW_RVT_SEQ_LIBS)
 	    buffers=$$(sed -n "s/^buffers: //p" $(FLOW_WORK)/eco/eco_hold.txt) && test -n "$$buffers" && \
 	    if [ "$$buffers" = 0 ]; then cp $(FLOW_WORK)/eco/5_2_route_hold.odb $(FLOW_RESULTS)/5_2_route.odb; else \
 	      ECO_IN=$(FLOW_WORK)/eco/5_2_route_hold.odb ECO_OUT=$(FLOW_RESULTS)/5_2_route.odb ECO_REPORTS=$(FLOW_WORK)/eco $(ROUTE_STEPS_ENV) \
-	      openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco_route.tcl; fi && \
+	      NUM_CORES=$(NUM_CORES) bash flow/eco_route.sh; fi && \
 	    ECO_IN=$(FLOW_RESULTS)/5_2_route.odb ECO_SPEF=$(FLOW_WORK)/eco/eco_routed.spef \
 	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco_extract.tcl && \
 	    $(foreach mode,func shift,$(foreach corner,SS FF,$(call eco_timing,$(FLOW_RESULTS)/5_2_route.odb,$(FLOW_WORK)/eco/eco_routed.spef,$(mode),$(corner),routed) && )) \
