@@ -519,4 +519,6 @@ commit 655be3f missed 6 wires on M2 that its database had, because the
 ECO's session wrote a database that it had extracted; the runs of commits
 2f89d23, 51e3910, 0645d7c and 9748c6d, whose ECO extracts in a session of
 its own, pass ``drc`` and ``lvs``. Take the views of the run of release 1.2
-(tag ``v1.2``), the last that signs off.
+(tag ``v1.2``), the last whose sign-off run passes. Its RTL predates the
+mend of the oldest packet's lock-ups, ``ray_ready`` at a volume start and the
+ring segment's reset values in commit 25e2049, which has no views yet.
