@@ -64,6 +64,15 @@ Commit 96d1ed7 adds ``flow/eco_route.sh``, which runs ``flow/eco_route.tcl``
 up to three times and unwires the nets of the reported pins before each
 retry. A trial ran ``flow/eco_route.tcl`` of that commit by hand on the run's
 hold database (``build/flow/eco/5_2_route_hold.odb``) with the two pins
-listed. It unwired both nets and passed the point of the failure:
-TRIAL_RESULT. The ECO stage itself, with ``flow/eco_route.sh``, has not run
+listed. It unwired both nets, passed the point of the failure and ended
+after 4 passes (59, 27 and 17 violations, then 0) with 0 antenna violations
+and every net routed, in 21 min 38 s at 14 threads:
+
+.. code-block:: text
+
+   eco_route: unwired net24203 for u_park/g_entry\[4\].packet\[256\]$_DFF_P_/SE
+   eco_route: unwired net24139 for u_park/g_entry\[2\].packet\[17\]$_DFF_P_/SE
+   route_steps: stepped routing ended after 4 passes with 0 violations
+
+Its database was not extracted or timed. The ECO stage itself, with ``flow/eco_route.sh``, has not run
 yet, and neither have the final stage and sign-off.
