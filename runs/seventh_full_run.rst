@@ -74,5 +74,8 @@ and every net routed, in 21 min 38 s at 14 threads:
    eco_route: unwired net24139 for u_park/g_entry\[2\].packet\[17\]$_DFF_P_/SE
    route_steps: stepped routing ended after 4 passes with 0 violations
 
-Its database was not extracted or timed. The ECO stage itself, with ``flow/eco_route.sh``, has not run
+Its database was not extracted or timed. ``flow/eco_route.sh`` was run
+against a stand-in for ``openroad`` that prints the DRT-1231 line: it retried
+with the reported pin listed and passed, and it stopped with an error after a
+failure that named no pin. The ECO stage itself, with ``flow/eco_route.sh``, has not run
 yet, and neither have the final stage and sign-off.
