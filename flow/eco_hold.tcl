@@ -23,7 +23,9 @@
 # ECO_REPORTS, ECO_SPEF, FLOW_HOME; ECO_HOLD_TARGET in ps (default 7, the
 # threshold-voltage ECO's RVT target), ECO_HOLD_SETUP_ROOM in ps (default 40,
 # about three times a BUFx2's delay at SS with its wire), ECO_HOLD_CHAIN
-# (default 3, buffers at most on one endpoint) and ECO_HOLD_LISTS (optional).
+# (default 5, buffers at most on one endpoint; a BUFx2 gave about 11 ps at FF
+# on a scan input, and three left -5.6 ps on an endpoint at -39.3 ps after the
+# clock ECO, runs/seventh_full_run.rst) and ECO_HOLD_LISTS (optional).
 # Writes ECO_OUT, and ECO_REPORTS/eco_hold.txt whose last line counts the
 # hold buffers and limit repeaters together.
 
@@ -45,7 +47,7 @@ proc env_or {name default} {
 }
 set target [env_or ECO_HOLD_TARGET 7.0]
 set setup_room [env_or ECO_HOLD_SETUP_ROOM 40.0]
-set chain_max [env_or ECO_HOLD_CHAIN 3]
+set chain_max [env_or ECO_HOLD_CHAIN 5]
 set buffer_cell BUFx2_ASAP7_75t_R
 
 read_db $::env(ECO_IN)

@@ -2,9 +2,15 @@ Layout of the mended RTL
 ========================
 
 ``make flow-final NUM_CORES=12`` on a clean clone of commit 25e2049
-(``runs/oldest_priority.rst``), from an empty cache. The run reached detailed
-routing with 0 violations and stopped in the ECO's detailed route. It has not
-been through sign-off.
+(``runs/oldest_priority.rst``), from an empty cache, reached detailed
+routing with 0 violations and stopped in the ECO's detailed route. The
+same build then ran ``make signoff NUM_CORES=12 SIGNOFF_JOBS=12
+SIGNOFF_FLAGS=--record`` from commit 00d6472, which retries that route
+(run 1 below). Run 1 failed sign-off on port skew, and the own clock check
+failed on skew, both from one late clock subtree. Commit 060cff2 adds a
+clock step to the ECO, and the build ran ``make signoff`` again from that
+commit (run 2 below). The stages before the ECO ran once; every later run
+restarted at the ECO, whose key changed.
 
 .. list-table::
    :header-rows: 1
@@ -77,5 +83,80 @@ and every net routed, in 21 min 38 s at 14 threads:
 Its database was not extracted or timed. ``flow/eco_route.sh`` was run
 against a stand-in for ``openroad`` that prints the DRT-1231 line: it retried
 with the reported pin listed and passed, and it stopped with an error after a
-failure that named no pin. The ECO stage itself, with ``flow/eco_route.sh``, has not run
-yet, and neither have the final stage and sign-off.
+failure that named no pin.
+
+Run 1: the ECO with the retry, and sign-off
+-------------------------------------------
+
+``make signoff NUM_CORES=12 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` from
+commit 00d6472 on the same build restarted at the ECO. The threshold-voltage
+rounds and the hold buffers gave the same figures as above, line for line.
+The first try of the detailed route stopped with DRT-1231 on the same two
+pins; the second try unwired their nets and ended after 4 passes (59, 27,
+17 and 0 violations), with 0 antenna violations. The ECO stage took 3,283 s
+and the final stage 500 s. On the routed database's own extraction, in
+both modes (``build/flow/eco/timing_routed_*.txt``):
+
+.. code-block:: text
+
+   eco_timing: func at SS: worst setup 4.7 ps, u_step_loop/s5_fine to u_residency/zero_added[1]
+   eco_timing: func at FF: worst hold 7.1 ps, u_park/g_entry[5].packet[36] to u_step_loop/s3_packet[70]/SI
+   eco_timing: 0 endpoints under 7.0 ps of hold (func and shift, SS and FF)
+
+Sign-off, ``signoff run signoff/samoa_rce.toml -j 12 --out
+build/signoff/full --record``, failed on one check:
+
+.. code-block:: text
+
+   FAIL  clocks       13 of 16 items passed, 2616 s
+           fail port_skew/func/SS/clk: 0.079529 ns (at most 0.0588), u_fill_rx/port_data[44]$_DFF_P_/CLK at 0.3726, mean 0.2931; 20 of 790 port registers over
+           fail port_skew/func/TT/clk: 0.075843 ns (at most 0.0588), ...
+           fail port_skew/func/FF/clk: 0.074319 ns (at most 0.0588), ...
+   SIGNOFF FAIL samoa_rce (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its other figures: setup +4.7, +188.5 and +251.0 ps and hold +25.0, +14.9
+and +7.1 ps at SS, TT and FF; 0 router and 0 DRC violations, LVS clean;
+96.0 mW on the workload; IR drop 1.80%; 1,500,250 um of wire. The own
+clock check (``make clock-check``) failed on skew at every corner, with the
+insertion delay at SS open:
+
+.. code-block:: text
+
+   SS: clk insertion delay, maximum 404.3 ps  OPEN (clock_insertion); minimum 263.3, mean 302.3; skew 141.0 ps  FAIL
+   TT: clk insertion delay, maximum 343.8 ps  PASS;  skew 128.6 ps  FAIL
+   FF: clk insertion delay, maximum 313.4 ps  PASS;  skew 122.4 ps  FAIL
+
+Every other own check passed. ``runs/signoff.csv`` was not committed from
+this run.
+
+Cause
+~~~~~
+
+``make clock-profile PROFILE_CORNER=SS`` on the final database puts all of
+the latest 1% (210 registers, 359.3 to 404.3 ps) below ``clk_tap_east_2``,
+a buffer of the first level of four below the east tap, and the port
+registers of ``u_fill_rx`` over the window are among them. The tree of that
+subtree, read from ``5_2_route_drt.odb``:
+
+.. code-block:: text
+
+   clk_leg_east_fan_2   (231.2,  85.0)  below the row
+     clk_tap_east_2     (192.3, 170.4)  channel between g_bank[2] and g_bank[6]
+       clk_tap_east_2_2 (230.4, 181.7)  channel between g_bank[1] and g_bank[5]
+         clk_tap_east_2_2_0 (190.7, 180.1)  first channel; 2_2_1 and 2_2_2 in the second
+       clk_tap_east_2_3 (230.4, 213.3)  second channel
+         clk_tap_east_2_3_0 (191.1, 213.6)  first channel; 2_3_1 and 2_3_2 in the second
+       clk_tap_east_2_0, clk_tap_east_2_1  below the row
+
+No clock wire crosses a macro, so the nets of ``clk_tap_east_2`` (176.8 um
+routed for 132.9 um of half perimeter) and of ``clk_tap_east_2_2`` (187.1
+um for 56.2 um) each run down one channel, along the row's lower edge and
+up the other. On the latest register's path they take 43.9 and 39.8 ps of
+wire, against 6.7 and 8.4 ps at the mean register; the path's leaf buffer
+``clk_tap_east_2_2_0`` switches at 365.8 ps. The same pattern, less
+severe, gave release 1.2's 352.7 ps (``runs/clock_tree.rst``); the new
+placement put two of the leaf buffers across the channels from their
+parents. Timed with the views' SPEF at SS, the worst setup slack into the
+registers of each leaf buffer was 150.2 ps for ``clk_tap_east_2_2_0``, 85.9
+ps for ``clk_tap_east_2_3_0``, at least 185.9 ps for the four leaf buffers
+of the second channel, and 6.8 to 79.6 ps for those of ``clk_tap_east_2_0``.
