@@ -72,8 +72,7 @@ flow-route: flow-grt
 	$(STAGE) route $(FLOW_STAMPS) grt $(FLOW_RESULTS)/5_2_route_drt.odb flow/config_route.mk flow/route_steps.tcl -- \
 	  sh -c '$(ORFS_ROUTE) do-5_2_route && cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb'
 
-# Mend the last timing misses on the routed database. FLOW_ECO=vt, the default, first regroups the leaf buffers of a
-# late clock subtree by the macro row's channels and routes the moved buffers' nets (flow/eco_clock.tcl), then swaps cells among the LVT, SLVT and RVT
+# Mend the last timing misses on the routed database. FLOW_ECO=vt, the default, swaps cells among the LVT, SLVT and RVT
 # flavours, which share footprints and pins, so that no cell or wire moves (flow/eco_vt.tcl); endpoints still short of
 # hold at FF then get RVT buffers beside their pins (flow/eco_hold.tcl), whose nets alone the router routes again
 # (flow/eco_route.tcl); then the stage fills and finishes. The hold buffers also take the endpoints that the modes' own
@@ -92,17 +91,12 @@ eco_timing = ECO_IN=$(1) ECO_SPEF=$(2) ECO_MODE=$(3) ECO_CORNER=$(4) ECO_LIBS="$
 FLOW_ECO ?= vt
 ifeq ($(FLOW_ECO),vt)
 flow-eco: flow-route $(FLOW_RVT_SEQ_LIBS)
-	$(STAGE) eco $(FLOW_STAMPS) route $(FLOW_RESULTS)/5_route.odb flow/eco_clock.tcl flow/eco_extract.tcl flow/eco_vt.tcl flow/eco_hold.tcl \
+	$(STAGE) eco $(FLOW_STAMPS) route $(FLOW_RESULTS)/5_route.odb flow/eco_extract.tcl flow/eco_vt.tcl flow/eco_hold.tcl \
 	  flow/eco_route.tcl flow/eco_route.sh flow/eco_timing.tcl constraints/samoa_rce_func.sdc constraints/samoa_rce_shift.sdc \
 	  flow/route_steps.tcl flow/route_layers.tcl flow/setup.tcl flow/config_final.mk flow/config_route.mk -- \
-	  sh -c 'mkdir -p $(FLOW_WORK)/eco/clock && \
-	    ECO_IN=$(FLOW_RESULTS)/5_2_route_drt.odb ECO_OUT=$(FLOW_WORK)/eco/clock/5_2_route_clock_edit.odb ECO_REPORTS=$(FLOW_WORK)/eco/clock \
-	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco_clock.tcl && \
-	    ECO_IN=$(FLOW_WORK)/eco/clock/5_2_route_clock_edit.odb ECO_OUT=$(FLOW_WORK)/eco/5_2_route_clock.odb ECO_REPORTS=$(FLOW_WORK)/eco/clock \
-	      $(ROUTE_STEPS_ENV) NUM_CORES=$(NUM_CORES) bash flow/eco_route.sh && \
-	    ECO_IN=$(FLOW_WORK)/eco/5_2_route_clock.odb ECO_SPEF=$(FLOW_WORK)/eco/eco_vt.spef \
+	  sh -c 'mkdir -p $(FLOW_WORK)/eco && ECO_IN=$(FLOW_RESULTS)/5_2_route_drt.odb ECO_SPEF=$(FLOW_WORK)/eco/eco_vt.spef \
 	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco_extract.tcl && \
-	    ECO_IN=$(FLOW_WORK)/eco/5_2_route_clock.odb ECO_OUT=$(FLOW_WORK)/eco/5_2_route_vt.odb ECO_SPEF=$(FLOW_WORK)/eco/eco_vt.spef $(ECO_ENV) \
+	    ECO_IN=$(FLOW_RESULTS)/5_2_route_drt.odb ECO_OUT=$(FLOW_WORK)/eco/5_2_route_vt.odb ECO_SPEF=$(FLOW_WORK)/eco/eco_vt.spef $(ECO_ENV) \
 	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco_vt.tcl && \
 	    $(foreach mode,func shift,$(call eco_timing,$(FLOW_WORK)/eco/5_2_route_vt.odb,$(FLOW_WORK)/eco/eco_vt.spef,$(mode),FF,vt) && ) \
 	    ECO_IN=$(FLOW_WORK)/eco/5_2_route_vt.odb ECO_OUT=$(FLOW_WORK)/eco/5_2_route_hold.odb ECO_SPEF=$(FLOW_WORK)/eco/eco_vt.spef $(ECO_ENV) \
