@@ -10,7 +10,9 @@ SIGNOFF_FLAGS=--record`` from commit 00d6472, which retries that route
 failed on skew, both from one late clock subtree. Commit 060cff2 adds a
 clock step to the ECO, and the build ran ``make signoff`` again from that
 commit (run 2 below). The stages before the ECO ran once; every later run
-restarted at the ECO, whose key changed.
+restarted at the ECO, whose key changed. Run 2 made the late subtree
+later still and was stopped in its hold step, and commit 724eb2c takes the
+clock step out again. The mended RTL has no layout that passes sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -160,3 +162,47 @@ parents. Timed with the views' SPEF at SS, the worst setup slack into the
 registers of each leaf buffer was 150.2 ps for ``clk_tap_east_2_2_0``, 85.9
 ps for ``clk_tap_east_2_3_0``, at least 185.9 ps for the four leaf buffers
 of the second channel, and 6.8 to 79.6 ps for those of ``clk_tap_east_2_0``.
+
+
+Run 2: a clock step in the ECO
+------------------------------
+
+Commit 060cff2 added ``flow/eco_clock.tcl`` at the head of the ECO stage,
+on ``5_2_route_drt.odb``. For ``clk_tap_east_2`` it gave each child whose
+leaf buffers stood in two channels the leaf buffers of one channel, moved
+the child to their centroid, fed the child in the far channel from the
+tap's own source below the row (``clk_leg_east_fan_2``), and stood the
+parent at the mouth of its channel. No cell was added:
+
+.. code-block:: text
+
+   eco_clock:   clk_tap_east_2_3 now drives 4 leaf buffers in channel_8 (clk_tap_east_2_3_2, clk_tap_east_2_3_1, clk_tap_east_2_2_2, clk_tap_east_2_2_1) from 234.4, 198.0, fed from clk_leg_east_fan_2_net
+   eco_clock:   clk_tap_east_2_2 now drives 2 leaf buffers in channel_6 (clk_tap_east_2_3_0, clk_tap_east_2_2_0) from 191.5, 197.0, fed from clk_tap_east_2_net
+   eco_clock:   clk_tap_east_2 moves to the mouth of channel_6 at 192.9, since 2 of its children stand below the row
+   eco_clock: nets unwired: 4 (clk_tap_east_2_3_net, clk_tap_east_2_2_net, clk_tap_east_2_net, clk_leg_east_fan_2_net)
+
+``flow/eco_route.sh`` routed the four nets; its first try stopped with
+DRT-1231 on the same two scan-enable pins as run 1, and the second ended
+after 4 passes (278, 37, 22 and 0 violations). The routed result was worse
+than the tree it replaced. ``make clock-profile PROFILE_CORNER=SS`` on
+``build/flow/eco/5_2_route_clock.odb`` with that database's own extraction:
+
+.. code-block:: text
+
+   clk_leg_east_fan_2   (231.2,  85.0)  fanout 4  58.9 fF  hpwl 154.9 um  routed 419.2 um  (5.3 um below M4)
+   clk_tap_east_2       (192.3, 136.3)  fanout 3  46.7 fF  hpwl 115.7 um  routed 273.0 um  (78.1 um below M4)
+   latest register u_dist_build/captured[185] at 425.5 ps (404.3 ps in run 1), mean 303.4 ps, 99% point 376.0 ps
+
+The incremental global route found no room for the new nets on M4 to M7 at
+the channels' mouths, where the tree's other nets and the macro pins' nets
+already ran, and sent them round: the source net took 55.4 ps of wire and
+the parent's net 67.3 ps on the latest path, against 25.8 and 43.9 ps in
+run 1. The threshold-voltage rounds then met setup at SS (-40.4 to +4.7
+ps, 516 cells to SLVT) but left hold at FF at -39.3 ps on scan inputs fed
+from the registers that now clocked earlier, and three ``BUFx2`` a path
+left four endpoints at -5.6 to -1.5 ps. The run was stopped in the
+hold step. A clock tree cannot be mended in the channels of a routed
+database, since the tree's wires there have to be routed before the
+signals; commit 724eb2c removes the step. Commit 0869a79 keeps one change
+from it: up to five hold buffers on one endpoint instead of three, since
+the setup room of each buffer still bounds the chain.
