@@ -392,6 +392,30 @@ column.
      - 412 hold buffers in the stage; ``clk`` predicted at 280.6 to 338.1
        ps at SS, skew 57.5 ps
      - ``clock_tree.rst``
+   * - mended RTL, run 1: ECO route with retry, whole sign-off, build of commit 25e2049 run from commit 00d6472
+     - RTL of commit 25e2049
+     - GDS and sign-off, ``SIGNOFF FAIL`` (clocks: port skew)
+     - +4.7 ps (sign-off)
+     - 0 ps
+     - +7.1 ps at FF (sign-off)
+     - none after 22 extra iterations
+     - 0 router and 0 DRC violations, LVS clean
+     - port skew 79.5 ps at SS against 58.8 ps; ``clk`` 263.3 to 404.3 ps
+       at SS, skew 141.0 ps (own check FAIL), all of the latest 1% below
+       ``clk_tap_east_2``
+     - ``seventh_full_run.rst``
+   * - mended RTL, run 2: clock step in the ECO, commit 060cff2
+     - RTL of commit 25e2049
+     - ECO, stopped in its hold step
+     - +4.7 ps after the threshold-voltage rounds (ECO's own timing)
+     - 0 ps
+     - -5.6 ps at FF after the hold buffers (ECO's own timing)
+     - not read
+     - 0 router violations after the clock nets' route
+     - the four rerouted clock nets ran 2.6 times their half perimeter;
+       ``clk`` latest 425.5 ps at SS, so the step was taken out (commit
+       724eb2c)
+     - ``seventh_full_run.rst``
 
 The stub has the real port list and twelve macros with a little logic. Its
 figures tested the flow, not the design. ``check_floorplan.rst`` records the

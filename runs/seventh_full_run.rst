@@ -201,8 +201,9 @@ run 1. The threshold-voltage rounds then met setup at SS (-40.4 to +4.7
 ps, 516 cells to SLVT) but left hold at FF at -39.3 ps on scan inputs fed
 from the registers that now clocked earlier, and three ``BUFx2`` a path
 left four endpoints at -5.6 to -1.5 ps. The run was stopped in the
-hold step. A clock tree cannot be mended in the channels of a routed
-database, since the tree's wires there have to be routed before the
-signals; commit 724eb2c removes the step. Commit 0869a79 keeps one change
+hold step. On this routed database the channels' mouths had no room left
+for the moved tree's wires, which the tree stage routes ahead of the
+signals; commit 724eb2c removes the step, and the tree's grouping goes back
+to the tree stage (``runs/clock_tree.rst``). Commit 0869a79 keeps one change
 from it: up to five hold buffers on one endpoint instead of three, since
 the setup room of each buffer still bounds the chain.
