@@ -4,6 +4,39 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# The macro row: its lower and upper edges and its macros' spans in x, west to east. No clock wire crosses a macro, so a
+# net from a buffer in one of the row's channels to a gate in another runs down the first channel, along the row's
+# lower edge and up the other (runs/clock_tree.rst).
+set ::row_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::row_macros [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+  }
+}
+set ::row_macros [lsort -integer -index 0 $::row_macros]
+set ::row_low [tcl::mathfunc::min {*}[lmap macro $::row_macros {lindex $macro 2}]]
+set ::row_high [tcl::mathfunc::max {*}[lmap macro $::row_macros {lindex $macro 3}]]
+
+# The place of a point in dbu: 0 below the row, 1 west of its first macro, 2 + N in the channel after macro N, and
+# 1 + the macro count east of its last macro, so that places in the row count from west to east
+proc place_of {x y} {
+  if {$y < $::row_low || $y > $::row_high} {
+    return 0
+  }
+  set index 1
+  foreach macro $::row_macros {
+    if {$x < [lindex $macro 0]} {
+      return $index
+    }
+    incr index
+  }
+  return $index
+}
+proc places_of {sinks} {
+  return [lsort -integer -unique [lmap entry $sinks {place_of [lindex $entry 1] [lindex $entry 2]}]]
+}
+
 # Find the tree's root: follow the port's net through the single-load repeaters that placement left
 set port [$block findBTerm clk]
 set net [$port getNet]
@@ -132,6 +165,13 @@ proc tree_node {source sinks levels prefix {fans ""}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set x [expr {[tcl::mathop::+ {*}[lmap entry $sinks {lindex $entry 1}]] / double([llength $sinks]) / $dbu}]
   set y [expr {[tcl::mathop::+ {*}[lmap entry $sinks {lindex $entry 2}]] / double([llength $sinks]) / $dbu}]
+  # A buffer whose gates stand in more than one place, at a centroid in the row, stands 1 um below the row's lower
+  # edge: from there each channel's gates are one climb away, where from a channel the far gates were a descent, a
+  # run along the edge and a climb
+  if {$y * $dbu >= $::row_low && [llength [places_of $sinks]] > 1} {
+    set y [expr {double($::row_low) / $dbu - 1.0}]
+    incr ::mouth_buffers
+  }
   set net [trunk_buffer $source $prefix $x $y]
   set number 0
   if {$levels < 0} {
@@ -143,10 +183,17 @@ proc tree_node {source sinks levels prefix {fans ""}} {
     return
   }
   if {$levels == 0} {
-    set parts [expr {min([llength $sinks], max(1, int(round([llength $sinks] / double($::leaf_gates_per_buffer))), int(ceil([half_perimeter $sinks] / $::leaf_span))))}]
-    foreach part [split_parts $sinks $parts] {
-      tree_node $net $part -1 ${prefix}_$number
-      incr number
+    # Cut the group between places before cutting it by count, so that every leaf buffer drives gates of one place
+    set groups [split_places $sinks]
+    if {[llength $groups] > 1} {
+      incr ::place_cuts
+    }
+    foreach group $groups {
+      set parts [expr {min([llength $group], max(1, int(round([llength $group] / double($::leaf_gates_per_buffer))), int(ceil([half_perimeter $group] / $::leaf_span))))}]
+      foreach part [split_parts $group $parts] {
+        tree_node $net $part -1 ${prefix}_$number
+        incr number
+      }
     }
     return
   }
@@ -161,6 +208,38 @@ proc tree_node {source sinks levels prefix {fans ""}} {
       incr number
     }
   }
+}
+
+# Cut a group between places: at the row's lower edge when it holds gates both below the row and in it, and otherwise
+# between two places of the row at the boundary nearest the middle by count, until each part holds one place
+proc split_places {sinks} {
+  set places [places_of $sinks]
+  if {[llength $places] < 2} {
+    return [list $sinks]
+  }
+  if {[lindex $places 0] == 0} {
+    set low {}
+    set high {}
+    foreach entry $sinks {
+      if {[place_of [lindex $entry 1] [lindex $entry 2]] == 0} { lappend low $entry } else { lappend high $entry }
+    }
+  } else {
+    set sorted [lsort -integer -index 1 $sinks]
+    set count [llength $sorted]
+    set best -1
+    for {set index 1} {$index < $count} {incr index} {
+      set before [lindex $sorted [expr {$index - 1}]]
+      set after [lindex $sorted $index]
+      if {[place_of [lindex $before 1] [lindex $before 2]] != [place_of [lindex $after 1] [lindex $after 2]]} {
+        if {$best < 0 || abs(2 * $index - $count) < abs(2 * $best - $count)} {
+          set best $index
+        }
+      }
+    }
+    set low [lrange $sorted 0 [expr {$best - 1}]]
+    set high [lrange $sorted $best end]
+  }
+  return [concat [split_places $low] [split_places $high]]
 }
 
 # Half-perimeter of a group's bounding box, in um
@@ -242,9 +321,12 @@ set tree_levels [expr {max(0, int(round(log(double($largest) / (4 * $::leaf_gate
 # Drive each child of a tap through a buffer of its own beside the tap, as the legs at the branch point. One tap buffer
 # drove its four children and the macro taps over about 270 um of wire, and the child 77 um away in the macro row saw
 # 165 ps of slew and 55 ps of wire delay in the predictor's extraction (runs/clock_tree.rst).
+set ::mouth_buffers 0
+set ::place_cuts 0
 foreach group $halves net $tap_nets side {west east} {
   tree_node $net $group $tree_levels clk_tap_$side clk_leg_${side}_fan
 }
+utl::info FLW 962 [format "Clock tree: %d buffers at the macro row's lower edge, %d leaf groups cut between places" $::mouth_buffers $::place_cuts]
 if {$root_net ne $trunk_net && ![llength [$root_net getITerms]] && ![llength [$root_net getBTerms]]} {
   odb::dbNet_destroy $root_net
 }
