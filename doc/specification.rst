@@ -1010,7 +1010,17 @@ The tree has five parts, in the order in which the clock passes them.
    median into parts of about fourteen leaf gates and at most 30 um of half
    perimeter, each with a leaf buffer. A cut by count moves to the widest
    gap of at least 5 um within 15% of the count around the median, so that
-   it falls between rather than inside groups of gates. Each halving costs a
+   it falls between rather than inside groups of gates. Before it is cut by
+   count, a group of the last level is cut between places of the macro row:
+   at the row's lower edge when it holds gates below the row and in it, and
+   otherwise between two channels (or a channel and an end of the row) at the
+   boundary nearest the middle by count, so that each leaf buffer drives the
+   gates of one place. A tree buffer whose gates stand in more than one place,
+   at a centroid in the row, stands 1 um below the row's lower edge. No clock
+   wire crosses a macro, so a net from a buffer in one channel to a gate in
+   another runs down the first channel, along the row's edge and up the
+   other; from the row's edge each channel is one climb away
+   (``runs/clock_tree.rst``, ``runs/seventh_full_run.rst``). Each halving costs a
    buffer's delay on wires far shorter than the buffer's best pitch, so
    levels of four take two buffers out of every path. Every path holds the
    same number of buffers, and no delay buffer is added anywhere.

@@ -416,6 +416,18 @@ column.
        ``clk`` latest 425.5 ps at SS, so the step was taken out (commit
        724eb2c)
      - ``seventh_full_run.rst``
+   * - mended RTL, tree cut between the macro row's places, branch ``row-place``, commit 63eb50b (merged in 1146689)
+     - RTL of commit 25e2049
+     - global routing
+     - +0.14 ps (flow)
+     - 0 ps
+     - +10.0 ps (flow)
+     - none after 22 extra iterations
+     - not run
+     - 280 hold buffers in the stage; ``clk`` predicted at 266.7 to 328.6
+       ps at SS, skew 61.9 ps, against 268.7 to 395.6 ps for the tree of
+       run 1 on the same placement
+     - ``clock_tree.rst``
 
 The stub has the real port list and twelve macros with a little logic. Its
 figures tested the flow, not the design. ``check_floorplan.rst`` records the
