@@ -193,17 +193,16 @@ than the tree it replaced. ``make clock-profile PROFILE_CORNER=SS`` on
    clk_tap_east_2       (192.3, 136.3)  fanout 3  46.7 fF  hpwl 115.7 um  routed 273.0 um  (78.1 um below M4)
    latest register u_dist_build/captured[185] at 425.5 ps (404.3 ps in run 1), mean 303.4 ps, 99% point 376.0 ps
 
-The incremental global route found no room for the new nets on M4 to M7 at
-the channels' mouths, where the tree's other nets and the macro pins' nets
-already ran, and sent them round: the source net took 55.4 ps of wire and
-the parent's net 67.3 ps on the latest path, against 25.8 and 43.9 ps in
-run 1. The threshold-voltage rounds then met setup at SS (-40.4 to +4.7
+The incremental route sent the new nets round: the source net took 55.4
+ps of wire and the parent's net 67.3 ps on the latest path, against 25.8
+and 43.9 ps in run 1. Crowding at the channels' mouths, where the tree's
+other nets and the macro pins' nets already run, is the likely cause; the
+congestion map and the routed segments were not read. The threshold-voltage rounds then met setup at SS (-40.4 to +4.7
 ps, 516 cells to SLVT) but left hold at FF at -39.3 ps on scan inputs fed
 from the registers that now clocked earlier, and three ``BUFx2`` a path
 left four endpoints at -5.6 to -1.5 ps. The run was stopped in the
-hold step. On this routed database the channels' mouths had no room left
-for the moved tree's wires, which the tree stage routes ahead of the
-signals; commit 724eb2c removes the step, and the tree's grouping goes back
-to the tree stage (``runs/clock_tree.rst``). Commit 0869a79 keeps one change
+hold step. Commit 724eb2c removes the step, and the tree's grouping goes
+back to the tree stage, where the tree's nets are routed ahead of the
+signals (``runs/clock_tree.rst``). Commit 0869a79 keeps one change
 from it: up to five hold buffers on one endpoint instead of three, since
 the setup room of each buffer still bounds the chain.
