@@ -1,6 +1,6 @@
 # Samoa-RCE testbench build and runs
 
-.PHONY: bench bench-lanes2
+.PHONY: bench bench-lanes2 bench-lanes3
 
 FLOW_HOME ?= /opt/orfs/flow
 BENCH_DIR = build/bench
@@ -27,14 +27,14 @@ $(BENCH_DIR)/lanes4/Vbench: $(BENCH_RTL) $(BENCH_TB) $(BENCH_MODELS)
 	  || (tail -20 $(@D).build.log; false)
 
 # Give a copy of the bench a LANES parameter for -G to set, since the bench itself sets no design parameter
-$(BENCH_DIR)/lanes2/samoa_rce_tb.sv: $(BENCH_TB)
+$(BENCH_DIR)/lanes%/samoa_rce_tb.sv: $(BENCH_TB)
 	mkdir -p $(@D)
 	sed -e 's/^module samoa_rce_tb;/module samoa_rce_tb #(parameter int LANES = 4);/' \
 	  -e 's/^  samoa_rce dut (/  samoa_rce #(.LANES(LANES)) dut (/' $< > $@
 	grep -q 'LANES(LANES)' $@
 
-$(BENCH_DIR)/lanes2/Vbench: $(BENCH_RTL) $(BENCH_DIR)/lanes2/samoa_rce_tb.sv $(BENCH_MODELS)
-	verilator $(VERILATOR_FLAGS) -GLANES=2 --Mdir $(@D) -o Vbench $(BENCH_MODELS) $(BENCH_RTL) $(@D)/samoa_rce_tb.sv \
+$(BENCH_DIR)/lanes2/Vbench $(BENCH_DIR)/lanes3/Vbench: $(BENCH_DIR)/lanes%/Vbench: $(BENCH_RTL) $(BENCH_DIR)/lanes%/samoa_rce_tb.sv $(BENCH_MODELS)
+	verilator $(VERILATOR_FLAGS) -GLANES=$* --Mdir $(@D) -o Vbench $(BENCH_MODELS) $(BENCH_RTL) $(@D)/samoa_rce_tb.sv \
 	  > $(@D).build.log 2>&1 || (tail -20 $(@D).build.log; false)
 
 # Run every plusargs entry from the project's root, the way signoff does
@@ -62,3 +62,6 @@ bench: $(BENCH_DIR)/lanes4/Vbench
 
 bench-lanes2: $(BENCH_DIR)/lanes2/Vbench
 	$(call bench_runs,lanes2,+lanes=2)
+
+bench-lanes3: $(BENCH_DIR)/lanes3/Vbench
+	$(call bench_runs,lanes3,+lanes=3)

@@ -62,6 +62,11 @@ module samoa_rce_tb;
 
   // Cycles of a brick plane at full fill rate
   localparam int FULL_RATE_PLANE_CYCLES = 5;
+  // A brick at full rate takes its last beat seven plane pitches after the fourth, so a brick offered alone is
+  // taken in 39 cycles, first and last beat included. The port takes a plane's last beat four cycles before the
+  // fill_tready low of its write, so a brick offered right behind another also holds that brick's last pause,
+  // after its third beat.
+  localparam int FULL_RATE_TAIL_CYCLES = 7 * FULL_RATE_PLANE_CYCLES;
 
   // Cycles from the offer of occupancy beat 0 to that of beat 1 in the late-beat trial
   localparam int LATE_BEAT_CYCLES = 40;
@@ -255,6 +260,9 @@ module samoa_rce_tb;
   int       brick_beat = 0;
   bit       pitch_check = 1'b0;
   int       planes_checked = 0;
+  int       bricks_checked = 0;
+  longint   brick_taken_cycle = 0;
+  longint   brick_beat_cycle [32];
   event     agents_done;
 
   // Expected state of the design
@@ -541,7 +549,7 @@ module samoa_rce_tb;
           planes_on_pace++;
         end
 
-        // Expect no deferred plane write while no packet can hit
+        // Expect every plane at full rate: only fills paced near the loop's period are deferred
         if (pitch_check && brick_beat != 0) begin
           planes_checked++;
           if (cycle - plane_taken_cycle > longint'(FULL_RATE_PLANE_CYCLES)) begin
@@ -550,6 +558,21 @@ module samoa_rce_tb;
           end
         end
         plane_taken_cycle = cycle;
+      end
+      if (brick_beat == 0) begin
+        brick_taken_cycle = cycle;
+      end
+      brick_beat_cycle[brick_beat] = cycle - brick_taken_cycle;
+      if (pitch_check && fill_beat.last && brick_beat == 31) begin
+        bricks_checked++;
+        if (brick_beat_cycle[31] - brick_beat_cycle[3] > longint'(FULL_RATE_TAIL_CYCLES)) begin
+          string beats = "";
+          for (int beat = 0; beat < 32; beat++) begin
+            beats = {beats, $sformatf(" %0d", brick_beat_cycle[beat])};
+          end
+          fail($sformatf("brick %03h took its last beat %0d cycles after its fourth, expected at most %0d; beats taken in cycles%s",
+                         brick, brick_beat_cycle[31] - brick_beat_cycle[3], FULL_RATE_TAIL_CYCLES, beats));
+        end
       end
       brick_beats_taken++;
       brick_beat = fill_beat.last ? 0 : brick_beat + 1;
@@ -1569,7 +1592,7 @@ module samoa_rce_tb;
   task automatic test_workload();
     real loop_cycles;
     int rate;
-    int floor_rate = 3960 * lanes / 4;
+    int floor_rate = 3960 / ((4 + lanes - 1) / lanes);
     load_case("loop", 0, "");
     load_case("workload", 1, "");
     power_up();
@@ -1597,7 +1620,17 @@ module samoa_rce_tb;
     power_up();
     start_phase("xview build");
     build_volume(0);
+
+    // Expect every brick at full rate while the oldest packet samples, since the fabric offers each brick's beats
+    // back to back and only fills paced near the loop's period defer a plane write
+    pitch_check = 1'b1;
     measured_wave(0, rate);
+    pitch_check = 1'b0;
+    note($sformatf("%0d planes and %0d bricks timed against %0d and %0d cycles", planes_checked, bricks_checked,
+                   FULL_RATE_PLANE_CYCLES, FULL_RATE_TAIL_CYCLES));
+    if (planes_checked == 0 || bricks_checked == 0) begin
+      fail("no brick was timed in the xview renders");
+    end
     $display("FIGURE xview_samples_per_kcycle %0d", rate);
     repeat_alone(0);
     paced_fills(0, PACED_FILL_LATENCY);
@@ -1791,8 +1824,9 @@ module samoa_rce_tb;
     pitch_check = 1'b1;
     render(1, "packets on one slot", 0, -1, PINNED_RENDER_CYCLES);
     pitch_check = 1'b0;
-    note($sformatf("%0d planes timed against a pitch of at most %0d cycles", planes_checked, FULL_RATE_PLANE_CYCLES));
-    if (planes_checked == 0) begin
+    note($sformatf("%0d planes and %0d bricks timed against %0d and %0d cycles", planes_checked, bricks_checked,
+                   FULL_RATE_PLANE_CYCLES, FULL_RATE_TAIL_CYCLES));
+    if (planes_checked == 0 || bricks_checked == 0) begin
       fail("no brick plane was timed on the pinned slot");
     end
     check_status("after the packets on one slot");
