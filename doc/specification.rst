@@ -418,14 +418,25 @@ An event that repeats with the loop's period of six cycles could meet the
 oldest packet at L5 at every pass. A fabric that delivers four beats every six
 cycles gives such a plane write, and with fewer than four lanes the samplers'
 hold can lock into the same phase. The oldest packet therefore takes priority
-on its next pass when it reaches L5 on a fine pass with lanes that hit and
-samples none. It does so at once when a plane write held it, and after 16
-such passes in a row when only the hold did, because each priority pass costs
-the narrow samplers an idle cycle. While a priority pass is at L4, and with
-fewer than four lanes also at L5, the fill port keeps the last beat of a plane
-in its beat register, so no plane write meets the pass's reads, and the pass
-ignores the announcement. With fewer than four lanes the pass one stage ahead
-issues no samples, so the samplers are free when the priority pass arrives.
+on its next pass when it has reached L5 on fine passes with lanes that hit and
+sampled none: after ``2 * ceil(4/LANES) + 1`` such passes in a row that plane
+writes held, and with fewer than four lanes also after 16 such passes in a row
+for any cause, because each priority pass costs the narrow samplers an idle
+cycle.
+
+At full fill rate a plane's announcement covers ``ceil(4/LANES)`` of its five
+cycles, and the oldest packet reaches L5 one cycle later in each plane, so the
+planes of one brick hold it on at most ``ceil(4/LANES)`` passes in a row, and
+a gap between two bricks at most doubles that. Only fills paced near the
+loop's period hold it on more passes, so a fill at full rate keeps five cycles
+a plane. A priority pass that plane writes earned defers the
+write: while it is at L4, and with fewer than four lanes also at L5, the fill
+port keeps the last beat of a plane in its beat register, so no plane write
+meets the pass's reads, and the pass ignores the announcement. A priority pass
+that the count of 16 earned defers nothing and still yields to the
+announcement. With fewer than four lanes the pass one stage ahead of any
+priority pass issues no samples, so the samplers are free when the priority
+pass arrives.
 
 Interpolation
 ~~~~~~~~~~~~~

@@ -56,9 +56,19 @@ module samoa_step_loop #(
   localparam int N_LSB = 464;
   localparam int HOLD_CYCLES = (4 + LANES - 1) / LANES - 1;
 
-  // Passes that the oldest packet may lose to the narrow samplers' hold before it takes priority. Each priority
-  // pass shifts the samplers' phase by an idle cycle, so a packet held by the hold alone waits a few passes first.
-  localparam int STARVE_PASSES = (HOLD_CYCLES > 0) ? 16 : 1;
+  // Passes in a row that the oldest packet may lose for any cause, with narrow samplers, before it takes priority.
+  // Each priority pass shifts the samplers' phase by an idle cycle, so a packet held by their hold waits a few
+  // passes first.
+  localparam int STARVE_PASSES = 16;
+
+  // Passes in a row that plane writes may hold the oldest packet before its pass defers one. At full fill rate a
+  // plane takes five cycles, and its announcement covers ANNOUNCE_CYCLES of them, as fill_write_next rises
+  // HOLD_CYCLES cycles early. The oldest packet passes L5 every six cycles, one cycle later in each plane, so
+  // the planes of one brick hold it on at most ANNOUNCE_CYCLES passes in a row, and a gap between two bricks at
+  // most doubles that. Only fills paced near the loop's period hold it longer, so a fill at full rate is
+  // never deferred.
+  localparam int ANNOUNCE_CYCLES = HOLD_CYCLES + 1;
+  localparam int WRITE_PASSES = 2 * ANNOUNCE_CYCLES + 1;
 
   logic clk_free;
 
@@ -74,6 +84,7 @@ module samoa_step_loop #(
   logic [511:0] s1_packet;
   logic         s1_woke;
   logic         s1_prio;
+  logic         s1_defer;
   logic [5:0]   s1_wait_slot;
   logic [7:0]   s1_bank;
   logic [19:0]  s1_nibble;
@@ -84,6 +95,7 @@ module samoa_step_loop #(
   logic [511:0] s2_packet;
   logic         s2_woke;
   logic         s2_prio;
+  logic         s2_defer;
   logic [5:0]   s2_wait_slot;
   logic [7:0]   s2_bank;
   logic [19:0]  s2_nibble;
@@ -94,6 +106,7 @@ module samoa_step_loop #(
   logic [511:0] s3_packet;
   logic         s3_woke;
   logic         s3_prio;
+  logic         s3_defer;
   logic [5:0]   s3_wait_slot;
   logic [3:0]   s3_radius;
 
@@ -101,6 +114,7 @@ module samoa_step_loop #(
   logic [511:0] s4_packet;
   logic         s4_woke;
   logic         s4_prio;
+  logic         s4_defer;
   logic [5:0]   s4_wait_slot;
   logic         s4_fine;
   logic [5:0]   s4_jump;
@@ -110,6 +124,7 @@ module samoa_step_loop #(
   logic [511:0] s5_packet;
   logic         s5_woke;
   logic         s5_prio;
+  logic         s5_defer;
   logic [5:0]   s5_wait_slot;
   logic         s5_fine;
   logic [263:0] s5_new_pos;
@@ -122,6 +137,7 @@ module samoa_step_loop #(
   logic         r_return;
   logic         r_park;
   logic         r_prio;
+  logic         r_defer;
   logic [511:0] r_packet;
 
   logic [2:0]   credits;
@@ -251,6 +267,7 @@ module samoa_step_loop #(
     s1_packet <= {l0_packet[511:MASK_LSB+4], l0_active, l0_packet[MASK_LSB-1:0]};
     s1_woke <= wk_take;
     s1_prio <= r_return & r_prio;
+    s1_defer <= r_return & r_defer;
     s1_wait_slot <= wk_slot;
     s1_bank <= l0_bank;
     s1_nibble <= l0_nibble;
@@ -282,6 +299,7 @@ module samoa_step_loop #(
     s2_packet <= s1_packet;
     s2_woke <= s1_woke;
     s2_prio <= s1_prio;
+    s2_defer <= s1_defer;
     s2_wait_slot <= s1_wait_slot;
     s2_bank <= s1_bank;
     s2_nibble <= s1_nibble;
@@ -328,6 +346,7 @@ module samoa_step_loop #(
     s3_packet <= s2_packet;
     s3_woke <= s2_woke;
     s3_prio <= s2_prio;
+    s3_defer <= s2_defer;
     s3_wait_slot <= s2_wait_slot;
     s3_radius <= l2_radius;
   end
@@ -371,6 +390,7 @@ module samoa_step_loop #(
     s4_packet <= s3_packet;
     s4_woke <= s3_woke;
     s4_prio <= s3_prio;
+    s4_defer <= s3_defer;
     s4_wait_slot <= s3_wait_slot;
     s4_fine <= l3_fine;
     s4_jump <= l3_jump;
@@ -474,6 +494,7 @@ module samoa_step_loop #(
     s5_packet <= s4_packet;
     s5_woke <= s4_woke;
     s5_prio <= s4_prio;
+    s5_defer <= s4_defer;
     s5_wait_slot <= s4_wait_slot;
     s5_fine <= s4_fine;
     s5_new_pos <= l4_new_pos;
@@ -504,8 +525,11 @@ module samoa_step_loop #(
   logic         hold_busy;
   logic         prio_near;
   logic         l5_starved;
+  logic         l5_write_held;
   logic         l5_prio_next;
+  logic         l5_defer_next;
   logic [4:0]   starve_count;
+  logic [3:0]   write_count;
 
   assign l5_active = s5_packet[MASK_LSB +: 4];
 
@@ -541,10 +565,10 @@ module samoa_step_loop #(
     end
   end
 
-  // Hold every lane in the fill-write cycle and between the cycles of a narrow sampler pass. A priority pass
+  // Hold every lane in the fill-write cycle and between the cycles of a narrow sampler pass. A deferring pass
   // ignores the announcement, because the fill receiver defers the plane write around it, and the passes ahead
-  // of it do not sample where their narrow sampler pass would still run when it arrives.
-  assign l5_blocked = (fill_write_next & ~s5_prio) | hold_busy | prio_near;
+  // of any priority pass do not sample where their narrow sampler pass would still run when it arrives.
+  assign l5_blocked = (fill_write_next & ~s5_defer) | hold_busy | prio_near;
 
   assign l5_sampled = {4{s5_valid & s5_fine & ~l5_blocked}} & l5_candidate & ~l5_lose;
   assign l5_moved = s5_fine ? l5_sampled : ({4{s5_valid}} & l5_active);
@@ -556,16 +580,22 @@ module samoa_step_loop #(
   assign l5_exit = s5_valid & ~(|l5_mask) & (credits != 3'd0);
   assign l5_return = s5_valid & ~l5_park & ~l5_exit;
 
-  // The oldest packet held on a fine pass with lanes that hit takes priority on its next pass, at once when a
-  // plane write held it and after STARVE_PASSES passes in a row otherwise
+  // The oldest packet held on a fine pass with lanes that hit takes priority on its next pass. After
+  // WRITE_PASSES passes in a row that plane writes held, that pass defers the plane write. With narrow samplers,
+  // after STARVE_PASSES held passes in a row for any cause, that pass keeps the samplers free but still yields
+  // to a plane write, so only a fill paced near the loop's period is ever deferred.
   assign l5_starved = s5_valid & s5_fine & lk_oldest & (|l5_candidate) & ~(|l5_sampled);
-  assign l5_prio_next = l5_starved & ((fill_write_next & ~s5_prio) | (starve_count >= 5'(STARVE_PASSES - 1)));
+  assign l5_write_held = l5_starved & fill_write_next & ~s5_defer;
+  assign l5_defer_next = l5_write_held & (write_count >= 4'(WRITE_PASSES - 1));
+  assign l5_prio_next = l5_defer_next | (l5_starved & (HOLD_CYCLES > 0) & (starve_count >= 5'(STARVE_PASSES - 1)));
 
   always_ff @(posedge clk_free) begin
     if (!rst_n) begin
       starve_count <= 5'd0;
+      write_count <= 4'd0;
     end else if (s5_valid && lk_oldest) begin
       starve_count <= !l5_starved ? 5'd0 : (starve_count + 5'(starve_count != 5'd31));
+      write_count <= !l5_write_held ? 4'd0 : (write_count + 4'(write_count != 4'd15));
     end
   end
 
@@ -599,6 +629,7 @@ module samoa_step_loop #(
       r_return <= 1'b0;
       r_park <= 1'b0;
       r_prio <= 1'b0;
+      r_defer <= 1'b0;
       smp_valid <= 1'b0;
       exit_valid <= 1'b0;
       ev_samples <= 3'd0;
@@ -607,6 +638,7 @@ module samoa_step_loop #(
       r_return <= l5_return;
       r_park <= l5_park;
       r_prio <= l5_return & l5_prio_next;
+      r_defer <= l5_return & l5_defer_next;
       smp_valid <= |l5_sampled;
       exit_valid <= l5_exit;
       ev_samples <= l5_count;
@@ -654,12 +686,12 @@ module samoa_step_loop #(
     // A pass one stage ahead of a priority pass would hold the samplers when it arrives
     assign prio_near = s4_prio & s4_valid;
 
-    // Defer the plane write while a priority pass arrives at L5 and while its samplers read
-    assign fill_defer = (s4_prio & s4_valid) | (s5_prio & s5_valid);
+    // Defer the plane write while a deferring pass arrives at L5 and while its samplers read
+    assign fill_defer = (s4_defer & s4_valid) | (s5_defer & s5_valid);
   end else begin : g_no_hold
     assign hold_busy = 1'b0;
     assign prio_near = 1'b0;
-    assign fill_defer = s4_prio & s4_valid;
+    assign fill_defer = s4_defer & s4_valid;
   end
 
 endmodule
