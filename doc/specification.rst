@@ -1379,7 +1379,7 @@ ring. Together the twelve runs stay under 40 s.
    * - ``+test=workload``
      - Five packets offered alone give the loop latency, then 48 packets of 32 fine passes along z through a tissue-filled cube of 64 resident bricks give the near-tissue rate. Prints ``FIGURE loop_cycles`` (at most 6) and ``FIGURE samples_per_kcycle`` (at least 3,960), and gives the activity for power.
    * - ``+test=xview``
-     - Packets view 64 voxels of tissue along x at a pitch of 1. Prints its rate for the record. The case is then rendered six more times with fills paced at four beats every six cycles, at fill latencies of 4 to 9 cycles. Last, 16 packets of four lanes on a 2x2 grid of rays along x through a tissue block, whose bricks evict each other, are rendered with the same pacing at fill latencies of 0 to 5 cycles (case ``paced``).
+     - Packets view 64 voxels of tissue along x at a pitch of 1, with every brick offered at full rate. Each plane of a brick after the first must be taken within five cycles of the plane before, and a brick's last beat within 35 cycles of its fourth. Prints its rate for the record. The case is then rendered six more times with fills paced at four beats every six cycles, at fill latencies of 4 to 9 cycles. Last, 16 packets of four lanes on a 2x2 grid of rays along x through a tissue block, whose bricks evict each other, are rendered with the same pacing at fill latencies of 0 to 5 cycles (case ``paced``).
    * - ``+test=misses``
      - Eight pairs of bricks that share a slot, slow and jittered fills and a full park buffer.
    * - ``+test=contend``
@@ -1401,8 +1401,8 @@ ring. Together the twelve runs stay under 40 s.
    * - ``+test=jumps``
      - 256 single-lane packets jump through the empty space of the random case's volume with a step limit of 4,095. The bench predicts each packet's pass count from the distance field by the jump rules and expects empty pixels and no samples.
 
-``make bench-lanes2`` builds the block with ``LANES = 2`` and runs every run
-of the bench against it. ``signoff`` builds the bench only with the default
+``make bench-lanes2`` and ``make bench-lanes3`` build the block with
+``LANES = 2`` and ``LANES = 3`` and run every run of the bench against it. ``signoff`` builds the bench only with the default
 ``LANES = 4``, so its mutants check cannot see logic that only fewer lanes
 use (``runs/mutants.rst``). There is one sign-off level, ``samoa_rce``. Its limits are locked in
 ``signoff/samoa_rce.limits.toml``, and ``signoff/samoa_rce.toml`` includes them

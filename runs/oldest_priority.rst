@@ -22,7 +22,9 @@ six cycles, or a multiple of it, met the oldest packet at L5 at every pass.
 Mend
 ----
 
-Commits 4d20aab and 25e2049.
+Commits 4d20aab and 25e2049. Commit cc3b752 later changed the step loop's
+rule for plane writes, so that a fill at full rate keeps five cycles a plane
+(``full_rate_planes.rst``).
 
 * Step loop. The oldest packet, held at L5 on a fine pass with lanes that hit,
   takes priority on its next pass: at once when a plane write held it, and

@@ -1,0 +1,92 @@
+Planes at full fill rate
+========================
+
+At full fill rate a plane takes five cycles: four beats, then one cycle of
+``fill_tready`` low for its write. The mend of the oldest packet's progress
+(``runs/oldest_priority.rst``) gave the oldest packet a priority pass at once
+after a plane write held it, and that pass kept the next plane's last beat in
+the beat register. With fewer than four lanes that made the plane seven
+cycles. A plane of seven cycles and one of five fill two loop periods, so the
+next announcement met the oldest packet again, and planes and loop locked in
+that phase: every second plane took seven cycles.
+
+Mend
+----
+
+Commit cc3b752. A pass of the oldest packet defers a plane write only after
+``2 * ceil(4/LANES) + 1`` passes in a row that plane writes held (3 at
+``LANES = 4``, 5 at 2 and 3). At full rate the planes of one brick hold the
+oldest packet on at most ``ceil(4/LANES)`` passes in a row, and a gap between
+two bricks at most doubles that, so only fills paced near the loop's period
+are deferred. With fewer than four lanes the count of 16 held passes for any
+cause still gives a priority pass, but that pass defers nothing and yields to
+the announcement.
+
+Test
+----
+
+Commit f470c26 runs the xview warm-up and measured wave with the pitch check
+of the pinned case, and adds a check that a brick's last beat comes at most 35
+cycles (seven plane pitches) after its fourth. A brick offered alone is then
+taken in 39 cycles, first and last beat included. A brick offered right behind
+another is taken in 40, because the port takes a plane's last beat four cycles
+before the ``fill_tready`` low of its write, so the new brick holds the last
+pause of the brick before after its third beat.
+
+Built with ``LANES = 2``, the bench of commit f470c26 fails on the RTL of
+25e2049:
+
+.. code-block:: text
+
+   [6296] xview warm-up: ERROR plane 4 of brick 227 taken 7 cycles after the plane before, expected at most 5
+   [6308] xview warm-up: ERROR plane 6 of brick 227 taken 7 cycles after the plane before, expected at most 5
+   [6319] xview warm-up: ERROR brick 227 took its last beat 41 cycles after its fourth, expected at most 35; beats taken in cycles 0 1 2 3 4 5 6 8 9 10 11 13 14 15 18 20 21 22 23 25 26 27 30 32 33 34 35 37 38 39 42 44
+
+With the RTL of cc3b752 it passes and times 700 planes and 100 bricks in
+the xview renders, none late.
+
+Results
+-------
+
+``make bench`` and ``make bench-lanes3`` on commit cc3b752, and the twelve
+runs of ``make bench-lanes2`` run by hand on the same RTL and bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``LANES = 4``
+     - ``LANES = 3``
+     - ``LANES = 2``
+   * - runs
+     - 12 of 12
+     - 12 of 12
+     - 12 of 12
+   * - ``loop_cycles`` (at most 6)
+     - 6.00
+     - 6.00
+     - 6.00
+   * - ``samples_per_kcycle`` (at least 3,960, 1,980 below four lanes)
+     - 4,000
+     - 2,036
+     - 2,036
+   * - ``xview_samples_per_kcycle``, fill time included
+     - 1,187
+     - 393
+     - 393
+   * - the same on the RTL of 25e2049
+     - 1,187
+     - not run
+     - 693
+
+At ``LANES = 4`` every render of the xview run, paced ones included, took the
+same number of cycles on both RTL versions. At ``LANES = 2`` the xview
+measured wave took 4,436 cycles and 62 requests against 2,613 cycles and 16
+requests on 25e2049: the eight packets evict each other's bricks far more.
+The paced renders of the same run moved both ways, for example 2,296 to 3,349
+cycles at fill latency 5, and the case ``paced`` 6,718 to 5,263 at fill
+latency 1 and 6,973 to 10,632 at fill latency 4. The cause of the slower
+measured wave was not traced. The view along x has no target.
+
+The Murphi loop model was brought to the new rule separately
+(:doc:`../doc/protocol_models`).
