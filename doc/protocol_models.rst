@@ -35,7 +35,7 @@ and one with its result. It fails when:
 * a run that should fail does not stop at its own error;
 * a run takes more than 300 s.
 
-Runs are sequential and take about 14 minutes in all. The target is not part
+Runs are sequential and take about 17 minutes in all. The target is not part
 of CI.
 
 A run that fails leaves its log and trace in ``build/murphi/NAME.log``. The
@@ -97,11 +97,12 @@ the start of the cycle.
        against replacement in that cycle.
    * - fill-write hold
      - In the loop model no lane samples at L5 in the cycle of
-       ``fill_write_next``. When the
-       oldest packet hits and is held there, its next pass is a priority
-       pass, which ignores ``fill_write_next``. While the priority pass is at
-       L4 the fill port does not stage the last beat of a plane
-       (``fill_defer``).
+       ``fill_write_next``. The passes of the oldest packet that hit and are
+       held there are counted (``write_count``), and any other pass of the
+       oldest packet clears the count. The pass after ``WRITE_PASSES`` such
+       passes in a row (three at four lanes) is a priority pass, which
+       ignores ``fill_write_next``. While the priority pass is at L4 the
+       fill port does not stage the last beat of a plane (``fill_defer``).
    * - count
      - A woken packet adds one to its slot's count and takes it away at its
        next pass, whatever the outcome.
@@ -194,13 +195,16 @@ Loop model
 ----------
 
 The loop model holds L1 to L5 with one packet a stage, and the L0 select of
-``samoa_step_loop`` (``r_return`` and the returning packet, ``wk_valid``
-with the selected entry, or a new packet), and each packet's priority flag
-(``r_prio`` and ``s1_prio`` to ``s5_prio``). It holds the park entries of
-``samoa_park`` with their reserved, parked and woken flags, the entry
-reserved for the next write, and ``pk_room``. The slot table, the counts,
-the pins, the claims, the wake queue, the request and port registers, and the
-fill port's ``fill_write_next``, write and ``fill_done`` registers follow
+``samoa_step_loop`` (``r_return`` and the returning packet, ``wk_valid`` with
+the selected entry, or a new packet), each packet's priority flag (``r_prio``
+and ``s1_prio`` to ``s5_prio``, which at four lanes are also the defer flags
+``r_defer`` and ``s1_defer`` to ``s5_defer``), and the count of held passes of
+the oldest packet (``write_count``, which saturates at ``WRITE_PASSES`` in the
+model and at 15 in the RTL). It holds the park entries of ``samoa_park`` with
+their reserved, parked and woken flags, the entry reserved for the next write,
+and ``pk_room``. The slot table, the counts, the pins, the claims, the wake
+queue, the request and port registers, and the fill port's
+``fill_write_next``, write and ``fill_done`` registers follow
 ``samoa_residency``, ``samoa_req_tx`` and ``samoa_fill_rx``. The environment
 chooses in each cycle whether a new ray is offered and when the fabric starts
 the next brick.
@@ -241,7 +245,8 @@ cycle a.
      - u + 1, release wake at u + 3
    * - pins of an oldest packet that exits at L5 in cycle u cleared
      - u + 3, release wake at u + 5
-   * - priority pass of an oldest packet held at L5 in cycle u
+   * - priority pass of an oldest packet held at L5 by plane writes in
+       cycles u - 12, u - 6 and u
      - at L4 with ``fill_defer`` in u + 5, at L5 in u + 6
 
 The plane takes five cycles because the fill port stages no beat in the
@@ -292,7 +297,8 @@ The trace of ``+test=faces`` shows the oldest packet replacing its own pinned
 slot without parking (``old1 can0 room1 park0`` with ``REPLACE``).
 
 The claims, the priority pass and the deferral were read from the RTL of
-commit 4d20aab. They have not been checked against a signal trace.
+commit 4d20aab, and the count of held passes from the RTL of commit cc3b752.
+None of them has been checked against a signal trace.
 
 Properties
 ----------
@@ -332,6 +338,10 @@ Properties
    * - progress
      - Liveness: from every state all packets can still finish. The loop
        model also bounds the fills between two samples at 8.
+   * - full fill rate
+     - An invariant in the loop model: with five-cycle planes the count of
+       held passes stays below ``WRITE_PASSES``, so a fill at full rate
+       earns no priority pass and none of its planes is deferred.
    * - request count
      - In the bench cases below, at most the requests that the case expects.
 
@@ -347,9 +357,10 @@ Results
 -------
 
 These are the results of ``make model`` with three threads on this machine,
-with the models following the RTL of commit 4d20aab, 14 minutes in all. A run
+with the models following the RTL of commit cc3b752, 17 minutes in all. A run
 with an error name is expected to find that counterexample. The two
-``messages_three_packets`` runs are the longest.
+``messages_three_packets`` runs are the longest, and the second of them uses
+214 s of its 300 s limit.
 
 .. list-table::
    :header-rows: 1
@@ -368,26 +379,26 @@ with an error name is expected to find that counterexample. The two
      - 2 packets, 2 entries
      - pass
      - 64,656
-     - under 1 s
+     - 1 s
    * - ``messages_unordered``
      - fabric returns bricks in any order
      - pass
      - 62,292
-     - 1 s
+     - 2 s
    * - ``messages_three_packets_first_half``
      - 3 packets, 1 entry, tags 0 to 7
      - pass
      - 15,539,654
-     - 124 s
+     - 139 s
    * - ``messages_three_packets_second_half``
      - 3 packets, 1 entry, tags 8 to 15
      - pass
      - 22,475,280
-     - 181 s
+     - 214 s
    * - ``messages_no_release_wake``
      - no release wake
      - lost wake
-     - 16,305
+     - 15,615
      - under 1 s
    * - ``loop``
      - 2 packets, 1 entry
@@ -398,37 +409,37 @@ with an error name is expected to find that counterexample. The two
      - 2 packets, 2 entries
      - pass
      - 111,747
-     - 11 s
+     - 13 s
    * - ``loop_three_packets``
      - 3 packets, 1 entry
      - pass
      - 15,380,236
-     - 82 s
+     - 102 s
    * - ``loop_three_packets_two_entries``
      - 3 packets, 2 entries
      - pass
      - 11,988,923
-     - 76 s
+     - 86 s
    * - ``loop_three_packets_no_cancel``
      - 3 packets, 1 entry, no wake cancel
      - count on a pending slot
-     - 7,703,787
-     - 43 s
+     - 7,649,339
+     - 47 s
    * - ``loop_three_packets_loose``
      - 3 packets, 1 entry, no wake cancel, counts relaxed
      - pass
      - 15,402,340
-     - 84 s
+     - 97 s
    * - ``loop_six_cycle_planes``
      - 2 packets, 1 entry, planes of six cycles
      - pass
-     - 130,769
-     - 5 s
+     - 131,249
+     - 4 s
    * - ``loop_three_packets_six_cycle_planes``
      - 3 packets, 1 entry, planes of six cycles
      - pass
-     - 16,826,046
-     - 87 s
+     - 16,922,822
+     - 108 s
    * - ``loop_review_pinned``
      - review case, 1 entry, at most 4 requests
      - pass
@@ -442,7 +453,7 @@ with an error name is expected to find that counterexample. The two
    * - ``loop_review_unpinned``
      - review case without pins
      - fill bound
-     - 3,172
+     - 3,359
      - under 1 s
    * - ``loop_wake_case``
      - two packets on bx 0, 2 entries, at most 1 request
@@ -457,22 +468,22 @@ with an error name is expected to find that counterexample. The two
    * - ``loop_no_release_wake``
      - no release wake
      - lost wake
-     - 103,402
-     - 1 s
+     - 102,562
+     - under 1 s
    * - ``loop_release_race``
      - bx 0 then two packets on bx 4, 1 entry
      - pass
      - 2,814
-     - under 1 s
+     - 1 s
    * - ``loop_release_race_two_entries``
      - as the race, 2 entries, at most 2 requests
      - pass
      - 2,556
-     - 1 s
+     - under 1 s
    * - ``loop_release_race_no_cancel``
      - as the race, no wake cancel
      - count on a pending slot
-     - 1,105
+     - 458
      - under 1 s
    * - ``loop_release_race_loose``
      - as the race, 2 entries, no wake cancel, counts relaxed, at most 2 requests
@@ -483,7 +494,7 @@ with an error name is expected to find that counterexample. The two
      - bx 0 then four packets on bx 4, 3 entries
      - pass
      - 20,714
-     - 1 s
+     - 2 s
    * - ``loop_claim_case_no_claim``
      - as the claim case, no claims
      - no progress
@@ -492,7 +503,7 @@ with an error name is expected to find that counterexample. The two
    * - ``loop_claim_case_no_keep``
      - as the claim case, oldest packet parks on its own miss
      - lost wake
-     - 4,698
+     - 2,773
      - under 1 s
 
 The state count of a run that stops at a counterexample depends on the
@@ -515,8 +526,8 @@ not part of the target:
        and 11,988,923)
    * - 3 packets, 1 entry, with liveness
      - timed out after 300 s
-   * - 3 packets, 1 entry, planes of six cycles, ``PRIORITY`` false
-     - pass (17,508,243 states)
+   * - 2 and 3 packets, 1 entry, planes of six cycles, ``PRIORITY`` false
+     - pass (133,413 and 17,508,243 states)
    * - 3 packets and 3 slots, packet 0 on slot 0, packets 1 and 2 on all
        three slots with other bricks on slots 1 and 2 (paths 30, tags 6),
        planes of six cycles, ``PRIORITY`` false
@@ -526,19 +537,31 @@ not part of the target:
      - pass (28,046, 12,859 and 8,672 states)
    * - 2 packets, 1 and 2 entries, ``KEEP_OWN_MISSES`` false
      - pass (119,880 and 111,907 states)
-   * - 2 and 3 packets, 1 entry, with an assertion where a deferred plane
-       stops the port at full rate
-     - pass, so that case is not reached. The same assertion on the
-       deferral with six-cycle planes fails, so that case is reached.
+   * - 2 and 3 packets, 1 entry, with an invariant that no packet holds a
+       priority flag
+     - pass with five-cycle planes (119,716 and 15,380,236 states), fail
+       with six-cycle planes, so only those runs earn a priority pass
+   * - 2 and 3 packets, 1 entry, with an invariant that the count of held
+       passes stays at one or below
+     - pass (119,716 and 15,380,236 states)
+   * - 2 packets, 1 entry, planes of six cycles, with an invariant that no
+       plane is staged late
+     - fails, so the deferral is reached
    * - ``loop_claim_case`` with ``CLAIMS`` false, given on the ``make``
        command line
      - fails ``every packet samples``, and ``make model`` stops with an
        error, which shows that a failed property fails the target
 
+The three-slot run, the runs with ``CLAIMS`` false, the three-packet run
+with liveness and the run on the ``make`` command line were made on the model
+without the count of held passes. With five-cycle planes every passing run of
+the target reaches exactly as many states with the count as without it, and
+so does the three-packet run with six-cycle planes and ``PRIORITY`` false.
+
 Findings
 --------
 
-Neither model finds a violation of the rules as the RTL of commit 4d20aab
+Neither model finds a violation of the rules as the RTL of commit cc3b752
 implements them. The runs that switch a rule off show why the RTL needs it,
 except for the hold in the park cycle and the priority pass, whose absence no
 run at these sizes detects.
@@ -632,14 +655,23 @@ Priority pass
 ~~~~~~~~~~~~~
 
 In every run a sample read meets no plane write, so the priority pass and the
-deferral are safe at these sizes. With ``PRIORITY`` false no run finds a
-counterexample (see the runs made by hand). A lock by plane writes needs
-fills back to back, in phase with the oldest packet's passes, for as long as
-no other packet samples, and packets with one lane each do not request
-bricks that fast. The models therefore do not show that the priority pass is
-needed. With five-cycle planes no priority pass meets a plane at L4 in the
-two- and three-packet runs, so the deferral is exercised only in the runs
-with six-cycle planes.
+deferral are safe at these sizes.
+
+The oldest packet passes L5 every six cycles. With five-cycle planes it
+therefore meets the announcement of at most one plane of a brick in a row,
+and the invariant ``a fill at full rate earns no priority pass`` holds in
+every run, so no plane of a full-rate fill is deferred. In the two- and
+three-packet runs with one entry the count never rises above one, so two
+bricks back to back that hold the packet on two passes in a row are not
+reached either. With six-cycle planes every pass during a brick can meet a
+plane write, so the count reaches ``WRITE_PASSES``. The priority pass is then
+reached with two and with three packets. The deferral of a plane was looked
+for with two packets only, and is reached there.
+
+A lock by plane writes needs fills paced near the loop's period, in phase
+with the oldest packet's passes, for as long as no other packet samples.
+Packets with one lane each do not request bricks that fast, so no run shows
+such a lock.
 
 Rules that the implementation needs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -667,6 +699,11 @@ Switching off the hold of a slot in the cycle such a packet is written
 (``HOLD_ON_PARK`` false) gives no counterexample with three packets at one
 and at two entries, and the runs reach exactly as many states as with the
 hold. The models therefore do not show that this hold is needed.
+
+Switching off the priority pass (``PRIORITY`` false) gives no counterexample
+with six-cycle planes at two and at three packets, which are the only runs
+that earn a priority pass. The models therefore do not show that the
+priority pass is needed, nor how many held passes it should wait for.
 
 Order of fills and stale data
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -711,25 +748,25 @@ What the models leave out
 The models have one active lane a packet, so lane order of requests, the
 lowest lane's pins and claims when other lanes miss, the oldest packet's
 keeping of a slot that holds its lowest lane's brick, lanes that hold while
-others sample, and voxel bank conflicts are not covered. No run without the
-priority pass shows the lock of paced fills, which needs many packets
-evicting each other's bricks, so the models do not show that the priority
-pass is needed. The deferral at full fill rate is not reached. Passes are all
-fine passes, so the release of pins and claims at a jump pass, distance reads
-and bank arbitration are left out. Output credit is always available, pixels
-and the compositor are not modelled, and lane termination is not.
-``req_ready`` is always high, the fabric starts a brick one to three cycles
-after it can, and beats then come at full rate, or with one pause a plane in
-the six-cycle runs. A new volume starts as soon as the loop is idle, with no
-occupancy beats, and core reset is not modelled. Unexpected fills from a
-faulty fabric are not offered, because the model of the fabric answers only
-requests. The 4-bit count never saturates at these sizes. ``LANES`` below
-four is not covered, and with it the narrow samplers' hold, the deferral
-while a priority pass samples, and the pass ahead of a priority pass that
-does not sample (``prio_near``). Sizes stop at three packets, two slots, two
-tags and two park entries, except for the claim case with five packets and
-three entries. In the messages model the oldest packet changes at once when
-it exits, without the three cycles of the loop model.
+others sample, and voxel bank conflicts are not covered. No run shows the lock
+of paced fills, which needs many packets evicting each other's bricks. Passes
+are all fine passes, so the release of pins and claims at a jump pass,
+distance reads and bank arbitration are left out. Output credit is always
+available, pixels and the compositor are not modelled, and lane termination is
+not. ``req_ready`` is always high, the fabric starts a brick one to three
+cycles after it can, and beats then come at full rate, or with one pause a
+plane in the six-cycle runs. A new volume starts as soon as the loop is idle,
+with no occupancy beats, and core reset is not modelled. Unexpected fills from
+a faulty fabric are not offered, because the model of the fabric answers only
+requests. The slot's 4-bit count never saturates at these sizes. ``LANES``
+below four is not covered, and with it the narrow samplers' hold, the longer
+announcement that raises ``WRITE_PASSES`` to five, the priority pass after 16
+held passes for any cause, the deferral while a priority pass samples, and the
+pass ahead of a priority pass that does not sample (``prio_near``). Sizes stop
+at three packets, two slots, two tags and two park entries, except for the
+claim case with five packets and three entries. In the messages model the
+oldest packet changes at once when it exits, without the three cycles of the
+loop model.
 
 Bench cases
 -----------

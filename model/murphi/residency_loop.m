@@ -60,6 +60,10 @@ const
   -- A REQUEST_LIMIT above zero bounds the requests of one volume
   REQUEST_LIMIT : 0;
 
+  -- Passes in a row that plane writes may hold the oldest packet before
+  -- its next pass defers the write (2 * ceil(4/LANES) + 1 at four lanes)
+  WRITE_PASSES : 3;
+
 type
   PacketId : 0..PACKETS-1;
   PacketCount : 0..PACKETS;
@@ -189,6 +193,7 @@ var
   zeroWake : ZeroWake;
   zeroCheck : ZeroWake;
   settle : 0..SETTLE;
+  writeCount : 0..WRITE_PASSES;
   starved : FillCount;
   requests : 0..REQUEST_LIMIT+1;
 
@@ -592,9 +597,9 @@ begin
     elsif hit then
 
       -- Hold for the fill write. The oldest packet takes priority on its
-      -- next pass.
+      -- next pass once plane writes have held it WRITE_PASSES times in a row.
       returning := true;
-      packet[p].priority := PRIORITY & oldest;
+      packet[p].priority := PRIORITY & oldest & writeCount >= WRITE_PASSES - 1;
 
     else
 
@@ -613,6 +618,19 @@ begin
         assert recorded "park without a record";
       end;
       returning := !parking;
+    end;
+
+    -- Count the oldest packet's passes in a row that a plane write held.
+    -- The count saturates at WRITE_PASSES, because only its reaching
+    -- WRITE_PASSES - 1 matters and without priority passes it can run on.
+    if oldest then
+      if hit & stall then
+        if writeCount < WRITE_PASSES then
+          writeCount := writeCount + 1;
+        end;
+      else
+        writeCount := 0;
+      end;
     end;
   end;
 
@@ -1014,6 +1032,7 @@ ruleset paths : FIRST_PATHS..LAST_PATHS; tags : FIRST_TAGS..LAST_TAGS do
     clear zeroCheck;
     undefine zeroCheck.slot;
     settle := 0;
+    writeCount := 0;
     starved := 0;
     requests := 0;
   end;
@@ -1092,6 +1111,9 @@ invariant "every parked packet has a wake to come"
   forall p : PacketId do
     packet[p].place = Parked & isundefined(packet[p].wakeSlot) -> WakeComing(p)
   end;
+
+invariant "a fill at full rate earns no priority pass"
+  PLANE_CYCLES = 5 -> writeCount < WRITE_PASSES;
 
 invariant "requests within the limit"
   REQUEST_LIMIT = 0 | requests <= REQUEST_LIMIT;
