@@ -88,5 +88,7 @@ cycles at fill latency 5, and the case ``paced`` 6,718 to 5,263 at fill
 latency 1 and 6,973 to 10,632 at fill latency 4. The cause of the slower
 measured wave was not traced. The view along x has no target.
 
-The Murphi loop model was brought to the new rule separately
-(:doc:`../doc/protocol_models`).
+The Murphi loop model follows the new rule from commit 8478de0. Every run of
+``make model`` gives its expected result, and a new invariant of the loop
+model, that a fill at full rate earns no priority pass, holds in every run
+with five-cycle planes. The model has four lanes only.
