@@ -8,7 +8,7 @@ SIGNOFF_CONFIG = signoff/samoa_rce.toml
 .PHONY: help ci ci-signoff ci-early
 
 help:
-	@echo "make ci              signoff's lock, design, bench, coverage and mutant checks beside the flow through placement, early sign-off and the floorplan check"
+	@echo "make ci              signoff's lock, design, bench, coverage and mutant checks and the bench at LANES = 2 beside the flow through placement, early sign-off and the floorplan check"
 	@echo "make flow-place      synthesis, floorplan and placement (flow-synth, flow-floorplan, flow-gp on the way)"
 	@echo "make flow-cts        the clock tree"
 	@echo "make flow-count      synthesized cells in total and per unit"
@@ -27,14 +27,15 @@ help:
 
 -include mk/*.mk
 
-# Continuous integration: sign-off's functional checks run beside the flow, a failing step does not hide the others,
-# and any failure fails the run
+# Continuous integration: sign-off's functional checks and the bench at LANES = 2 run beside the flow, a failing step
+# does not hide the others, and any failure fails the run
 CI_SIGNOFF_JOBS ?= 6
 
 ci:
 	mkdir -p build/signoff
 	status=0; \
 	$(MAKE) --no-print-directory ci-signoff > build/signoff/ci_bench.log 2>&1 & functional=$$!; \
+	$(MAKE) --no-print-directory bench-lanes2 > build/signoff/ci_lanes2.log 2>&1 & lanes2=$$!; \
 	if $(MAKE) --no-print-directory flow-place; then \
 	  $(MAKE) --no-print-directory ci-early || status=1; \
 	  $(MAKE) --no-print-directory flow-check || status=1; \
@@ -42,7 +43,8 @@ ci:
 	  status=1; \
 	fi; \
 	wait $$functional || status=1; \
-	cat build/signoff/ci_bench.log; \
+	wait $$lanes2 || status=1; \
+	cat build/signoff/ci_bench.log build/signoff/ci_lanes2.log; \
 	echo "ci: $$([[ $$status == 0 ]] && echo PASS || echo FAIL)"; \
 	exit $$status
 

@@ -1385,7 +1385,7 @@ ring. Together the twelve runs stay under 40 s.
    * - ``+test=contend``
      - Two packets that each need slots 0 and 1 for different bricks, then lone lanes on all 64 slots, rounds that free one packet ID at a time, and packets that park in the cycle their slot's fill ends.
    * - ``+test=slotshare``
-     - Two packets that need bricks 0x100 and 0x104, which share slot 16. Then 16 single-lane packets with tissue everywhere, each in its own brick of slot 6, with fills at full rate one cycle after each request (case ``pinned``). Each plane of a brick after the first must be taken within five cycles of the plane before, because no lane hits while slot 6 fills, so no pass takes priority.
+     - Two packets that need bricks 0x100 and 0x104, which share slot 16. Then 16 single-lane packets with tissue everywhere, each in its own brick of slot 6, with fills at full rate one cycle after each request (case ``pinned``). The case is then rendered again at fill latencies of 0 to 5 with fills paced at four beats every six cycles, and once more with only the first four planes of each brick paced. Each plane of a brick after the first must be taken within the fabric's pitch of the plane before (five cycles at full rate, six paced), and a brick's last beat within the seven pitches after its fourth, because no lane hits while slot 6 fills, so no pass may defer a plane write.
    * - ``+test=faces``
      - Rays through every face of the volume, entries at 126.99 on the far faces, and jumps far beyond a face.
    * - ``+test=volumes``

@@ -179,3 +179,33 @@ The same command with ``-j 3`` on commit ed99586 caught 30 of 30 and 18 of 20,
 with survivors 94 and 108 only. Design, bench (12 of 12 runs) and coverage
 (99.7% of lines, 99.2% of branches) passed in both runs.
 
+
+Draw of the write-pass count
+----------------------------
+
+The RTL of commit cc3b752 (``runs/full_rate_planes.rst``) gives the deferring
+priority pass only after three passes in a row that plane writes held, at
+``LANES = 4``. ``signoff run --only lock,design,bench,coverage,mutants -j 4``
+on commit 0aa226e passed, with survivors 93, 94 and 107 in control logic.
+Mutant 93 is the one above, and the pinned-slot check at full rate no longer
+catches it: with one held pass never enough, a full-rate fill holds the
+oldest packet on at most one pass in a row at four lanes, so the mutant never
+defers a plane there. It acts only where paced planes meet the oldest packet's
+passes in phase, and a fully paced fabric absorbs the deferred cycle in its
+own pause.
+
+``+test=slotshare`` now also renders the pinned case with fills paced at four
+beats every six cycles at fill latencies 0 to 5, then with only the first four
+planes of each brick paced, and times every plane against the fabric's pitch.
+The mutant's deferring pass then lands on a plane that comes at full rate. On
+a scratch copy of the RTL with the mutant applied by hand, built with the
+bench of that commit, the run fails, and it passes on the RTL itself:
+
+.. code-block:: text
+
+   [31487] pinned paced fills: ERROR plane 5 of brick 896 taken 6 cycles after the plane before, expected at most 5
+   [31501] pinned paced fills: ERROR brick 896 took its last beat 39 cycles after its fourth, expected at most 38
+
+Survivors 94 and 107 are the two of the section before, renumbered; the
+argument for each stands. The mutants check has not yet been run again with
+the new pinned renders.

@@ -62,11 +62,6 @@ module samoa_rce_tb;
 
   // Cycles of a brick plane at full fill rate
   localparam int FULL_RATE_PLANE_CYCLES = 5;
-  // A brick at full rate takes its last beat seven plane pitches after the fourth, so a brick offered alone is
-  // taken in 39 cycles, first and last beat included. The port takes a plane's last beat four cycles before the
-  // fill_tready low of its write, so a brick offered right behind another also holds that brick's last pause,
-  // after its third beat.
-  localparam int FULL_RATE_TAIL_CYCLES = 7 * FULL_RATE_PLANE_CYCLES;
 
   // Cycles from the offer of occupancy beat 0 to that of beat 1 in the late-beat trial
   localparam int LATE_BEAT_CYCLES = 40;
@@ -226,6 +221,7 @@ module samoa_rce_tb;
   int    late_brick = -1;
   int    late_cycles = 0;
   int    fill_pace = 0;
+  int    paced_planes = 8;
 
   // Agent state
   ray_ref_t ray_queue [$];
@@ -538,6 +534,20 @@ module samoa_rce_tb;
     end
   endtask
 
+  // Plane pitch of the fabric for a brick's plane: full rate, or the pace of paced fills
+  function automatic int plane_pitch(int plane);
+    return (fill_pace > FULL_RATE_PLANE_CYCLES && plane < paced_planes) ? fill_pace : FULL_RATE_PLANE_CYCLES;
+  endfunction
+
+  // Cycles from a brick's fourth beat to its last at the fabric's pace
+  function automatic int tail_cycles();
+    int cycles = 0;
+    for (int plane = 1; plane < 8; plane++) begin
+      cycles += plane_pitch(plane);
+    end
+    return cycles;
+  endfunction
+
   task automatic fill_accepted();
     logic [11:0] brick = fill_beat.user[11:0];
 
@@ -549,12 +559,12 @@ module samoa_rce_tb;
           planes_on_pace++;
         end
 
-        // Expect every plane at full rate: only fills paced near the loop's period are deferred
+        // Expect every plane at the fabric's pitch where no pass may defer a plane write
         if (pitch_check && brick_beat != 0) begin
           planes_checked++;
-          if (cycle - plane_taken_cycle > longint'(FULL_RATE_PLANE_CYCLES)) begin
+          if (cycle - plane_taken_cycle > longint'(plane_pitch(brick_beat / 4))) begin
             fail($sformatf("plane %0d of brick %03h taken %0d cycles after the plane before, expected at most %0d",
-                           brick_beat / 4, brick, cycle - plane_taken_cycle, FULL_RATE_PLANE_CYCLES));
+                           brick_beat / 4, brick, cycle - plane_taken_cycle, plane_pitch(brick_beat / 4)));
           end
         end
         plane_taken_cycle = cycle;
@@ -563,15 +573,18 @@ module samoa_rce_tb;
         brick_taken_cycle = cycle;
       end
       brick_beat_cycle[brick_beat] = cycle - brick_taken_cycle;
+      // Expect a brick's last beat seven plane pitches after its fourth, so that at full rate a brick offered alone
+      // takes 39 cycles, first and last beat included. The port takes a plane's last beat four cycles before the
+      // fill_tready low of its write, so a brick right behind another also holds that brick's last pause.
       if (pitch_check && fill_beat.last && brick_beat == 31) begin
         bricks_checked++;
-        if (brick_beat_cycle[31] - brick_beat_cycle[3] > longint'(FULL_RATE_TAIL_CYCLES)) begin
+        if (brick_beat_cycle[31] - brick_beat_cycle[3] > longint'(tail_cycles())) begin
           string beats = "";
           for (int beat = 0; beat < 32; beat++) begin
             beats = {beats, $sformatf(" %0d", brick_beat_cycle[beat])};
           end
           fail($sformatf("brick %03h took its last beat %0d cycles after its fourth, expected at most %0d; beats taken in cycles%s",
-                         brick, brick_beat_cycle[31] - brick_beat_cycle[3], FULL_RATE_TAIL_CYCLES, beats));
+                         brick, brick_beat_cycle[31] - brick_beat_cycle[3], tail_cycles(), beats));
         end
       end
       brick_beats_taken++;
@@ -771,10 +784,11 @@ module samoa_rce_tb;
     end
   endtask
 
-  // Tell whether the head of the fill queue may go out, holding the first beat of a brick plane until fill_pace
-  // cycles after the first beat of the plane before
+  // Tell whether the head of the fill queue may go out, holding the first beat of each of a brick's first
+  // paced_planes planes until fill_pace cycles after the first beat of the plane before
   function automatic bit plane_open();
-    if (fill_pace == 0 || fill_queue[0].kind inside {OCC_BEAT, OCC_STRAY} || brick_beats_offered % 4 != 0) begin
+    if (fill_pace == 0 || fill_queue[0].kind inside {OCC_BEAT, OCC_STRAY} || brick_beats_offered % 4 != 0 ||
+        brick_beats_offered % 32 / 4 >= paced_planes) begin
       return 1'b1;
     end
     return cycle >= plane_offered_cycle + longint'(fill_pace);
@@ -1626,8 +1640,7 @@ module samoa_rce_tb;
     pitch_check = 1'b1;
     measured_wave(0, rate);
     pitch_check = 1'b0;
-    note($sformatf("%0d planes and %0d bricks timed against %0d and %0d cycles", planes_checked, bricks_checked,
-                   FULL_RATE_PLANE_CYCLES, FULL_RATE_TAIL_CYCLES));
+    note($sformatf("%0d planes and %0d bricks timed", planes_checked, bricks_checked));
     if (planes_checked == 0 || bricks_checked == 0) begin
       fail("no brick was timed in the xview renders");
     end
@@ -1820,16 +1833,23 @@ module samoa_rce_tb;
     build_volume(1);
     start_phase("pinned slot");
 
-    // Expect every brick at full rate, because no lane hits while its only slot fills, so no pass takes priority
+    // Expect every brick at the fabric's pace, at full rate, paced and paced in part at each phase of the loop,
+    // because no lane hits while its only slot fills, so no pass may defer a plane write
     pitch_check = 1'b1;
     render(1, "packets on one slot", 0, -1, PINNED_RENDER_CYCLES);
+    check_status("after the packets on one slot");
+    paced_fills(1, 0);
+
+    // Pace only the first four planes of each brick, so that passes held in phase with paced planes would defer
+    // a plane that comes at full rate
+    paced_planes = 4;
+    paced_fills(1, 0);
+    paced_planes = 8;
     pitch_check = 1'b0;
-    note($sformatf("%0d planes and %0d bricks timed against %0d and %0d cycles", planes_checked, bricks_checked,
-                   FULL_RATE_PLANE_CYCLES, FULL_RATE_TAIL_CYCLES));
+    note($sformatf("%0d planes and %0d bricks timed", planes_checked, bricks_checked));
     if (planes_checked == 0 || bricks_checked == 0) begin
       fail("no brick plane was timed on the pinned slot");
     end
-    check_status("after the packets on one slot");
   endtask
 
   task automatic test_faces();
