@@ -188,9 +188,8 @@ priority pass only after three passes in a row that plane writes held, at
 ``LANES = 4``. ``signoff run --only lock,design,bench,coverage,mutants -j 4``
 on commit 0aa226e passed, with survivors 93, 94 and 107 in control logic.
 Mutant 93 is the one above, and the pinned-slot check at full rate no longer
-catches it: with one held pass never enough, a full-rate fill holds the
-oldest packet on at most one pass in a row at four lanes, so the mutant never
-defers a plane there. It acts only where paced planes meet the oldest packet's
+catches it: a full-rate fill holds the oldest packet on at most one pass in
+a row at four lanes, so the mutant never reaches the count of three there. It acts only where paced planes meet the oldest packet's
 passes in phase, and a fully paced fabric absorbs the deferred cycle in its
 own pause.
 
