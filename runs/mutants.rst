@@ -205,6 +205,6 @@ bench of that commit, the run fails, and it passes on the RTL itself:
    [31487] pinned paced fills: ERROR plane 5 of brick 896 taken 6 cycles after the plane before, expected at most 5
    [31501] pinned paced fills: ERROR brick 896 took its last beat 39 cycles after its fourth, expected at most 38
 
-Survivors 94 and 107 are the two of the section before, renumbered; the
-argument for each stands. The mutants check has not yet been run again with
-the new pinned renders.
+Survivors 94 and 107 are the two of the section before, renumbered, and the
+argument for each stands. ``.ci/run`` on a clean clone of commit c3dd9fd,
+with the new pinned renders, left survivors 94 and 107 only.
