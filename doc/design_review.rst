@@ -50,7 +50,7 @@ each failing case, its severity, the fix and the test or run that covers it.
      - With ``LANES = 2`` the second half of a fine pass composites a cycle after the exit delay forms the pixel, and reads after a fill write announced for the next cycle has taken its bank.
      - serious for ``LANES`` below 4
      - The exit delay and the fill-write announcement grow by ``ceil(4/LANES) - 1`` cycles.
-     - ``make bench-lanes2`` on commit 428be36: 12 of 12 runs pass at ``LANES = 2``, ``FIGURE samples_per_kcycle 2036``, with the paced fills of ``+test=xview`` (``runs/oldest_priority.rst``)
+     - ``make bench-lanes2`` in ``.ci/run`` on commit c3dd9fd: 12 of 12 runs pass at ``LANES = 2``, ``FIGURE samples_per_kcycle 2036``, with the paced fills of ``+test=xview`` and every brick plane of its other renders timed at full rate (``runs/full_rate_planes.rst``)
    * - R8
      - A core reset after 100 occupancy beats, and beats 100 to 255 are taken as a new occupancy. The field shifts by 12.5 cell planes, so rays skip through tissue.
      - serious
