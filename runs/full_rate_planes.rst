@@ -79,6 +79,11 @@ runs of ``make bench-lanes2`` run by hand on the same RTL and bench:
      - not run
      - 693
 
+The bench of commit 92837a4 adds the paced renders of the pinned case
+(``runs/mutants.rst``). With it, ``make bench`` on that commit, ``make
+bench-lanes3`` on commit 1c033b6 and ``make bench-lanes2`` in ``.ci/run`` on
+commit c3dd9fd passed 12 of 12 runs each, with the same figures as above.
+
 At ``LANES = 4`` every render of the xview run, paced ones included, took the
 same number of cycles on both RTL versions. At ``LANES = 2`` the xview
 measured wave took 4,436 cycles and 62 requests against 2,613 cycles and 16
