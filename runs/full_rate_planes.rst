@@ -90,8 +90,42 @@ measured wave took 4,436 cycles and 62 requests against 2,613 cycles and 16
 requests on 25e2049: the eight packets evict each other's bricks far more.
 The paced renders of the same run moved both ways, for example 2,296 to 3,349
 cycles at fill latency 5, and the case ``paced`` 6,718 to 5,263 at fill
-latency 1 and 6,973 to 10,632 at fill latency 4. The cause of the slower
-measured wave was not traced. The view along x has no target.
+latency 1 and 6,973 to 10,632 at fill latency 4. The view along x has no
+target.
+
+Counters on a scratch copy of the bench, not committed, read the oldest
+packet's passes at L5 during that measured wave at ``LANES = 2`` (for
+25e2049, with the plane and brick checks switched off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - cycles
+     - passes of the oldest packet
+     - held by a plane write
+     - held otherwise
+     - priority passes
+     - cycles of ``fill_defer``
+   * - 25e2049
+     - 2,613
+     - 330
+     - 25
+     - 74
+     - 28
+     - 56
+   * - cc3b752
+     - 4,436
+     - 560
+     - 104
+     - 88
+     - 0
+     - 0
+
+On cc3b752 plane writes held the oldest packet on 104 passes, never five in
+a row, so no pass took priority, where 25e2049 gave 28 priority passes and
+stretched the planes around them. Why that turns into four times the
+requests was not traced.
 
 The Murphi loop model follows the new rule from commit 8478de0. Every run of
 ``make model`` gives its expected result, and a new invariant of the loop
