@@ -428,6 +428,17 @@ column.
        ps at SS, skew 61.9 ps, against 268.7 to 395.6 ps for the tree of
        run 1 on the same placement
      - ``clock_tree.rst``
+   * - five-cycle plane, flow of commit cc3b752, ``make signoff`` from commit 2af7458
+     - RTL of commit cc3b752
+     - ECO, stopped in its detailed route
+     - +7.4 ps (ECO, extracted)
+     - 0 ps
+     - +7.0 ps (ECO, extracted)
+     - none after 17 extra iterations
+     - 0 router violations after 8 passes
+     - ``clk`` extracted before the ECO at 260.3 to 331.2 ps at SS, skew
+       70.9 ps; predicted at 267.0 to 333.4 ps
+     - ``eighth_full_run.rst``
 
 The stub has the real port list and twelve macros with a little logic. Its
 figures tested the flow, not the design. ``check_floorplan.rst`` records the
