@@ -70,7 +70,7 @@ each failing case, its severity, the fix and the test or run that covers it.
      - Clock gates take 29 to 101 ps at SS, which does not fit the 20 ps left under the 350 ps cap, and an unbalanced gated tree measured 84 ps of skew. A single trunk tap was as far from the west flops as the clock pin.
      - serious
      - Two trunk taps, under the distance pairs and under the voxel row. One gate level in every leaf path, with free branches through always-enabled gates. Budget 110 + 40 + 180 ps, the tree estimated at the resistance of M5.
-     - ``make clock-check`` at SS, TT and FF on the tree of commit 2a52390 (``runs/clock_tree.rst``), placement parasitics: skew 63.4, 47.5 and 40.6 ps, insertion 406.0, 319.3 and 276.2 ps; on its global routes skew 73.3, 58.2 and 53.4 ps and insertion 405.2, 317.9 and 276.3 ps; routed on commit a083b0c, skew 255.7, 231.7 and 218.2 ps and insertion 626.8, 526.3 and 474.0 ps (``runs/full_signoff.rst``). The tree of commit a8fd78f, routed and extracted in the run of commit 655be3f: skew 53.2, 45.9 and 42.7 ps and insertion 358.9, 292.8 and 259.9 ps (``runs/second_full_signoff.rst``). The same figures in the run of commit 51e3910 (skew 53.3 ps at SS). The cap of 350 ps was then open at SS by 8.9 ps (``signoff/pending``); five times the layers' width on the 19 long nets at the top gave 359.6 ps on the global routes against 417.4 ps for the routed tree there, but 389.6 ps extracted in the run of commit 0645d7c (skew 73.6, 63.9 and 58.9 ps, insertion 389.6, 320.9 and 286.6 ps; ``runs/fourth_full_signoff.rst``), since the wide wires step down to M2 every few microns and carry up to eight times the vias, while the platform's extraction gives them the single width's resistance per micron (``runs/clock_tree.rst``). The tree of levels of four with a buffer for each child of a tap, rebuilt from an empty cache in the run of commit 4ae5fd6: skew 70.7, 64.3 and 61.4 ps and insertion 352.7, 294.6 and 265.6 ps, the best so far, open at SS by 2.7 ps; that run fails sign-off on slew (``runs/fifth_full_signoff.rst``). The same tree in release 1.2, rebuilt from an empty cache on commit 9748c6d with the ECO that splits the nets over the slew limit, signs off with the same figures, 352.7, 294.6 and 265.6 ps and skew 70.7, 64.3 and 61.4 ps; the cap stays open at SS by 2.7 ps (``runs/sixth_full_signoff.rst``). Branch ``row-channel`` predicts 338.1 ps at SS, not yet routed (``runs/clock_tree.rst``)
+     - ``make clock-check`` at SS, TT and FF on the tree of commit 2a52390 (``runs/clock_tree.rst``), placement parasitics: skew 63.4, 47.5 and 40.6 ps, insertion 406.0, 319.3 and 276.2 ps; on its global routes skew 73.3, 58.2 and 53.4 ps and insertion 405.2, 317.9 and 276.3 ps; routed on commit a083b0c, skew 255.7, 231.7 and 218.2 ps and insertion 626.8, 526.3 and 474.0 ps (``runs/full_signoff.rst``). The tree of commit a8fd78f, routed and extracted in the run of commit 655be3f: skew 53.2, 45.9 and 42.7 ps and insertion 358.9, 292.8 and 259.9 ps (``runs/second_full_signoff.rst``). The same figures in the run of commit 51e3910 (skew 53.3 ps at SS). The cap of 350 ps was then open at SS by 8.9 ps (``signoff/pending``); five times the layers' width on the 19 long nets at the top gave 359.6 ps on the global routes against 417.4 ps for the routed tree there, but 389.6 ps extracted in the run of commit 0645d7c (skew 73.6, 63.9 and 58.9 ps, insertion 389.6, 320.9 and 286.6 ps; ``runs/fourth_full_signoff.rst``), since the wide wires step down to M2 every few microns and carry up to eight times the vias, while the platform's extraction gives them the single width's resistance per micron (``runs/clock_tree.rst``). The tree of levels of four with a buffer for each child of a tap, rebuilt from an empty cache in the run of commit 4ae5fd6: skew 70.7, 64.3 and 61.4 ps and insertion 352.7, 294.6 and 265.6 ps, the best so far, open at SS by 2.7 ps; that run fails sign-off on slew (``runs/fifth_full_signoff.rst``). The same tree in release 1.2, rebuilt from an empty cache on commit 9748c6d with the ECO that splits the nets over the slew limit, signs off with the same figures, 352.7, 294.6 and 265.6 ps and skew 70.7, 64.3 and 61.4 ps; the cap stays open at SS by 2.7 ps (``runs/sixth_full_signoff.rst``). Branch ``row-channel`` predicts 338.1 ps at SS (``runs/clock_tree.rst``). The tree that cuts leaf groups between the macro row's places, in release 1.3 (the layout of the RTL of commit cc3b752): skew 70.9, 57.3 and 51.5 ps and insertion 331.2, 270.4 and 241.0 ps, within the cap at every corner, with ``SIGNOFF PASS`` (``runs/eighth_full_run.rst``)
    * - R12
      - Naming SLVT first puts every flip-flop, about 14,000 of 52,000 instances, in SLVT, which is 27% against 25%.
      - moderate

@@ -11,13 +11,12 @@ the chip. The ports, formats and protocols are specified in the interface
 document, and the floorplan, power grid and clock tree are derived in the
 specification.
 
-The block is not signed off while the clock's insertion delay at SS stays
-over the specification's cap (see Clocks), although release 1.2, rebuilt from
-an empty cache on commit 9748c6d, gave ``SIGNOFF PASS`` in its whole sign-off
-run (``runs/sixth_full_signoff.rst``). Figures below marked with the run of
-release 1.2 come from that run, which included the threshold-voltage ECO
-with its RVT hold rounds, its hold buffers and its repeaters on the nets
-over the slew limit.
+Release 1.3 is signed off: the layout of the RTL of commit cc3b752 gave
+``SIGNOFF PASS`` in its whole sign-off run, and every own check passes on
+it, the clock's insertion delay included (``runs/eighth_full_run.rst``).
+Figures below marked with the run of release 1.3 come from that run, which
+included the threshold-voltage ECO with its RVT hold rounds and its
+repeaters on the nets over the slew limit.
 
 Views
 -----
@@ -175,7 +174,7 @@ The block's tree starts at the ``clk`` pin, runs through a hand-placed trunk
 to two taps, and passes exactly one clock gate on every leaf path. The macro
 clock pins are taken from the tree ahead of the gates, early by an offset that
 the specification derives. The insertion delay is measured from the ``clk``
-pin to the flip-flops, extracted after routing, on the run of release 1.2
+pin to the flip-flops, extracted after routing, on the run of release 1.3
 (``make clock-check``).
 
 .. list-table::
@@ -188,37 +187,35 @@ pin to the flip-flops, extracted after routing, on the run of release 1.2
      - ``ring_clk`` skew
      - latest insertion in the model
    * - SS
-     - 282.0 to 352.7 ps
-     - 310.7 ps
-     - 70.7 ps
-     - 24.5 ps
-     - 342.6 ps
+     - 260.3 to 331.2 ps
+     - 298.1 ps
+     - 70.9 ps
+     - 23.7 ps
+     - 321.1 ps
    * - TT
-     - 230.2 to 294.6 ps
-     - 253.6 ps
-     - 64.3 ps
-     - 19.2 ps
-     - 288.2 ps
+     - 213.1 to 270.4 ps
+     - 241.9 ps
+     - 57.3 ps
+     - 18.1 ps
+     - 265.8 ps
    * - FF
-     - 204.2 to 265.6 ps
-     - 224.7 ps
-     - 61.4 ps
-     - 16.5 ps
-     - 261.0 ps
+     - 189.5 to 241.0 ps
+     - 213.8 ps
+     - 51.5 ps
+     - 15.3 ps
+     - 239.2 ps
 
 The specification caps the insertion delay at 350 ps and the skew at 80 ps at
-every corner. On that run skew is met at every corner and insertion at TT
-and FF; at SS the latest register is 2.7 ps over the cap, an open item
-(release 1.1, with five times the layers' width at the top of its tree,
-was 39.6 ps over). The model's figures are the largest rising
+every corner. On that run both are met at every corner; the latest register
+at SS is 18.8 ps inside the cap. The model's figures are the largest rising
 ``max_clock_tree_path`` of the ``clk`` pin in each corner's model of the
 same run.
 
 Port budgets count from the mean arrival of the clock at the block's
 registers, not from the ``clk`` pin. The registers on port paths lie within
 the port-skew window of that mean, 58.8 ps (5% of the period) at every corner.
-On the run of release 1.2 every port register was inside it (sign-off's
-port skew 41.1 ps). To match the budgets, clock the ray generator's
+On the run of release 1.3 every port register was inside it (sign-off's
+port skew 28.2 ps at SS). To match the budgets, clock the ray generator's
 and the compositor's registers at the block's mean register arrival: give
 them the insertion delay of your tree to the ``clk`` pin plus the block's
 mean. Balance against the model, whose clock pin carries the block's insertion
@@ -271,14 +268,13 @@ block was timed with every input driven by a ``BUFx4_ASAP7_75t_R`` and with
 5 fF on every output. With the top's own drivers and loads, time the block
 with the models or flat with the netlist and SPEF.
 
-On the run of release 1.2 setup and hold are met at every corner in both
-modes (least setup +8.3 ps at SS, least hold +7.0 ps at FF, on the macro
-input ``wd_in[34]`` of ``g_bank[7]``), and every port path meets its
-budget. The ECO gives 989 cells the kit's RVT flavour, 444 SLVT and one LVT,
-adds two RVT ``BUFx2`` hold buffers (``eco_hold_1`` and ``eco_hold_2``),
-and splits two nets with SLVT ``BUFx12f`` repeaters (``eco_limit_3`` and
-``eco_limit_4``), so the netlist and GDS hold LVT, SLVT and RVT cells;
-time the block with all three flavours' libraries.
+On the run of release 1.3 setup and hold are met at every corner in both
+modes (least setup +12.1 ps at SS, least hold +7.0 ps at FF, on the scan
+input of a register in ``u_park``), and every port path meets its
+budget. The ECO gives 455 cells the kit's RVT flavour, 341 SLVT and one LVT,
+and splits two nets with SLVT ``BUFx12f`` repeaters (``eco_limit_1`` and
+``eco_limit_2``); it needed no hold buffer. The netlist and GDS hold LVT,
+SLVT and RVT cells: time the block with all three flavours' libraries.
 
 Resets
 ------
@@ -386,17 +382,17 @@ Scan
 Scan is full. Every flip-flop is an ``SDFH`` scan cell, whose only output is
 ``QN``, so each chain inverts at every flop. The constraints define 20 chains
 on ``clk`` (``scan_in[19:0]`` to ``scan_out[19:0]``) and one on ``ring_clk``
-(``scan_in[20]`` to ``scan_out[20]``). On the placed database of commit
-fdc7de3 each ``clk`` chain holds 1,042 or 1,043 flops and the ``ring_clk``
+(``scan_in[20]`` to ``scan_out[20]``). On the final database of release
+1.3 each ``clk`` chain holds 1,046 or 1,047 flops and the ``ring_clk``
 chain 420, under the specification's 1,100. After the clock tree the flow
 reorders each chain by leaf clock gate, so that its links are short.
 
 To shift, run both clocks at 10 ns (100 MHz), hold ``scan_en`` at 1 and time
 the block with ``samoa_rce_shift.sdc``. In ``func`` hold ``scan_en`` at 0 and
-use ``samoa_rce_func.sdc``. Loading the longest chain takes 1,043 cycles,
-10.4 us. ``make scan-flush`` shifts a pattern through every chain of a
-netlist in simulation. It passed on the placed database of commit fdc7de3,
-all 21 chains without an error.
+use ``samoa_rce_func.sdc``. Loading the longest chain takes 1,047 cycles,
+10.5 us. ``make scan-flush`` shifts a pattern through every chain of a
+netlist in simulation. It passed on the final netlist of release 1.3, all
+21 chains without an error.
 
 Power
 -----
@@ -434,14 +430,14 @@ supply on each rail is this block's share.
      - value
      - run
    * - power on the workload at TT
-     - 95.2 mW, of which 66.3 mW macros, 9.0 mW clock, 2.0 mW leakage
-     - run of release 1.2
+     - 95.4 mW, of which 66.3 mW macros, 9.4 mW clock, 2.0 mW leakage
+     - run of release 1.3
    * - power budget
      - 130 mW at TT
      - specification
    * - static drop, worse rail
-     - 1.53% (10.7 mV), against 3%
-     - run of release 1.2, with 3 mW for each macro
+     - 1.85% on VSS (13.0 mV), against 3%
+     - run of release 1.3, with 3 mW for each macro
 
 Memory release and estimates
 ----------------------------
@@ -489,8 +485,8 @@ The port timing is measured with the functional constraints less what the
 model writer sets aside (port delays, driving cell, output load and derates)
 and less the reset bounds. The check was run on the stock flow's ``gcd``
 design (``runs/views_check.rst``) and on this block's final database in the
-runs of commits 3c32e99, 655be3f, 51e3910, 0645d7c and 9748c6d (release
-1.2): every view read back at SS, TT and FF
+runs of commits 3c32e99, 655be3f, 51e3910, 0645d7c, 9748c6d (release
+1.2) and of the RTL of cc3b752 (release 1.3): every view read back at SS, TT and FF
 in both modes, and each corner's model gave the block's 1,608 port slacks
 within 0.00 ps.
 
@@ -503,8 +499,8 @@ What was run
    * - figure
      - run and commit
    * - insertion delay, skew, ``ring_clk`` skew
-     - ``make clock-check`` in the whole sign-off run of release 1.2,
-       rebuilt from an empty cache on commit 9748c6d
+     - ``make clock-check`` in the whole sign-off run of release 1.3, the
+       layout of the RTL of commit cc3b752 (``runs/eighth_full_run.rst``)
    * - port skew, setup and hold
      - ``signoff`` in the same run
    * - power on the workload, static drop
@@ -517,8 +513,8 @@ What was run
 Not run: any timing with slow or fast macro views. The GDS of the run of
 commit 655be3f missed 6 wires on M2 that its database had, because the
 ECO's session wrote a database that it had extracted; the runs of commits
-2f89d23, 51e3910, 0645d7c and 9748c6d, whose ECO extracts in a session of
-its own, pass ``drc`` and ``lvs``. Take the views of the run of release 1.2
-(tag ``v1.2``), the last whose sign-off run passes. Its RTL predates the
-mend of the oldest packet's lock-ups, ``ray_ready`` at a volume start and the
-ring segment's reset values in commit 25e2049, which has no views yet.
+2f89d23, 51e3910, 0645d7c, 9748c6d and the run of release 1.3, whose ECO
+extracts in a session of its own, pass ``drc`` and ``lvs``. Take the views
+of the run of release 1.3 (tag ``v1.3``). Release 1.2's views predate the
+mend of the oldest packet's lock-ups, ``ray_ready`` at a volume start, the
+ring segment's reset values and the five-cycle plane at full fill rate.

@@ -1126,12 +1126,11 @@ of the levels of four.
 
 The measured columns are the nominal arrivals along the path of the latest
 register and of a register at the mean, on the extracted final database of
-the run of commit 4ae5fd6, from ``make clock-profile`` at SS
-(``runs/fifth_full_signoff.rst``). Each stage is a buffer's delay and the
-wire after it. The signed-off release 1.2 (run of commit 9748c6d,
-``runs/sixth_full_signoff.rst``) has the same tree, the same clock
-check figures at every corner and, from ``make clock-profile`` on its
-final database at SS, the same latest and mean paths part by part.
+release 1.3, the layout of the RTL of commit cc3b752, from ``make
+clock-profile`` at SS (``runs/eighth_full_run.rst``). Each stage is a
+buffer's delay and the wire after it. That tree cuts leaf groups between
+the macro row's places and stands buffers whose gates span places at the
+row's lower edge.
 
 .. list-table::
    :header-rows: 1
@@ -1142,57 +1141,59 @@ final database at SS, the same latest and mean paths part by part.
      - register at the mean
    * - port driver and trunk, pin to branch point (220 um)
      - 100 ps
-     - 88.0 ps
-     - 88.1 ps
+     - 80.2 ps
+     - 80.2 ps
    * - leg, branch point to tap (80 um)
      - 40 ps
-     - 40.2 ps
-     - 41.0 ps
+     - 36.6 ps
+     - 40.0 ps
    * - tap buffer and its net
      - 25 ps
-     - 24.8 ps
-     - 25.4 ps
+     - 25.2 ps
+     - 26.9 ps
    * - the tap's buffer for the child, and its net
      - 25 ps
-     - 31.0 ps
-     - 22.6 ps
+     - 26.1 ps
+     - 26.8 ps
    * - first level of four
      - 25 ps
-     - 71.5 ps
-     - 29.2 ps
+     - 28.6 ps
+     - 31.8 ps
    * - second level of four
      - 25 ps
-     - 32.1 ps
-     - 34.5 ps
+     - 40.9 ps
+     - 23.2 ps
    * - leaf buffer and its net
      - 25 ps
-     - 30.6 ps
-     - 34.9 ps
+     - 50.6 ps
+     - 32.0 ps
    * - leaf gate
      - 50 ps
-     - 33.0 ps
-     - 33.8 ps
+     - 39.9 ps
+     - 35.5 ps
    * - leaf wire
      - 10 ps
-     - 1.4 ps
-     - 1.3 ps
+     - 3.1 ps
+     - 1.7 ps
    * - long level nets
      - 25 ps
      - (in the rows above)
      - (in the rows above)
    * - total
      - 350 ps
-     - 352.7 ps
-     - 310.7 ps
+     - 331.2 ps
+     - 298.1 ps
 
-Every part keeps its budget on the path of the mean register. The latest
-register loses 45.9 ps on one net of the first level of four below the east
-tap, 202 um routed for a half perimeter of 123 um: its group holds leaf
-gates under the macro row (about y = 130 um) and in the channels between
-the macros (y = 197 to 209 um), and the macros stand from y = 138.5 to
-222.5 um. The earlier trees with halvings below the taps took 358.9 ps
-(run of commit 51e3910) and 389.6 ps (run of commit 0645d7c) at SS
-(``runs/clock_tree.rst``).
+The latest register (``u_residency/slot_count[254]``) is 18.8 ps inside the
+cap. Its second level of four and its leaf buffer take 41.5 ps over their
+shares, against the 25 ps kept for long level nets, and the trunk, the leaf
+gate and the leaf wire give back 36.8 ps. On the path of the mean register
+the first level of four and the leaf buffer take 13.8 ps over their
+shares. The earlier trees took 352.7 ps at SS (release 1.2, run of
+commit 9748c6d, whose first level of four below the east tap took 71.5 ps
+on one net whose group joined gates under the macro row to gates in the
+row's channels), 358.9 ps (run of commit 51e3910) and 389.6 ps (run of
+commit 0645d7c) (``runs/sixth_full_signoff.rst``, ``runs/clock_tree.rst``).
 
 Macro clocks
 ~~~~~~~~~~~~

@@ -439,6 +439,17 @@ column.
      - ``clk`` extracted before the ECO at 260.3 to 331.2 ps at SS, skew
        70.9 ps; predicted at 267.0 to 333.4 ps
      - ``eighth_full_run.rst``
+   * - five-cycle plane, the same build, ``make signoff`` from commit 2dd037e
+     - RTL of commit cc3b752
+     - GDS and sign-off, ``SIGNOFF PASS samoa_rce: 28 passed``
+     - +12.1 ps (sign-off)
+     - 0 ps
+     - +7.0 ps at FF (sign-off)
+     - none after 17 extra iterations
+     - 0 router and 0 DRC violations, LVS clean
+     - ``clk`` 260.3 to 331.2 ps at SS, skew 70.9 ps (own check PASS at
+       every corner); port skew 28.2 ps; slew 317.0 ps against 320 ps
+     - ``eighth_full_run.rst``
 
 The stub has the real port list and twelve macros with a little logic. Its
 figures tested the flow, not the design. ``check_floorplan.rst`` records the
