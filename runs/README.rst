@@ -439,9 +439,10 @@ column.
      - ``clk`` extracted before the ECO at 260.3 to 331.2 ps at SS, skew
        70.9 ps; predicted at 267.0 to 333.4 ps
      - ``eighth_full_run.rst``
-   * - five-cycle plane, the same build, ``make signoff`` from commit 2dd037e
+   * - five-cycle plane, the same build, ``make signoff`` from commit 2dd037e, release 1.3 from commit ada1561
      - RTL of commit cc3b752
-     - GDS and sign-off, ``SIGNOFF PASS samoa_rce: 28 passed``
+     - GDS and sign-off, ``SIGNOFF PASS samoa_rce: 28 passed``; ``make
+       release``, ``SIGNOFF PASS samoa_rce: 29 passed``
      - +12.1 ps (sign-off)
      - 0 ps
      - +7.0 ps at FF (sign-off)

@@ -212,5 +212,16 @@ The clock figures on the final database equal those of the routed database
 before the ECO, which the ECO left alone: insertion at SS is within 350 ps
 for the first time on a signed-off layout, and its pending row is gone.
 
+Release
+-------
+
+``make release SIGNOFF_JOBS=14`` (``signoff run --release``) on the same
+build, from the checkout of commit ada1561, which adds only the recorded
+``runs/signoff.csv``: ``SIGNOFF PASS samoa_rce: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults``, with ``record`` 21 of 21 items
+passed, in about 53 minutes (``routing`` last, at 3,190 s). The records
+commit bc89560 landed during the run and changed none of its inputs. The
+tag ``v1.3`` is on commit ada1561.
+
 Weak points: setup at SS +12.1 ps, hold at FF +7.0 ps, slew 317.0 ps
 against 320 ps (``u_dist_build/_61440_/A``).
