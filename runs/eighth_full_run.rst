@@ -223,5 +223,36 @@ passed, in about 53 minutes (``routing`` last, at 3,190 s). The records
 commit bc89560 landed during the run and changed none of its inputs. The
 tag ``v1.3`` is on commit ada1561.
 
+Tie cells
+---------
+
+This Tcl, run by ``openroad -threads 1`` on ``6_final.odb``, counts the tie
+cells whose output net has no other pin:
+
+.. code-block:: tcl
+
+   read_db build/flow/results/asap7/samoa_rce/base/6_final.odb
+   set total 0; set dead 0; set area 0.0
+   foreach inst [[ord::get_db_block] getInsts] {
+     set m [$inst getMaster]
+     if {![string match "TIE*" [$m getName]]} continue
+     incr total
+     set loads 0
+     foreach it [$inst getITerms] {
+       if {[$it isOutputSignal]} {
+         set net [$it getNet]
+         if {$net ne "NULL"} { set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}] }
+       }
+     }
+     if {$loads == 0} { incr dead; set area [expr {$area + [$m getWidth]*[$m getHeight]/1e6}] ; lappend names "[$m getName] [$inst getName]"}
+   }
+   puts "ties: $total tie cells, $dead without a load, [format %.2f $area] um2"
+   foreach n [lsort $names] {puts "  $n"}
+
+It printed ``ties: 534 tie cells, 39 without a load, 1.71 um2``: the same 18
+``TIEHIx1`` beside the clock gates (``u_icg_39`` to ``u_icg_56``) and 21
+``TIELOx1`` (``_04__1`` to ``_24__21``) that release 1.2 held
+(``runs/eco_modes.rst``). They are left in.
+
 Weak points: setup at SS +12.1 ps, hold at FF +7.0 ps, slew 317.0 ps
 against 320 ps (``u_dist_build/_61440_/A``).
