@@ -118,8 +118,8 @@ stopped, about 75 minutes into the ECO.
 
 The second run repeated the ECO exactly at 12 threads: the same 341 SLVT, 1
 LVT and 455 RVT swaps, the same two repeaters, and DRT-1231 on the same two
-pins in tries 1 and 2. The third try routed to 0 violations after 4 passes
-(98, 8, 8 and 0). The ECO's timing of the routed result, with sign-off's
+pins in tries 1 and 2, which took 10 and 20 minutes. The third try routed
+to 0 violations after 4 passes (98, 8, 8 and 0) in 37 minutes. The ECO's timing of the routed result, with sign-off's
 constraints of each mode, one corner a session:
 
 .. code-block:: text
