@@ -339,9 +339,10 @@ Properties
      - Liveness: from every state all packets can still finish. The loop
        model also bounds the fills between two samples at 8.
    * - full fill rate
-     - An invariant in the loop model: with five-cycle planes the count of
-       held passes stays below ``WRITE_PASSES``, so a fill at full rate
-       earns no priority pass and none of its planes is deferred.
+     - An invariant in the loop model: with five-cycle planes in every brick
+       the count of held passes stays below ``WRITE_PASSES``, so a fill at
+       full rate earns no priority pass and none of its planes is deferred.
+       The model keeps one pace for all bricks.
    * - request count
      - In the bench cases below, at most the requests that the case expects.
 
@@ -658,9 +659,12 @@ In every run a sample read meets no plane write, so the priority pass and the
 deferral are safe at these sizes.
 
 The oldest packet passes L5 every six cycles. With five-cycle planes it
-therefore meets the announcement of at most one plane of a brick in a row,
-and the invariant ``a fill at full rate earns no priority pass`` holds in
-every run, so no plane of a full-rate fill is deferred. In the two- and
+therefore meets the announcement of at most one plane of a brick in a row, and
+the invariant ``a fill at full rate earns no priority pass`` holds in every
+run, so no plane of a full-rate fill is deferred there. The model's fabric
+keeps one pace for all bricks, so it does not reach a brick at full rate right
+behind a paced one, whose plane can be deferred because the count runs on from
+one brick to the next (specification, "Sampler path"). In the two- and
 three-packet runs with one entry the count never rises above one, so two
 bricks back to back that hold the packet on two passes in a row are not
 reached either. With six-cycle planes every pass during a brick can meet a

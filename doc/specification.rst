@@ -411,8 +411,8 @@ A fill write takes the four banks of its z parity in the cycle after
 lane samples in that cycle.
 
 The longer announcement starts as the fourth beat of a plane enters the fill
-port's beat register, so a plane still takes five cycles at full fill rate
-with any number of lanes.
+port's beat register, so a plane takes five cycles at full fill rate with any
+number of lanes, unless a deferred write stretches it (below).
 
 An event that repeats with the loop's period of six cycles could meet the
 oldest packet at L5 at every pass. A fabric that delivers four beats every six
@@ -429,14 +429,15 @@ cycles, and the oldest packet reaches L5 one cycle later in each plane, so the
 planes of one brick hold it on at most ``ceil(4/LANES)`` passes in a row, and
 a gap between two bricks at most doubles that. Only fills paced near the
 loop's period hold it on more passes, so a fill at full rate keeps five cycles
-a plane. A priority pass that plane writes earned defers the
-write: while it is at L4, and with fewer than four lanes also at L5, the fill
-port keeps the last beat of a plane in its beat register, so no plane write
-meets the pass's reads, and the pass ignores the announcement. A priority pass
-that the count of 16 earned defers nothing and still yields to the
-announcement. With fewer than four lanes the pass one stage ahead of any
-priority pass issues no samples, so the samplers are free when the priority
-pass arrives.
+a plane. The count runs on from one brick to the next, so one plane of a brick
+at full rate right behind a slower brick can still be deferred, by up to two
+cycles. A priority pass that plane writes earned defers the write: while it is
+at L4, and with fewer than four lanes also at L5, the fill port keeps the last
+beat of a plane in its beat register, so no plane write meets the pass's
+reads, and the pass ignores the announcement. A priority pass that the count
+of 16 earned defers nothing and still yields to the announcement. With fewer
+than four lanes the pass one stage ahead of any priority pass issues no
+samples, so the samplers are free when the priority pass arrives.
 
 Interpolation
 ~~~~~~~~~~~~~

@@ -65,8 +65,8 @@ module samoa_step_loop #(
   // plane takes five cycles, and its announcement covers ANNOUNCE_CYCLES of them, as fill_write_next rises
   // HOLD_CYCLES cycles early. The oldest packet passes L5 every six cycles, one cycle later in each plane, so
   // the planes of one brick hold it on at most ANNOUNCE_CYCLES passes in a row, and a gap between two bricks at
-  // most doubles that. Only fills paced near the loop's period hold it longer, so a fill at full rate is
-  // never deferred.
+  // most doubles that. Only fills paced near the loop's period hold it longer. The count runs on from one brick to
+  // the next, so one plane of a brick at full rate right behind a slower brick can still be deferred.
   localparam int ANNOUNCE_CYCLES = HOLD_CYCLES + 1;
   localparam int WRITE_PASSES = 2 * ANNOUNCE_CYCLES + 1;
 
