@@ -469,5 +469,6 @@ whose detailed routing was killed for memory beside it.
 six cycles, which locks up at ``LANES = 2``, and ``mutants.rst`` the fate of
 every mutant that has survived the bench.
 ``full_rate_planes.rst`` records the count of held passes after which the
-oldest packet's pass defers a plane write, and the bench at ``LANES`` 2, 3
-and 4 with every brick plane of the xview run timed at full fill rate.
+oldest packet's pass defers a plane write, the bench at ``LANES`` 2, 3 and 4
+with every brick plane of the xview run timed at full fill rate, and the
+plane deferral that a brick at full rate right behind a paced one can meet.

@@ -127,6 +127,75 @@ a row, so no pass took priority, where 25e2049 gave 28 priority passes and
 stretched the planes around them. Why that turns into four times the
 requests was not traced.
 
+A brick at full rate right behind a paced one
+---------------------------------------------
+
+The count of passes in a row that plane writes held the oldest packet runs
+on from one brick to the next. A paced brick can leave it one short of
+``2 * ceil(4/LANES) + 1``, and the announcement of a plane of the next brick
+then completes it, so the next pass defers a plane of a brick that comes at
+full rate. The count starts again after the deferring pass, so the deferral
+costs that one plane. The specification's "Sampler path" says so from commit
+df87afb; before it, the specification and the README said that a fill at
+full rate always keeps five cycles a plane. The logic is unchanged: commit
+df87afb changes only the step loop's comment on ``WRITE_PASSES``, with the
+same line count, and ``make flow-synth NUM_CORES=12`` on a clean clone of it
+gave ``1_2_yosys.v`` and ``1_synth.odb`` byte for byte equal to those of
+release 1.3.
+
+A scratch copy of the bench of commit df87afb, not committed, drew each
+brick's pace at random in the ``paced`` case of ``+test=xview`` (16 packets
+on a 2x2 grid of rays along x, step limit 48, fill latencies 0 to 5): all 32
+beats back to back, or four beats in each six-cycle frame. For every brick it
+printed the cycles from its first beat taken to its last, inclusive, and the
+cycles of ``fill_defer`` in between. It ran with ``+seed=1`` to ``+seed=60``
+at each ``LANES`` value, and every run ended with ``BENCH PASS``. A brick
+counts as right behind another when its first beat was taken at most two
+cycles after that brick's last.
+
+.. list-table:: Bricks at full rate right behind another brick
+   :header-rows: 1
+
+   * - ``LANES``
+     - behind a brick at full rate
+     - most cycles there
+     - behind a paced brick
+     - of those, 41 cycles
+     - of those, 42 cycles
+   * - 4
+     - 10,464
+     - 40
+     - 10,557
+     - 410
+     - 0
+   * - 3
+     - 10,062
+     - 40
+     - 10,059
+     - 66
+     - 39
+   * - 2
+     - 10,062
+     - 40
+     - 10,059
+     - 66
+     - 39
+
+No brick at full rate right behind one at full rate saw a cycle of
+``fill_defer``. Every brick of 42 cycles saw two cycles of it, and every
+brick of 41 one. At ``LANES = 4`` the deferral holds the beat for one cycle,
+and at 2 and 3 for two; where the second of those cycles went for the
+41-cycle bricks at 2 and 3 was not traced. Another 275 bricks at ``LANES`` 2
+and 3 and 210 at 4 saw ``fill_defer`` and still took 40 cycles. ``LANES`` 2
+and 3 gave the same counts in every column. At ``LANES = 2`` with
+``+seed=52``, brick 0x335 at fill latency 1 right behind a paced brick took
+its beats in these cycles, its second plane (beats 4 to 7) taking seven
+cycles:
+
+.. code-block:: text
+
+   0 1 2 4 5 6 9 11 12 13 14 16 17 18 19 21 22 23 24 26 27 28 29 31 32 33 34 36 37 38 39 41
+
 The Murphi loop model follows the new rule from commit 8478de0. Every run of
 ``make model`` gives its expected result, and a new invariant of the loop
 model, that a fill at full rate earns no priority pass, holds in every run
